@@ -1,0 +1,491 @@
+Tench-ROP specification
+=======================
+
+Tench-ROP is the render-target writer of one render-backend slice. It takes
+shaded 2x2 quads from the fragment stream, blends them into an on-chip tile
+store at the resolution that the foveation map gives each 64 x 64 screen
+region, and on bin eviction rebuilds full resolution, codes it in 4x4 blocks
+and writes it to memory over AXI4. The GPU carries four of these blocks, one
+per slice. This document is the block's specification. The port list and the
+register map are in ``doc/interface.rst``.
+
+The block is one flat level, ``tench_rop``, in ASAP7, closed at 943 ps
+(1.06 GHz) at SS, 0.63 V, 100 C, with hold also met at FF. It holds about
+50,000 placed cells and 12 SRAM macros.
+
+Screen, regions and the foveation map
+-------------------------------------
+
+The screen is up to 2048 x 2048 pixels in regions of 64 x 64. A frame is
+``W`` x ``H`` regions (1 to 32 each, from the ``FRAME`` register). Region
+``(rx, ry)`` has the region number ``ri = 32 ry + rx``, whatever ``W`` is.
+
+Each region has a rate. At rate code ``r`` the region is sampled on a grid of
+scale ``s = 2^r`` and holds ``n x n`` samples with ``n = 64 / s``:
+
+===========  ======  ====  =======  ============  ======================
+rate code    name    s     n        samples       quads per row (n/2)
+===========  ======  ====  =======  ============  ======================
+0            full    1     64       4096          32
+1            half    2     32       1024          16
+2            quarter 4     16       256           8
+3            (reserved; treated as quarter by the eviction)
+===========  ======  ====  =======  ============  ======================
+
+Sample ``(i, j)`` (column ``i``, row ``j``) stands for the last pixel of its
+cell, pixel ``(s i + s - 1, s j + s - 1)`` of the region. All grids therefore
+share the region's last pixel row and column.
+
+A map entry is 16 bits: the rate code in bits [1:0] and the packed offset in
+bits [15:2], in units of 256 samples. Four entries share one 64-bit map word:
+word ``ri >> 2`` holds region ``ri`` in bits ``[16 (ri mod 4) + 15 : 16 (ri
+mod 4)]``. One 256-word map therefore holds a whole frame. The block keeps
+two maps, the current one and the next one, in two SRAM banks.
+
+Packed surface and bins
+-----------------------
+
+Each region is stored at its own rate in a packed surface, one quad (2 x 2
+samples, 128 bits) per word. The quad at quad position ``(qx, qy)`` of a
+region with offset ``o`` has the packed word address::
+
+    A = 64 o + qy (n / 2) + qx
+
+The driver places regions in raster order, each at an offset aligned to its
+size (a multiple of 16 at full rate and of 4 at half rate), and no bin spans
+two region rows. A bin is a 1024-word (4096-sample) window of the packed
+surface, bin ``b = A >> 10``, and is exactly the contents of the tile store.
+A bin therefore holds one full-rate region, four half-rate ones, sixteen
+quarter-rate ones, or a mixture.
+
+Inside the tile store, word ``A mod 1024`` lies in bank ``(qx + 2 qy) mod 4``
+at bank address ``(A mod 1024) >> 2``. A raster row of quads and every 2 x 2
+group of quads use all four banks.
+
+Fragment stream
+---------------
+
+Every transfer on the west port carries one command:
+
+=====  ==========  =====================================================
+code   command     action
+=====  ==========  =====================================================
+0      quad        blend the covered samples into the open bin
+1      bin end     close the open bin and evict it
+2      frame end   end the frame; take a pending map swap
+3      reserved    accepted, counted in ``ERROR_COUNT``, otherwise ignored
+=====  ==========  =====================================================
+
+The region, position, mask and color fields are read for quads only. Sample
+``k`` of a quad (``k = 0..3``) is sample ``(2 qx + (k mod 2), 2 qy + (k >>
+1))``; its color is ``frag_color[32k+31:32k]`` with red in the low byte, then
+green, blue and alpha; ``frag_mask[k]`` says that it is covered.
+
+The lookup checks each quad in this order, and a quad that fails a check is
+dropped:
+
+1. The region lies outside the frame (``rx >= W`` or ``ry >= H``), its rate
+   code is 3, or its offset is not aligned to its size: counted in
+   ``ERROR_COUNT``.
+2. ``qx`` or ``qy`` is ``n / 2`` or more: counted in ``ERROR_COUNT``.
+3. ``A >> 10`` is not the open bin: counted in ``DROP_COUNT``.
+
+The open bin is 0 at the start of a frame and counts up by one at each bin
+end, so the driver sends a bin end for every bin of the frame, empty ones
+too, and the frame end after the last one.
+
+``frag_ready`` is registered. It is low while the core domain is in reset,
+before the first map swap after ``rst_n``, and while the input queue cannot
+take another transfer.
+
+Blending
+--------
+
+Blending is premultiplied source-over on each covered sample, per channel
+(alpha included), with ``a`` the source alpha::
+
+    dst' = min(255, src + round(dst (255 - a) / 255))
+
+``round`` is to the nearest integer; ``dst (255 - a) / 255`` never falls
+exactly halfway. Samples that the mask leaves out keep their value. A word
+that the open bin has not written reads as transparent black (all channels
+0), so the first quad to a word leaves its uncovered samples at 0.
+
+Quads to one word blend in the order in which they were accepted. The
+fragment pipeline forwards in-flight results, so that every quad sees the
+result of all earlier quads to its word, whatever their distance.
+
+Pipeline
+~~~~~~~~
+
+One stage per cycle: port register (the acceptance cycle), queue or bypass,
+map read, packed address, grant, bank read, blend 1, blend 2, bank write. An
+unstalled quad is written to its bank at most 9 cycles after acceptance.
+
+The grant stage does the same-word compare and the bank grant in one cycle.
+A quad is held at the grant stage while any of these holds:
+
+- its word is the word of the quad just ahead of it (that result does not
+  exist yet), so a run of quads to one word goes at one quad every two
+  cycles;
+- its word still holds data that the evicting bin will read again;
+- an eviction read has its bank in that cycle;
+- its bank's write buffer could not take its write.
+
+Bank reads have the port first. A write that finds its bank's port taken
+waits in the bank's two-entry write buffer. Blend 1 takes its destination
+from, in order of preference, the bank-write stage, the write buffer (youngest
+entry first), the write that the bank committed in the previous cycle, and
+the word that the bank returned. The third source covers a write that
+committed after the quad's own bank read.
+
+A quad is counted as a bank conflict when it is held at the grant stage for
+one of the reasons above.
+
+Throughput
+~~~~~~~~~~
+
+With no bank conflicts and no eviction running, the block accepts one quad
+per cycle. The figure ``quads_per_cycle`` is measured at the ports: over a
+run of at least 2,000 consecutive quads in raster order within their regions,
+with ``frag_valid`` held high and no eviction running, it is the number of
+quads accepted divided by the cycles from the first acceptance to the last,
+both counted. It must be at least 1.0.
+
+Bin end and eviction
+--------------------
+
+A bin end waits at the grant stage until the previous eviction has finished
+and no write of the closing bin remains in the blend stages or the write
+buffers. It then hands the bin to the eviction in one cycle: every word that
+the bin wrote becomes pending, and the open bin's written state is cleared.
+Quads of the next bin go on behind it. A quad of the next bin whose word is
+still pending waits at the grant stage. A word stops being pending at the
+eviction read that is its last use, so the next bin can fill the tile store
+behind the eviction. A pending word is read as the evicting bin wrote it;
+a word that the evicting bin did not write reads as transparent black.
+
+The eviction walks the frame's regions in raster order. For bin ``b`` it
+takes each region, from the first that no earlier bin has evicted, while the
+region's offset lies in bin ``b`` or earlier (``o >> 4 <= b``). For each
+region it emits all 64 x 64 pixels in 4x4 blocks, the blocks in raster order
+within the region and the pixels in raster order within each block, at
+``UPSCALE_LANES`` pixels per cycle, and then the region's metadata word.
+
+A region's rate code 3 is treated as quarter rate by the eviction.
+
+Upscaling
+~~~~~~~~~
+
+Each output pixel lies between the region's own samples, the last column of
+its left neighbor and the last row of the neighbor above. Those edges come
+from the border memories, which hold each evicted region's last column and
+last row at its own rate. Both sides of every seam use one edge function, so
+they meet exactly whichever rates the two regions have. All grids are powers
+of two aligned at cell ends, so every weight is a multiple of 1/16, and each
+pixel is rounded once, at the end.
+
+The rules below define every pixel exactly. ``s`` and ``n`` belong to the
+region being evicted. ``sL``, ``sA``, ``sR`` and ``sB`` are the scales of its
+left, upper, right and lower neighbors (taken from the eviction's map, code 3
+as quarter), which exist when ``rx > 0``, ``ry > 0``, ``rx < W - 1`` and
+``ry < H - 1``. ``EL[k]`` is sample ``k`` of the left neighbor's last column
+and ``EA[k]`` sample ``k`` of the upper neighbor's last row, as written back.
+A linear interpolation between grid positions ``p`` and ``p + t`` at position
+``q`` is ``((p + t - q) V(p) + (q - p) V(p + t)) / t``, with no rounding.
+
+**Own samples.** ``S[i][j]`` is sample ``(i, j)`` of the region from the tile
+store, or 0 in all channels if the evicting bin did not write its word.
+
+**Edges from the neighbors.** With ``ry > 0`` the top edge ``T[i]`` is the
+upper neighbor's last row at this region's column ``x = s i + s - 1``. If
+``sA <= s``, ``x`` is a position of the neighbor's grid and ``T[i] = EA[(x +
+1) / sA - 1]``. Otherwise ``T[i]`` interpolates linearly between the
+neighbor's positions around ``x``. The position before the neighbor's first
+sample (pixel -1) takes the corner ``C`` when ``rx > 0`` and ``EA[0]`` when
+``rx = 0``. The left edge ``L[j]`` is formed in the same way from ``EL`` and
+``sL`` when ``rx > 0``, with pixel -1 taking ``C`` when ``ry > 0`` and
+``EL[0]`` when ``ry = 0``. With ``rx > 0`` and ``ry > 0`` the corner ``C`` is
+the last sample of the upper-left region's last row.
+
+**Conforming to a coarser neighbor.** When the right neighbor is coarser
+(``sR > s``), every sample of the last column that does not lie on the
+neighbor's grid is replaced by the linear interpolation between the
+neighbor's grid positions around it, along the column. At pixel row -1 that
+interpolation takes ``T[n - 1]`` when ``ry > 0``, and the column's value at
+its first position on the neighbor's grid when ``ry = 0``. When the lower
+neighbor is coarser (``sB > s``) the last row is treated likewise, with
+``L[n - 1]`` at pixel column -1 when ``rx > 0`` and the row's first value on
+the neighbor's grid when ``rx = 0``. The interpolations use the original
+samples. The two replacements never touch the same sample, because the
+region's last sample lies on every grid. ``S'`` names the samples after
+replacement.
+
+**Frame edges.** At the top edge of the frame (``ry = 0``), ``T[i] =
+S'[i][0]``; at the left edge (``rx = 0``), ``L[j] = S'[0][j]``. The corner is
+``C = T[0]`` when ``rx = 0`` and ``ry > 0``, ``C = L[0]`` when ``ry = 0``
+and ``rx > 0``, and ``C = S'[0][0]`` at the top-left region.
+
+**Pixels.** Let ``V(i, j)`` be ``S'[i][j]`` for ``i, j >= 0``, ``L[j]`` for
+``i = -1``, ``T[i]`` for ``j = -1`` and ``C`` for both. Pixel ``(x, y)`` of
+the region has ``i0 = (x + 1) / s - 1`` and ``fx = (x + 1) mod s`` (integer
+division), and ``j0`` and ``fy`` likewise from ``y``. Its exact value, per
+channel, is::
+
+    v = ((s-fx)(s-fy) V(i0,j0) + fx (s-fy) V(i0+1,j0)
+         + (s-fx) fy V(i0,j0+1) + fx fy V(i0+1,j0+1)) / s^2
+
+and the pixel is ``floor(v + 1/2)``. ``16 v`` is always an integer, so the
+pixel is ``(16 v + 8) >> 4``. At full rate every pixel is a sample of
+``S'``.
+
+**Write-back.** After use, the region's last column ``S'[n-1][*]`` goes into
+the border column for its right neighbor and its last row ``S'[*][n-1]``
+into its slot of the border rows for the region below. Its last sample
+``S'[n-1][n-1]`` is the corner of region ``(rx + 1, ry + 1)``; the upscaler
+keeps it before the slot is overwritten. A replaced sample is never read by
+a neighbor, since each neighbor reads only positions of the coarser grid, so
+its written-back value is free.
+
+Example: a half-rate region (``s = 2``) with a quarter-rate right neighbor.
+Its last column holds samples at pixel rows 1, 3, 5, 7 and so on; rows 3, 7,
+11 lie on the neighbor's grid. Row 5 is replaced by the mean of rows 3 and 7,
+and row 1 by the mean of ``T[31]`` (pixel row -1) and row 3.
+
+The seam path, from the border read to the written-back edge, takes at most 7
+cycles, because the next region in raster order reads that edge.
+
+Eviction rate
+~~~~~~~~~~~~~
+
+The figure ``evict_lane_rate`` is measured at the ports: for a whole bin
+evicted with an AXI slave that never stalls, it is the bin's output pixels
+(4096 per region) divided by ``UPSCALE_LANES`` times the cycles from the
+bin's first W beat to its last, both counted. A design that emits
+``UPSCALE_LANES`` pixels every cycle scores at least 1.0, which is the
+requirement.
+
+Block coding and output
+-----------------------
+
+Each 4x4 block has pixels ``p[0..15]`` in raster order. The first pixel is
+the base. For each channel ``c`` and pixel ``k = 1..15`` the delta ``d = p[k]
+- p[0]`` lies in -255..255. The channel's width ``w_c`` is the least number of
+bits that holds all of its deltas in two's complement (0 when all are 0, at
+most 9). With ``Wt = w_R + w_G + w_B + w_A``, the block is coded when ``32 +
+16 + 15 Wt <= 256`` (``Wt <= 13``) and goes out as one 256-bit beat:
+
+==================  =====================================================
+bits                contents
+==================  =====================================================
+[31:0]              base pixel
+[35:32] .. [47:44]  ``w_R``, ``w_G``, ``w_B``, ``w_A``
+from bit 48         pixel ``k`` at bit ``48 + (k - 1) Wt``: red in ``w_R``
+                    bits, then green, blue and alpha, low bits of each delta
+rest                0
+==================  =====================================================
+
+Otherwise the block goes out raw as two beats, pixels 0 to 7 in the first
+(pixel ``k`` at bits ``[32k+31:32k]``) and 8 to 15 in the second.
+
+Block ``blk = 16 by + bx`` of region ``ri`` has a fixed 64-byte slot at
+``OUT_BASE + (256 ri + blk) 64``. A coded block is one AXI4 write of one beat
+(AWLEN 0), a raw one is a write of two beats (AWLEN 1). After the region's
+last block, its metadata word goes to ``META_BASE + 32 ri`` as one beat: bit
+``blk`` is 1 for a coded block. Every write has AWSIZE 5 (32 bytes),
+AWBURST INCR and all strobes set. Addresses wrap at 2^40. Blocks may be
+written in any order because their slots are fixed; this design writes them
+in block order, with each region's metadata after its blocks.
+
+At most 16 writes are outstanding (AW accepted, B not yet received). AW and W
+run independently, as AXI4 allows; W beats keep the order of their AWs. A B
+response other than OKAY is counted in ``BRESP_COUNT`` and otherwise
+ignored.
+
+The W path has a two-beat bypass in front of the output staging SRAM. The
+staging SRAM is a stall buffer of 64 beats. It is filled only while the W
+channel stalls. While it holds data, the packer waits and the SRAM only
+reads, one beat a cycle, because its one port cannot take a write and a read
+together.
+
+Map swap and frame settings
+---------------------------
+
+The driver writes the next frame's map through the map window, writes the
+frame settings (``FRAME``, ``OUT_BASE``, ``META_BASE``) and then requests a
+swap by writing 1 to ``CTRL.SWAP``. The settings are copied into the core
+domain only at a swap, so a map and its settings always take effect
+together.
+
+A swap request takes effect at the next frame end:
+
+1. When the frame-end command passes the lookup, the lookup changes maps,
+   clears its cache and starts the next frame with the new settings. The
+   new map select and settings are latched into a core-domain next set, and
+   the request is cleared.
+2. When the eviction has finished every bin ahead of that frame end, it
+   adopts the next set, starts again at region 0 and counts the frame in
+   ``FRAME_COUNT``.
+
+A frame end with no swap pending keeps the map and the settings. A further
+frame end waits at the lookup until the eviction has adopted the previous
+one, so the next set is never overwritten. A reset of the AXI4-Lite domain
+after step 1 therefore cannot change the frame in flight.
+
+After ``rst_n`` the core is idle, and no quad is accepted until the first
+swap, which takes effect at once (step 1 and step 2 together) when it is
+requested.
+
+Map-window writes go to the map that the lookup does not use. They wait (the
+write is not accepted) while a swap is pending or while the lookup and the
+eviction use different maps, so they never change a map in use. The map
+SRAMs have no write mask, so the window assembles a 64-bit word: a write to
+the low half is held, and a write to the high half writes the whole word,
+using the last low half written since reset.
+
+Clocks
+------
+
+``clk`` is the core clock at 943 ps. ``clk_lite`` (1886 ps) clocks the
+AXI4-Lite port and registers. It is divided from ``clk`` inside the block by
+a register that has no reset, toggles every ``clk`` cycle and never stops.
+Its phase comes from ``lite_phase``, which the backend's clock controller
+drives high in the ``clk`` cycle before each rising edge of its own
+``clk_lite``. The block registers ``lite_phase`` at its port and forces the
+divider low after a cycle in which the registered copy is high. With
+``lite_phase`` high in cycle ``n`` (the cycle after edge ``n``), the
+controller's ``clk_lite`` rises at edge ``n + 1`` and falls at edge ``n +
+2``; the registered copy is high in cycle ``n + 1``, so the divider falls at
+edge ``n + 2`` and rises at edge ``n + 3``, in step with the controller. From
+any start state the divider is in phase two ``clk`` cycles after the first
+``lite_phase`` pulse.
+
+Paths between ``clk`` and ``clk_lite`` are synchronous and timed in one core
+period. The AXI4-Lite ports are timed against ``clk_lite``.
+
+In scan shift (``scan_mode`` high) every register is clocked by ``clk``: a
+gate-level bypass replaces the divided clock, because the kit has no mux
+cell. ``scan_en`` opens every clock gate. Clock gates stop the blend lanes,
+the upscaler and the compressor while they are idle.
+
+The clock enters at the southwest corner. Its insertion delay is at most 350
+ps for ``clk`` and 420 ps for ``clk_lite``, counted from the ``clk`` port
+through the divider, and the skew over both clocks' leaves is at most 80 ps.
+The divider's own clock pin is tapped from the trunk ahead of balancing and is
+left out of the skew figure, because it is a clock source, not a leaf.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axil_aresetn`` the AXI4-Lite domain.
+Both are active low and asynchronous at the pins, and each passes a
+two-stage synchronizer on its own clock; inside, every reset is synchronous.
+Both clocks run through both resets. The divider has no reset.
+
+=================  =========================================================
+reset              minimum length, and what a reset of that domain alone does
+=================  =========================================================
+``rst_n``          4 ``clk`` cycles. Clears the queue, the pipelines, the
+                   written and pending state, the eviction, the AXI4 writer
+                   with its outstanding writes, the counters and the core
+                   copies of the settings. The core is idle until the next
+                   swap. The AXI4-Lite registers, and a pending swap request,
+                   keep their values.
+``s_axil_aresetn`` 4 ``clk_lite`` cycles (8 ``clk`` cycles). Clears the
+                   AXI4-Lite registers, the held low half of the map window
+                   and a pending swap request. The frame in flight is not
+                   touched, because the core works from the copies taken at
+                   the last swap.
+=================  =========================================================
+
+While the core domain is in reset, ``frag_ready``, ``m_axi_awvalid``,
+``m_axi_wvalid``, ``m_axi_bready`` and every AXI4-Lite ready and valid are
+low. While the AXI4-Lite domain is in reset, its readies and valids are low.
+A transfer accepted in the two cycles before a reset takes hold inside is
+lost with the reset. A response that a reset cuts off is never given.
+
+Scan
+----
+
+The flow replaces every register with a scan register and stitches eight
+chains by location, balanced within 10%, from ``scan_in[k]`` to
+``scan_out[k]``. No chain ends on a synchronizer's first stage. In ``func``
+mode ``scan_en`` and ``scan_mode`` are held low.
+
+B0 respin
+---------
+
+Stepping B0 is a metal-only change of the signed-off A0 database on spare
+cells. Two changes are designed in now.
+
+a. A0 gives eviction reads strict priority at every bank. B0 lets fragment
+   writes win once the input queue holds six or more quads: an eviction read
+   that needs a bank whose write buffer or bank-write stage holds a write then
+   waits a cycle. A0 already carries the eviction's accept signal, which
+   holds the read address, the pending-bit update and the data valid of a
+   refused read; in A0 it is driven high by a kept buffer, and B0 drives it
+   from at most 20 spare gates in the one-cycle grant.
+b. A sticky status flag, read at ``STATUS[6]``, is set when the eviction
+   handles a seam between regions two rates apart (full against quarter), and
+   cleared by ``rst_n``. ``STATUS[6]`` reads 0 in A0. B0 builds the flag
+   from one spare flop and at most 10 gates.
+
+Floorplan
+---------
+
+The core is sized from the first synthesis at 52% utilization (standard
+cells and macros over the core) in a 1.6:1 rectangle, wide side east to
+west. Data runs west to east::
+
+     north:  s_axil_*                 border rows and column         staging
+     +-----------------------------------------------------------------------+
+     | map0 map1  AXI4-Lite |              BR0 BR1 BR2 BR3 BC   | OS         |
+     | lookup               |                                   | packer     |
+     | port regs, queue,    |  T0 | T1    T2 | T3   upscaler     | AXI4       |
+     | blend lanes          |  (tile banks,      lanes           | writer     |
+     | west: frag_*         |   south edge)                     | compressor |
+     +-----------------------------------------------------------------------+
+       clk, lite_phase, resets (southwest corner)     south: scan_*
+
+The tile banks sit on the south edge west of centre as two mirrored pairs,
+each pair facing its own channel, with the grant logic between the pairs.
+The map banks are in the northwest corner, the border memories along the
+north edge over the upscaler, and the staging SRAM in the northeast corner
+with its pins toward the east edge. Macros sit flush with the core edges in
+R0, MY, MX or R180, and none lies within 30 um of the clock entry.
+
+The macros add up to 11,750 um2:
+
+==================  =====  ==============  ==========
+macro               count  size (um)       area (um2)
+==================  =====  ==============  ==========
+fakeram_256x128     4      16.72 x 84.0    5,618
+fakeram_256x64      6      16.72 x 42.0    4,213
+fakeram7_128x64     1      16.72 x 21.6    361
+fakeram7_64x256     1      33.25 x 46.8    1,556
+==================  =====  ==============  ==========
+
+Every macro is single-ported with its pins on its left edge on M4, a 218 ps
+clock-to-output and a typical-only timing view, so timing figures that rest
+on it are estimates. Each sits behind a wrapper of its own.
+
+Timing budget
+-------------
+
+At 943 ps, with 30 ps of setup uncertainty and 5% derates, a register-to-
+register path has about 840 ps for logic and wire. Port budgets count from
+the mean clock arrival at the port registers, so every port has a register
+placed at its pin.
+
+=========================  ===========  ============  =================
+edge                       input delay  output delay  left inside
+=========================  ===========  ============  =================
+west, ``frag_*``           380 ps       420 ps        520 / 480 ps
+east, ``m_axi_*``          470 ps       470 ps        430 / 430 ps
+north, ``s_axil_*``        1,000 ps     1,000 ps      about 840 ps each
+south, ``scan_*``          380 ps       420 ps        520 / 480 ps
+``lite_phase``             380 ps                     520 ps
+=========================  ===========  ============  =================
+
+The north budget is against the 1886 ps ``clk_lite`` period. In ``shift``
+every port has 3 ns each way at 10 ns.
