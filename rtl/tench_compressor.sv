@@ -1,0 +1,142 @@
+// Front half of the block coder. A 4x4 block is taken into the input
+// register, then every channel of pixels 1 to 15 is subtracted from pixel 0
+// and the two's complement width of each channel is found. The deltas, the
+// widths and the raw pixels go on to the packer. The datapath registers run
+// on a gated clock that stops while no block is held.
+module tench_compressor (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         blk_valid,
+  output logic         blk_ready,
+  input  logic [511:0] blk_pixels,
+  input  logic [39:0]  blk_addr,
+  input  logic [7:0]   blk_index,
+  input  logic         blk_region_last,
+  input  logic [39:0]  blk_meta_addr,
+
+  output logic         cb_valid,
+  input  logic         cb_ready,
+  output logic [511:0] cb_pixels,
+  output logic [539:0] cb_delta,
+  output logic [15:0]  cb_width,
+  output logic [39:6]  cb_addr,
+  output logic [7:0]   cb_index,
+  output logic         cb_region_last,
+  output logic [39:5]  cb_meta_addr
+);
+
+  logic         input_valid;
+  logic         input_ready;
+  logic [511:0] input_pixels;
+  logic [39:6]  input_addr;
+  logic [7:0]   input_index;
+  logic         input_region_last;
+  logic [39:5]  input_meta_addr;
+
+  logic         delta_ready;
+  logic [539:0] delta;
+  logic [15:0]  width;
+
+  logic         datapath_enable;
+  logic         datapath_clk;
+
+  // Clock gate
+  assign datapath_enable = blk_valid || input_valid || cb_valid;
+
+  tench_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // Stage control
+  assign delta_ready = !cb_valid || cb_ready;
+  assign input_ready = !input_valid || delta_ready;
+  assign blk_ready = input_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+      cb_valid <= 1'b0;
+    end else begin
+      if (input_ready) begin
+        input_valid <= blk_valid;
+      end
+      if (delta_ready) begin
+        cb_valid <= input_valid;
+      end
+    end
+  end
+
+  // Input register
+  always_ff @(posedge datapath_clk) begin
+    if (blk_valid && input_ready) begin
+      input_pixels <= blk_pixels;
+      input_addr <= blk_addr[39:6];
+      input_index <= blk_index;
+      input_region_last <= blk_region_last;
+      input_meta_addr <= blk_meta_addr[39:5];
+    end
+  end
+
+  // Deltas against pixel 0
+  for (genvar k = 1; k < 16; k++) begin : g_pixel
+    for (genvar c = 0; c < 4; c++) begin : g_channel
+      assign delta[36*(k-1)+9*c +: 9] = {1'b0, input_pixels[32*k+8*c +: 8]} - {1'b0, input_pixels[8*c +: 8]};
+    end
+  end
+
+  // Channel widths
+  // A delta needs one bit more than the highest bit in which it differs from
+  // its own sign, so the bits are ORed over the block before one priority
+  // encode per channel.
+  for (genvar c = 0; c < 4; c++) begin : g_width
+    logic [7:0] magnitude;
+    logic       nonzero;
+    logic [3:0] channel_width;
+
+    always_comb begin
+      magnitude = 8'd0;
+      nonzero = 1'b0;
+      for (int k = 1; k < 16; k++) begin
+        magnitude = magnitude | (delta[36*(k-1)+9*c +: 8] ^ {8{delta[36*(k-1)+9*c+8]}});
+        nonzero = nonzero | (|delta[36*(k-1)+9*c +: 9]);
+      end
+    end
+
+    always_comb begin
+      channel_width = 4'd0;
+      if (nonzero) begin
+        channel_width = 4'd1;
+        for (int b = 0; b < 8; b++) begin
+          if (magnitude[b]) begin
+            channel_width = 4'(b + 2);
+          end
+        end
+      end
+    end
+
+    assign width[4*c +: 4] = channel_width;
+  end
+
+  // Delta register
+  always_ff @(posedge datapath_clk) begin
+    if (input_valid && delta_ready) begin
+      cb_pixels <= input_pixels;
+      cb_delta <= delta;
+      cb_width <= width;
+      cb_addr <= input_addr;
+      cb_index <= input_index;
+      cb_region_last <= input_region_last;
+      cb_meta_addr <= input_meta_addr;
+    end
+  end
+
+  // Slot and metadata addresses are aligned to their sizes
+  a_block_aligned : assert property (@(posedge clk) disable iff (rst)
+    blk_valid |-> blk_addr[5:0] == 6'd0 && blk_meta_addr[4:0] == 5'd0);
+
+endmodule
