@@ -1,0 +1,249 @@
+// AXI4 write master for coded blocks. Each block from the packer becomes one
+// write (one beat when coded, two when raw), and after a region's last block
+// the region's metadata word follows as a one-beat write. Addresses wait in
+// a queue in front of the AW port register while the beats go through the W
+// buffer on their own, and at most 16 writes are outstanding.
+module tench_axi_writer (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         pk_valid,
+  output logic         pk_ready,
+  input  logic [255:0] pk_beat0,
+  input  logic [255:0] pk_beat1,
+  input  logic         pk_coded,
+  input  logic [39:6]  pk_addr,
+  input  logic [7:0]   pk_index,
+  input  logic         pk_region_last,
+  input  logic [39:5]  pk_meta_addr,
+
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+  output logic [39:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic [2:0]   m_axi_awsize,
+  output logic [1:0]   m_axi_awburst,
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready,
+  output logic [255:0] m_axi_wdata,
+  output logic [31:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+  input  logic         m_axi_bvalid,
+  output logic         m_axi_bready,
+  input  logic [1:0]   m_axi_bresp,
+
+  output logic         count_bresp
+);
+
+  localparam int QUEUE_DEPTH = 16;
+  localparam int OUTSTANDING_LIMIT = 16;
+
+  typedef enum logic [1:0] {
+    BEAT_FIRST,
+    BEAT_SECOND,
+    BEAT_META
+  } beat_t;
+
+  beat_t        beat_state;
+  beat_t        beat_next;
+  logic         beat_valid;
+  logic         beat_ready;
+  logic         beat_emit;
+  logic [255:0] beat_data;
+  logic         beat_last;
+  logic [255:0] metadata;
+
+  logic         queue_push;
+  logic         queue_pop;
+  logic [39:5]  queue_push_addr;
+  logic         queue_push_long;
+  logic [39:5]  queue_addr [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_long;
+  logic [3:0]   queue_write_pointer;
+  logic [3:0]   queue_read_pointer;
+  logic [4:0]   queue_count;
+  logic         queue_space;
+
+  logic [39:5]  aw_addr;
+  logic         aw_long;
+  logic [4:0]   outstanding;
+  logic         response_seen;
+  logic         response_error;
+
+  // Beat sequence of a block
+  always_comb begin
+    beat_data = pk_beat0;
+    beat_last = pk_coded;
+    case (beat_state)
+      BEAT_SECOND: begin
+        beat_data = pk_beat1;
+        beat_last = 1'b1;
+      end
+      BEAT_META: begin
+        beat_data = metadata;
+        beat_last = 1'b1;
+      end
+      default: begin
+        beat_data = pk_beat0;
+        beat_last = pk_coded;
+      end
+    endcase
+  end
+
+  always_comb begin
+    beat_next = BEAT_FIRST;
+    case (beat_state)
+      BEAT_FIRST: begin
+        if (!pk_coded) begin
+          beat_next = BEAT_SECOND;
+        end else if (pk_region_last) begin
+          beat_next = BEAT_META;
+        end
+      end
+      BEAT_SECOND: begin
+        if (pk_region_last) begin
+          beat_next = BEAT_META;
+        end
+      end
+      default: begin
+        beat_next = BEAT_FIRST;
+      end
+    endcase
+  end
+
+  // The first beat of every write also needs a free address slot
+  assign beat_valid = pk_valid && (beat_state == BEAT_SECOND || queue_space);
+  assign beat_emit = beat_valid && beat_ready;
+  assign pk_ready = beat_emit && beat_next == BEAT_FIRST;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_state <= BEAT_FIRST;
+    end else if (beat_emit) begin
+      beat_state <= beat_next;
+    end
+  end
+
+  // Metadata word
+  // Every block of a region writes its own bit before the region's word goes
+  // out, so the word needs no clear between regions.
+  always_ff @(posedge clk) begin
+    if (beat_emit && beat_state == BEAT_FIRST) begin
+      metadata[pk_index] <= pk_coded;
+    end
+  end
+
+  // W buffer
+  tench_output_staging u_staging (
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (beat_valid),
+    .in_ready     (beat_ready),
+    .in_data      (beat_data),
+    .in_last      (beat_last),
+    .m_axi_wvalid (m_axi_wvalid),
+    .m_axi_wready (m_axi_wready),
+    .m_axi_wdata  (m_axi_wdata),
+    .m_axi_wlast  (m_axi_wlast)
+  );
+
+  // Address queue
+  assign queue_push = beat_emit && beat_state != BEAT_SECOND;
+  assign queue_push_addr = beat_state == BEAT_META ? pk_meta_addr : {pk_addr, 1'b0};
+  assign queue_push_long = beat_state == BEAT_FIRST && !pk_coded;
+  assign queue_space = queue_count != 5'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_addr[queue_write_pointer] <= queue_push_addr;
+      queue_long[queue_write_pointer] <= queue_push_long;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write_pointer <= 4'd0;
+      queue_read_pointer <= 4'd0;
+      queue_count <= 5'd0;
+    end else begin
+      if (queue_push) begin
+        queue_write_pointer <= queue_write_pointer + 4'd1;
+      end
+      if (queue_pop) begin
+        queue_read_pointer <= queue_read_pointer + 4'd1;
+      end
+      if (queue_push && !queue_pop) begin
+        queue_count <= queue_count + 5'd1;
+      end else if (queue_pop && !queue_push) begin
+        queue_count <= queue_count - 5'd1;
+      end
+    end
+  end
+
+  // AW port register
+  // A write counts as outstanding from the cycle it is offered on AW, so the
+  // limit also holds for the one that waits for AWREADY.
+  assign queue_pop = (!m_axi_awvalid || m_axi_awready) && queue_count != 5'd0 && outstanding != 5'(OUTSTANDING_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_awvalid <= 1'b0;
+    end else if (!m_axi_awvalid || m_axi_awready) begin
+      m_axi_awvalid <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      aw_addr <= queue_addr[queue_read_pointer];
+      aw_long <= queue_long[queue_read_pointer];
+    end
+  end
+
+  assign m_axi_awaddr = {aw_addr, 5'd0};
+  assign m_axi_awlen = {7'd0, aw_long};
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'd1;
+  assign m_axi_wstrb = '1;
+
+  // B channel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_bready <= 1'b0;
+      response_seen <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      response_seen <= m_axi_bvalid && m_axi_bready;
+      response_error <= m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00;
+    end
+  end
+
+  assign count_bresp = response_error;
+
+  // Outstanding writes
+  // A response with nothing outstanding can only belong to a write cut off by
+  // reset, so it is ignored rather than let the count wrap.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= 5'd0;
+    end else begin
+      if (queue_pop && !(response_seen && outstanding != 5'd0)) begin
+        outstanding <= outstanding + 5'd1;
+      end else if (!queue_pop && response_seen && outstanding != 5'd0) begin
+        outstanding <= outstanding - 5'd1;
+      end
+    end
+  end
+
+  // AXI4 AW rules and the outstanding limit
+  a_aw_stable : assert property (@(posedge clk) disable iff (rst)
+    m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr) && $stable(m_axi_awlen));
+
+  a_outstanding_limit : assert property (@(posedge clk) disable iff (rst)
+    outstanding <= 5'(OUTSTANDING_LIMIT));
+
+  a_queue_bound : assert property (@(posedge clk) disable iff (rst)
+    queue_count <= 5'(QUEUE_DEPTH));
+
+endmodule
