@@ -35,7 +35,9 @@ module tench_axi_writer (
   output logic         count_bresp
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  // One address more than the outstanding limit lets raw blocks fill the W
+  // buffer (64 staged beats and two in the bypass) while 16 writes wait.
+  localparam int QUEUE_DEPTH = 17;
   localparam int OUTSTANDING_LIMIT = 16;
 
   typedef enum logic [1:0] {
@@ -59,8 +61,8 @@ module tench_axi_writer (
   logic         queue_push_long;
   logic [39:5]  queue_addr [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_long;
-  logic [3:0]   queue_write_pointer;
-  logic [3:0]   queue_read_pointer;
+  logic [4:0]   queue_write_pointer;
+  logic [4:0]   queue_read_pointer;
   logic [4:0]   queue_count;
   logic         queue_space;
 
@@ -162,15 +164,15 @@ module tench_axi_writer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write_pointer <= 4'd0;
-      queue_read_pointer <= 4'd0;
+      queue_write_pointer <= 5'd0;
+      queue_read_pointer <= 5'd0;
       queue_count <= 5'd0;
     end else begin
       if (queue_push) begin
-        queue_write_pointer <= queue_write_pointer + 4'd1;
+        queue_write_pointer <= queue_write_pointer == 5'(QUEUE_DEPTH - 1) ? 5'd0 : queue_write_pointer + 5'd1;
       end
       if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + 4'd1;
+        queue_read_pointer <= queue_read_pointer == 5'(QUEUE_DEPTH - 1) ? 5'd0 : queue_read_pointer + 5'd1;
       end
       if (queue_push && !queue_pop) begin
         queue_count <= queue_count + 5'd1;
