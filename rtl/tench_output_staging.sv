@@ -20,6 +20,7 @@ module tench_output_staging (
   localparam int DEPTH = 64;
 
   logic         skid_valid;
+  logic         skid_held;
   logic [255:0] skid_data;
   logic         skid_last;
 
@@ -45,8 +46,11 @@ module tench_output_staging (
   assign pop = m_axi_wvalid && m_axi_wready;
 
   // Source of the next beat
+  // The SRAM is written only once the skid has been full for a whole cycle.
+  // A write blocks the read port for that cycle, and doing it after a single
+  // cycle of W back-pressure would cost a bubble on W as the drain restarts.
   assign bypass_open = stored == 7'd0 && !read_pending && !skid_valid;
-  assign sram_open = skid_valid && stored != 7'(DEPTH);
+  assign sram_open = skid_valid && skid_held && stored != 7'(DEPTH);
   assign in_ready = bypass_open || sram_open;
   assign to_bypass = in_valid && bypass_open;
   assign to_sram = in_valid && sram_open;
@@ -115,7 +119,9 @@ module tench_output_staging (
     if (rst) begin
       m_axi_wvalid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_held <= 1'b0;
     end else begin
+      skid_held <= skid_valid && !pop;
       if (!m_axi_wvalid || pop) begin
         m_axi_wvalid <= skid_valid || arrive;
       end
