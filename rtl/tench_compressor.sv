@@ -1,8 +1,9 @@
 // Front half of the block coder. A 4x4 block is taken into the input
 // register, then every channel of pixels 1 to 15 is subtracted from pixel 0
-// and the two's complement width of each channel is found. The deltas, the
-// widths and the raw pixels go on to the packer. The datapath registers run
-// on a gated clock that stops while no block is held.
+// and the two's complement width of each channel is found. The base pixel,
+// the deltas and the widths go on to the packer. Each stage's datapath
+// register sits behind its own clock gate, opened only in a cycle that loads
+// it, so the registers need no hold multiplexers.
 module tench_compressor (
   input  logic         clk,
   input  logic         rst,
@@ -18,7 +19,7 @@ module tench_compressor (
 
   output logic         cb_valid,
   input  logic         cb_ready,
-  output logic [511:0] cb_pixels,
+  output logic [31:0]  cb_base,
   output logic [539:0] cb_delta,
   output logic [15:0]  cb_width,
   output logic [39:6]  cb_addr,
@@ -39,18 +40,10 @@ module tench_compressor (
   logic [539:0] delta;
   logic [15:0]  width;
 
-  logic         datapath_enable;
-  logic         datapath_clk;
-
-  // Clock gate
-  assign datapath_enable = blk_valid || input_valid || cb_valid;
-
-  tench_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (datapath_enable),
-    .test_enable (scan_en),
-    .gated_clk   (datapath_clk)
-  );
+  logic         input_load;
+  logic         input_clk;
+  logic         delta_load;
+  logic         delta_clk;
 
   // Stage control
   assign delta_ready = !cb_valid || cb_ready;
@@ -72,14 +65,21 @@ module tench_compressor (
   end
 
   // Input register
-  always_ff @(posedge datapath_clk) begin
-    if (blk_valid && input_ready) begin
-      input_pixels <= blk_pixels;
-      input_addr <= blk_addr[39:6];
-      input_index <= blk_index;
-      input_region_last <= blk_region_last;
-      input_meta_addr <= blk_meta_addr[39:5];
-    end
+  assign input_load = blk_valid && input_ready;
+
+  tench_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_pixels <= blk_pixels;
+    input_addr <= blk_addr[39:6];
+    input_index <= blk_index;
+    input_region_last <= blk_region_last;
+    input_meta_addr <= blk_meta_addr[39:5];
   end
 
   // Deltas against pixel 0
@@ -123,16 +123,23 @@ module tench_compressor (
   end
 
   // Delta register
-  always_ff @(posedge datapath_clk) begin
-    if (input_valid && delta_ready) begin
-      cb_pixels <= input_pixels;
-      cb_delta <= delta;
-      cb_width <= width;
-      cb_addr <= input_addr;
-      cb_index <= input_index;
-      cb_region_last <= input_region_last;
-      cb_meta_addr <= input_meta_addr;
-    end
+  assign delta_load = input_valid && delta_ready;
+
+  tench_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (delta_load),
+    .test_enable (scan_en),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    cb_base <= input_pixels[31:0];
+    cb_delta <= delta;
+    cb_width <= width;
+    cb_addr <= input_addr;
+    cb_index <= input_index;
+    cb_region_last <= input_region_last;
+    cb_meta_addr <= input_meta_addr;
   end
 
   // Slot and metadata addresses are aligned to their sizes
