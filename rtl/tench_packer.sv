@@ -1,8 +1,9 @@
 // Back half of the block coder, in two shifter stages. The field stage
-// concatenates each pixel's four masked deltas into one field of Wt bits and
-// decides between coded and raw. The beat stage places pixel k's field at bit
-// 48 + (k - 1) Wt with a one-hot selection by Wt on every output bit, which
-// is far cheaper than a barrel shifter per pixel.
+// concatenates each pixel's four masked deltas into one field of Wt bits,
+// decides between coded and raw, and registers either the fields or the raw
+// pixels (rebuilt from the base and the deltas) in one payload register. The
+// placement stage, which feeds the W buffer directly, puts pixel k's field at
+// bit 48 + (k - 1) Wt with a one-hot selection by Wt on every output bit.
 module tench_packer (
   input  logic         clk,
   input  logic         rst,
@@ -10,7 +11,7 @@ module tench_packer (
 
   input  logic         cb_valid,
   output logic         cb_ready,
-  input  logic [511:0] cb_pixels,
+  input  logic [31:0]  cb_base,
   input  logic [539:0] cb_delta,
   input  logic [15:0]  cb_width,
   input  logic [39:6]  cb_addr,
@@ -30,10 +31,11 @@ module tench_packer (
 );
 
   localparam int FIELD_BITS = 13;
+  localparam int FIELDS_BITS = 15 * FIELD_BITS;
 
-  logic         field_valid;
   logic         field_ready;
-  logic         beat_ready;
+  logic         field_load;
+  logic         field_clk;
 
   logic [4:0]   offset_green;
   logic [4:0]   offset_blue;
@@ -42,50 +44,26 @@ module tench_packer (
   logic         coded;
   logic [13:1]  total_select;
   logic [8:0]   channel_mask [4];
-  logic [194:0] fields;
+  logic [FIELDS_BITS-1:0] fields;
+  logic [479:0] raw;
+  logic [479:0] payload;
 
-  logic [194:0] field_fields;
-  logic [13:1]  field_select;
-  logic         field_coded;
+  logic [479:0] field_payload;
+  logic [31:0]  field_base;
   logic [15:0]  field_width;
-  logic [511:0] field_pixels;
-  logic [39:6]  field_addr;
-  logic [7:0]   field_index;
-  logic         field_region_last;
-  logic [39:5]  field_meta_addr;
-
+  logic [13:1]  field_select;
   logic [255:48] placed;
-  logic [255:0]  beat0;
-
-  logic         datapath_enable;
-  logic         datapath_clk;
-
-  // Clock gate
-  assign datapath_enable = cb_valid || field_valid || pk_valid;
-
-  tench_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (datapath_enable),
-    .test_enable (scan_en),
-    .gated_clk   (datapath_clk)
-  );
 
   // Stage control
-  assign beat_ready = !pk_valid || pk_ready;
-  assign field_ready = !field_valid || beat_ready;
+  assign field_ready = !pk_valid || pk_ready;
   assign cb_ready = field_ready;
+  assign field_load = cb_valid && field_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      field_valid <= 1'b0;
       pk_valid <= 1'b0;
-    end else begin
-      if (field_ready) begin
-        field_valid <= cb_valid;
-      end
-      if (beat_ready) begin
-        pk_valid <= field_valid;
-      end
+    end else if (field_ready) begin
+      pk_valid <= cb_valid;
     end
   end
 
@@ -120,19 +98,34 @@ module tench_packer (
     assign fields[FIELD_BITS*(k-1) +: FIELD_BITS] = red | (green << offset_green) | (blue << offset_blue) | (alpha << offset_alpha);
   end
 
-  // Field register
-  always_ff @(posedge datapath_clk) begin
-    if (cb_valid && field_ready) begin
-      field_fields <= fields;
-      field_select <= total_select;
-      field_coded <= coded;
-      field_width <= cb_width;
-      field_pixels <= cb_pixels;
-      field_addr <= cb_addr;
-      field_index <= cb_index;
-      field_region_last <= cb_region_last;
-      field_meta_addr <= cb_meta_addr;
+  // Raw pixels from base and deltas
+  for (genvar k = 1; k < 16; k++) begin : g_raw
+    for (genvar c = 0; c < 4; c++) begin : g_channel
+      assign raw[32*(k-1)+8*c +: 8] = cb_base[8*c +: 8] + cb_delta[36*(k-1)+9*c +: 8];
     end
+  end
+
+  assign payload[FIELDS_BITS-1:0] = coded ? fields : raw[FIELDS_BITS-1:0];
+  assign payload[479:FIELDS_BITS] = raw[479:FIELDS_BITS];
+
+  // Field register
+  tench_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    field_payload <= payload;
+    field_base <= cb_base;
+    field_width <= cb_width;
+    field_select <= total_select;
+    pk_coded <= coded;
+    pk_addr <= cb_addr;
+    pk_index <= cb_index;
+    pk_region_last <= cb_region_last;
+    pk_meta_addr <= cb_meta_addr;
   end
 
   // Field placement
@@ -140,30 +133,18 @@ module tench_packer (
   // passes its pixels, and Wt = 0 leaves the bits clear.
   always_comb begin
     for (int b = 48; b < 256; b++) begin
-      placed[b] = !field_coded && field_pixels[b];
+      placed[b] = !pk_coded && field_payload[b-32];
       for (int t = 1; t <= 13; t++) begin
         if (b - 48 < 15 * t) begin
-          placed[b] = placed[b] | (field_select[t] && field_fields[FIELD_BITS*((b-48)/t) + (b-48)%t]);
+          placed[b] = placed[b] | (field_select[t] && field_payload[FIELD_BITS*((b-48)/t) + (b-48)%t]);
         end
       end
     end
   end
 
-  assign beat0[31:0] = field_pixels[31:0];
-  assign beat0[47:32] = field_coded ? field_width : field_pixels[47:32];
-  assign beat0[255:48] = placed;
-
-  // Beat register
-  always_ff @(posedge datapath_clk) begin
-    if (field_valid && beat_ready) begin
-      pk_beat0 <= beat0;
-      pk_beat1 <= field_pixels[511:256];
-      pk_coded <= field_coded;
-      pk_addr <= field_addr;
-      pk_index <= field_index;
-      pk_region_last <= field_region_last;
-      pk_meta_addr <= field_meta_addr;
-    end
-  end
+  assign pk_beat0[31:0] = field_base;
+  assign pk_beat0[47:32] = pk_coded ? field_width : field_payload[15:0];
+  assign pk_beat0[255:48] = placed;
+  assign pk_beat1 = field_payload[479:224];
 
 endmodule
