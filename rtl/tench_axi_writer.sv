@@ -64,11 +64,15 @@ module tench_axi_writer (
   logic [4:0]   queue_write_pointer;
   logic [4:0]   queue_read_pointer;
   logic [4:0]   queue_count;
+  logic [4:0]   queue_count_next;
   logic         queue_space;
 
   logic [39:5]  aw_addr;
   logic         aw_long;
   logic [4:0]   outstanding;
+  logic [4:0]   outstanding_next;
+  logic         response_counted;
+  logic         aw_allowed;
   logic         response_seen;
   logic         response_error;
 
@@ -166,7 +170,6 @@ module tench_axi_writer (
     if (rst) begin
       queue_write_pointer <= 5'd0;
       queue_read_pointer <= 5'd0;
-      queue_count <= 5'd0;
     end else begin
       if (queue_push) begin
         queue_write_pointer <= queue_write_pointer == 5'(QUEUE_DEPTH - 1) ? 5'd0 : queue_write_pointer + 5'd1;
@@ -174,24 +177,30 @@ module tench_axi_writer (
       if (queue_pop) begin
         queue_read_pointer <= queue_read_pointer == 5'(QUEUE_DEPTH - 1) ? 5'd0 : queue_read_pointer + 5'd1;
       end
-      if (queue_push && !queue_pop) begin
-        queue_count <= queue_count + 5'd1;
-      end else if (queue_pop && !queue_push) begin
-        queue_count <= queue_count - 5'd1;
-      end
+    end
+  end
+
+  always_comb begin
+    queue_count_next = queue_count;
+    if (queue_push && !queue_pop) begin
+      queue_count_next = queue_count + 5'd1;
+    end else if (queue_pop && !queue_push) begin
+      queue_count_next = queue_count - 5'd1;
     end
   end
 
   // AW port register
   // A write counts as outstanding from the cycle it is offered on AW, so the
-  // limit also holds for the one that waits for AWREADY.
-  assign queue_pop = (!m_axi_awvalid || m_axi_awready) && queue_count != 5'd0 && outstanding != 5'(OUTSTANDING_LIMIT);
+  // limit also holds for the one that waits for AWREADY. Whether the next
+  // address may go is registered, which leaves only two gates between
+  // m_axi_awready and the load of the port register.
+  assign queue_pop = (!m_axi_awvalid || m_axi_awready) && aw_allowed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axi_awvalid <= 1'b0;
     end else if (!m_axi_awvalid || m_axi_awready) begin
-      m_axi_awvalid <= queue_pop;
+      m_axi_awvalid <= aw_allowed;
     end
   end
 
@@ -226,15 +235,26 @@ module tench_axi_writer (
   // Outstanding writes
   // A response with nothing outstanding can only belong to a write cut off by
   // reset, so it is ignored rather than let the count wrap.
+  assign response_counted = response_seen && outstanding != 5'd0;
+
+  always_comb begin
+    outstanding_next = outstanding;
+    if (queue_pop && !response_counted) begin
+      outstanding_next = outstanding + 5'd1;
+    end else if (!queue_pop && response_counted) begin
+      outstanding_next = outstanding - 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      queue_count <= 5'd0;
       outstanding <= 5'd0;
+      aw_allowed <= 1'b0;
     end else begin
-      if (queue_pop && !(response_seen && outstanding != 5'd0)) begin
-        outstanding <= outstanding + 5'd1;
-      end else if (!queue_pop && response_seen && outstanding != 5'd0) begin
-        outstanding <= outstanding - 5'd1;
-      end
+      queue_count <= queue_count_next;
+      outstanding <= outstanding_next;
+      aw_allowed <= queue_count_next != 5'd0 && outstanding_next != 5'(OUTSTANDING_LIMIT);
     end
   end
 
