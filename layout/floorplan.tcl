@@ -1,0 +1,241 @@
+# Floorplan: core outline, macros, channels and pins
+
+source [file dirname [info script]]/platform.tcl
+read_verilog $::env(NETLIST)
+link_design tench_rop
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+# Netlist area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core outline
+# Cells and macros fill 52% of a 1.6:1 core. The height is a multiple of
+# 2.16 um, which holds whole rows (0.27 um) and puts the M4 pins of a macro
+# flush with the north edge on the M4 tracks (0.048 um). The margins round
+# the core are in the same ratio, so that the die outline is 1.6:1 too.
+set target_utilization 0.52
+set aspect_ratio 1.6
+set site_width 0.054
+set height_step 2.16
+set margin_y 2.16
+set margin_x [expr {$aspect_ratio * $margin_y}]
+set core_area_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {$height_step * round(sqrt($core_area_target / $aspect_ratio) / $height_step)}]
+set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+# Macros by master and hierarchy
+proc by_name {a b} { return [string compare [$a getName] [$b getName]] }
+proc macros_of {master_name {pattern *}} {
+  set found {}
+  foreach inst $::macros {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command by_name $found]
+}
+set tile_banks [macros_of fakeram_256x128 *tile_store*]
+set map_banks [macros_of fakeram_256x64 *map_store*]
+set border_rows {}
+foreach inst [macros_of fakeram_256x64] {
+  if {[lsearch -exact $map_banks $inst] < 0} {
+    lappend border_rows $inst
+  }
+}
+set border_column [lindex [macros_of fakeram7_128x64] 0]
+set staging [lindex [macros_of fakeram7_64x256] 0]
+if {[llength $tile_banks] != 4 || [llength $map_banks] != 2 || [llength $border_rows] != 4 ||
+    [llength [macros_of fakeram7_128x64]] != 1 || [llength [macros_of fakeram7_64x256]] != 1 ||
+    [llength $macros] != 12} {
+  error "floorplan: expected 4 tile banks, 2 map banks, 4 border rows, 1 border column and 1 staging SRAM"
+}
+
+proc width_of {inst} { return [um [[$inst getMaster] getWidth]] }
+proc height_of {inst} { return [um [[$inst getMaster] getHeight]] }
+proc on_sites {x} { return [expr {$::core_left + $::site_width * round(($x - $::core_left) / $::site_width)}] }
+
+# Placing a macro
+# The location is the lower left corner of the turned macro. R0 has the pins
+# on the west edge and MY on the east edge. Macros are fixed, so that no
+# later step moves them.
+proc place_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Tile banks on the south edge
+# Two pairs, T0 MY and T1 R0 about one channel and T2 MY and T3 R0 about the
+# other, so that each pair's pins face its own channel. The bank arbiter
+# sits in the gap between the pairs, and the blend lanes west of T0. The
+# first bank starts well clear of the clock entry at the southwest corner.
+set tile_channel 20.0
+set pair_gap 12.0
+set clock_keepout 30.0
+set tile_width [width_of [lindex $tile_banks 0]]
+set x [on_sites [expr {$core_left + max($clock_keepout + 4.0, 0.16 * $core_width)}]]
+foreach inst $tile_banks orient {MY R0 MY R0} space [list $tile_channel $pair_gap $tile_channel 0] {
+  place_at $inst $x $core_bottom $orient
+  set x [on_sites [expr {$x + $tile_width + $space}]]
+}
+set tile_right $x
+set tile_top [expr {$core_bottom + [height_of [lindex $tile_banks 0]]}]
+
+# Staging SRAM in the northeast corner
+# Mirrored, so that its pins face a channel along the east edge that holds
+# the W registers beside the m_axi_w pins.
+set staging_channel 14.0
+set staging_x [on_sites [expr {$core_right - $staging_channel - [width_of $staging]}]]
+set staging_bottom [expr {$core_top - [height_of $staging]}]
+place_at $staging $staging_x $staging_bottom MY
+
+# Border memories along the north edge, over the upscaler
+# BR0 MY and BR1 R0 face one channel, BR2 MY and BR3 R0 the next; the
+# border column follows, its pins toward the gap west of the staging SRAM.
+set border_channel 8.0
+set back_gap 4.0
+set column_gap 10.0
+set row_width [width_of [lindex $border_rows 0]]
+set row_height [height_of [lindex $border_rows 0]]
+set column_x [on_sites [expr {$staging_x - $column_gap - [width_of $border_column]}]]
+place_at $border_column $column_x [expr {$core_top - [height_of $border_column]}] MY
+set x $column_x
+foreach inst [lreverse $border_rows] orient {R0 MY R0 MY} space [list $back_gap $border_channel $back_gap $border_channel] {
+  set x [on_sites [expr {$x - $space - $row_width}]]
+  place_at $inst $x [expr {$core_top - $row_height}] $orient
+}
+set border_left $x
+set border_bottom [expr {$core_top - $row_height}]
+
+# Map banks in the northwest corner, facing one channel
+set map_channel 10.0
+set map_width [width_of [lindex $map_banks 0]]
+set map_height [height_of [lindex $map_banks 0]]
+place_at [lindex $map_banks 0] $core_left [expr {$core_top - $map_height}] MY
+set map1_x [on_sites [expr {$core_left + $map_width + $map_channel}]]
+place_at [lindex $map_banks 1] $map1_x [expr {$core_top - $map_height}] R0
+set map_right [expr {$map1_x + $map_width}]
+
+# Room left between the macro groups
+# The AXI4-Lite pins need the gap on the north edge, the wiring from the
+# tile banks to the upscaler the one above the banks, and the upscaler the
+# room east of the banks, under the border column.
+set lite_gap [expr {$border_left - $map_right}]
+set upscaler_gap [expr {$border_bottom - $tile_top}]
+puts [format "floorplan: AXI4-Lite gap %.2f um on the north edge, %.2f um between tile banks and border rows" $lite_gap $upscaler_gap]
+if {$lite_gap < 8.0 || $upscaler_gap < 10.0 || $tile_right > $column_x} {
+  error "floorplan: the macro groups do not fit this core"
+}
+
+# Halos and channel mouths
+# A hard halo keeps cells off the macro edges for pin access. Soft
+# blockages at the open ends of the channels keep the placer from filling
+# the mouths that the channel wiring leaves through.
+set halo_x 1.5
+set halo_y 1.08
+foreach inst $macros {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo_x]}] [expr {[$box yMin] - [dbu $halo_y]}] \
+    [expr {[$box xMax] + [dbu $halo_x]}] [expr {[$box yMax] + [dbu $halo_y]}]
+}
+proc channel_mouth {left right edge outward} {
+  set inside 3.0
+  set outside 5.0
+  if {$outward > 0} {
+    set bottom [expr {$edge - $inside}]
+    set top [expr {$edge + $outside}]
+  } else {
+    set bottom [expr {$edge - $outside}]
+    set top [expr {$edge + $inside}]
+  }
+  set blockage [odb::dbBlockage_create $::block [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
+  $blockage setSoft
+}
+foreach pair {{0 1} {2 3}} {
+  set west [[lindex $tile_banks [lindex $pair 0]] getBBox]
+  set east [[lindex $tile_banks [lindex $pair 1]] getBBox]
+  channel_mouth [um [$west xMax]] [um [$east xMin]] $tile_top 1
+}
+foreach pair {{0 1} {2 3}} {
+  set west [[lindex $border_rows [lindex $pair 0]] getBBox]
+  set east [[lindex $border_rows [lindex $pair 1]] getBBox]
+  channel_mouth [um [$west xMax]] [um [$east xMin]] $border_bottom -1
+}
+channel_mouth [um [[[lindex $map_banks 0] getBBox] xMax]] $map1_x $border_bottom -1
+channel_mouth [expr {$staging_x + [width_of $staging]}] $core_right $staging_bottom -1
+
+# Rows clear of the macros
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 2.0
+
+# Pins by edge
+# Positions along an edge count from the die's lower left corner.
+proc ports_like {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name] && [lsearch -exact {s_axil_aresetn} $name] < 0} {
+      lappend names $name
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set corner_ports {clk lite_phase rst_n s_axil_aresetn}
+set_io_pin_constraint -pin_names $corner_ports -region bottom:1.5-8 -group -order
+set_io_pin_constraint -pin_names [ports_like frag_*] \
+  -region left:[expr {$core_bottom + 12.0}]-[expr {$core_top - $map_height - 3.0}] -group -order
+set_io_pin_constraint -pin_names [ports_like s_axil_*] \
+  -region top:[expr {$map_right + 1.5}]-[expr {$border_left - 1.5}] -group -order
+set_io_pin_constraint -pin_names [ports_like m_axi_w*] \
+  -region right:[expr {$staging_bottom - 10.0}]-[expr {$core_top - 1.0}] -group -order
+set_io_pin_constraint -pin_names [concat [ports_like m_axi_a*] [ports_like m_axi_b*]] \
+  -region right:[expr {$core_bottom + 4.0}]-[expr {$staging_bottom - 12.0}] -group -order
+set_io_pin_constraint -pin_names [ports_like scan_*] \
+  -region bottom:[expr {$tile_right + 6.0}]-[expr {$core_right - 6.0}] -group -order
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+
+# Report
+set report [open $::env(BUILD_DIR)/1_floorplan.rpt w]
+puts $report [format "cell_area_um2 %.3f" $cell_area]
+puts $report [format "macro_area_um2 %.3f" $macro_area]
+puts $report [format "core_um %.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
+puts $report [format "utilization_pct %.2f" [expr {100 * $utilization}]]
+puts $report [format "aspect_ratio %.4f" [expr {$core_width / $core_height}]]
+puts $report "routing_layers_signal M2 M7"
+foreach inst [lsort -command by_name $macros] {
+  set box [$inst getBBox]
+  puts $report [format "macro %s %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+close $report
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, ratio %.4f" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}] [expr {$core_width / $core_height}]]
+
+write_db $::env(BUILD_DIR)/1_floorplan.odb

@@ -1,0 +1,74 @@
+# ASAP7 technology, standard cells, SRAM macros and Liberty
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+set vt_flavors {R L SL}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
+
+# Technology and cells, or the previous stage's database
+if {[info exists input_database]} {
+  read_db $input_database
+} else {
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+}
+
+# Liberty by corner
+# A stage sets library_corners before sourcing this file to load more than
+# the slow corner. The SRAMs have one typical view, used at every corner.
+proc corner_liberty {corner} {
+  global lib_dir vt_flavors macro_masters
+  set process [dict get {slow SS fast FF} $corner]
+  set files {}
+  foreach vt $vt_flavors {
+    set tag ${vt}VT
+    lappend files $lib_dir/asap7sc7p5t_AO_${tag}_${process}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${tag}_${process}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${tag}_${process}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${process}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${tag}_${process}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+if {![info exists library_corners]} {
+  set library_corners {slow}
+}
+if {[llength $library_corners] == 1} {
+  foreach file [corner_liberty [lindex $library_corners 0]] {
+    read_liberty $file
+  }
+} else {
+  define_corners {*}$library_corners
+  foreach corner $library_corners {
+    foreach file [corner_liberty $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Cells kept out of synthesis repair and placement repair
+# Sub-unit drives route badly on ASAP7, DFFHQx4 has no scan twin, and scan
+# flops and clock gates are only placed on purpose.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
+
+# Wire values
+# The kit gives M8 and M9 no resistance, which stops the grid's drop
+# analysis, so they take the extraction rules' resistance and the
+# capacitance of M7.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
