@@ -1,0 +1,247 @@
+# Global placement, then the spare clusters
+
+set input_database $::env(BUILD_DIR)/3_taps_scan.odb
+source [file dirname [info script]]/platform.tcl
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc matching {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+proc in_macro {x y margin} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left - $margin && $x < $right + $margin && $y > $bottom - $margin && $y < $top + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# B0 change (a): queue counter and bank arbiter together
+# The occupancy counter and the arbiter's accept buffer and write counts
+# are held in a guide region in the gap between the two tile bank pairs,
+# where the grant logic is, so that the spares placed there reach both.
+set arbiter_cells [matching {*u_input_queue*queue_count* *u_tile_store*u_accept* *u_tile_store*write_count*}]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+set tile_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tile_boxes]
+set arbiter_left [expr {[um [[lindex $tile_boxes 1] xMax]] + 1.5}]
+set arbiter_right [expr {[um [[lindex $tile_boxes 2] xMin]] - 1.5}]
+set tile_top [um [[lindex $tile_boxes 0] yMax]]
+set arbiter_bottom [expr {$tile_top - 30.0}]
+set arbiter_top [expr {$tile_top + 8.0}]
+set arbiter_region [odb::dbRegion_create $block arbiter]
+$arbiter_region setRegionType INCLUSIVE
+odb::dbBox_create $arbiter_region [dbu $arbiter_left] [dbu $arbiter_bottom] [dbu $arbiter_right] [dbu $arbiter_top]
+set arbiter_group [odb::dbGroup_create $arbiter_region arbiter]
+foreach inst $arbiter_cells {
+  $arbiter_group addInst $inst
+}
+puts "place: [llength $arbiter_cells] cells of the queue counter and bank arbiter in the guide region"
+
+# Global placement
+# Timing-driven at the slow corner. The target density leaves the
+# channels and the gaps under the border rows room for their wiring.
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Spare clusters
+# One cluster holds each spare type and a tie cell that holds all of its
+# inputs low through routed wires (the flop's scan input waits for the
+# chains). Clusters sit on a square grid whose
+# pitch keeps every cell within 15 um of each type: a cluster is 4.6 um
+# wide, so its centre must be within 12.5 um of every cell.
+set spare_vt R
+set spare_types {INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 AO22x1 SDFHx1}
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [$block findNet scan_en]
+set cluster_count 0
+set cluster_centers {}
+
+proc spare_cluster {x y vt} {
+  global block db spare_types clock_net scan_enable cluster_count cluster_centers
+  set name spare_[incr cluster_count]
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$vt] ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_low]
+  [$tie findITerm L] connect $tie_net
+  set members [list $tie]
+  foreach type $spare_types {
+    set inst [odb::dbInst_create $block [$db findMaster ${type}_ASAP7_75t_$vt] ${name}_[string tolower $type]]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      switch [$mterm getName] {
+        CLK { $iterm connect $clock_net }
+        SE { $iterm connect $scan_enable }
+        SI { }
+        default { $iterm connect $tie_net }
+      }
+    }
+    lappend members $inst
+  }
+
+  # Side by side in one row, centred on the grid point
+  set width 0
+  foreach inst $members {
+    set width [expr {$width + [[$inst getMaster] getWidth]}]
+  }
+  set left [expr {[dbu $x] - $width / 2}]
+  foreach inst $members {
+    $inst setLocation $left [dbu $y]
+    $inst setPlacementStatus PLACED
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
+  }
+  lappend cluster_centers [list $x $y]
+  return $members
+}
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getName] ne $tap_master} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+
+set reach 12.5
+set pitch [expr {$reach * sqrt(2.0)}]
+set columns [expr {int(ceil(($core_right - $core_left) / $pitch))}]
+set rows [expr {int(ceil(($core_top - $core_bottom) / $pitch))}]
+set step_x [expr {($core_right - $core_left) / $columns}]
+set step_y [expr {($core_top - $core_bottom) / $rows}]
+set spares {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$core_left + ($column + 0.5) * $step_x}]
+    set y [expr {$core_bottom + ($row + 0.5) * $step_y}]
+    if {![in_macro $x $y 3.0]} {
+      lappend spares {*}[spare_cluster $x $y $spare_vt]
+    }
+  }
+}
+
+# Cells beside the macros that no grid cluster reaches get one of their own
+proc nearest_cluster {x y} {
+  set best 1e9
+  foreach center $::cluster_centers {
+    lassign $center cx cy
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_master || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [inst_center $inst] x y
+  if {[nearest_cluster $x $y] > $reach} {
+    lappend spares {*}[spare_cluster $x $y $spare_vt]
+  }
+}
+set grid_clusters $cluster_count
+
+# B0 design-in clusters
+# Change (a) needs up to 20 gates in the one-cycle grant, so three clusters
+# of the faster threshold go into the arbiter region. Change (b) needs a
+# flop and up to 10 gates between the upscaler's rate registers and the
+# AXI4-Lite read-data mux, so two clusters go beside each.
+set design_in {}
+set arbiter_x [expr {($arbiter_left + $arbiter_right) / 2}]
+foreach offset {-6.0 0.0 6.0} {
+  lappend design_in {*}[spare_cluster $arbiter_x [expr {$tile_top + $offset - 3.0}] L]
+}
+foreach patterns {{*u_upscaler*rate_*q*} {*u_axil_regs*rdata*}} {
+  set cells [matching $patterns]
+  if {[llength $cells] == 0} {
+    puts "place: no cells match $patterns, B0 clusters for them left out"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    lassign [inst_center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $cells]}]
+  set y [expr {$sum_y / [llength $cells]}]
+  foreach offset {-1.5 1.5} {
+    lappend design_in {*}[spare_cluster $x [expr {$y + $offset}] L]
+  }
+}
+set spares [concat $spares $design_in]
+foreach inst $design_in {
+  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L" && ![string match *_tie [$inst getName]]} {
+    $arbiter_group addInst $inst
+  }
+}
+
+# Spare gates keep their place and size through repair; spare flops stay
+# free, because the clock tree builder must take them as leaves.
+set spare_area 0.0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$master isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+global_connect
+
+set report [open $::env(BUILD_DIR)/4_place.rpt w]
+puts $report [format "cell_area_um2 %.3f" $cell_area]
+puts $report "spare_clusters $cluster_count"
+puts $report "spare_grid_clusters $grid_clusters"
+puts $report [format "spare_pitch_um %.3f %.3f" $step_x $step_y]
+puts $report [format "spare_area_um2 %.3f" $spare_area]
+puts $report [format "spare_area_pct %.2f" [expr {100 * $spare_area / $cell_area}]]
+close $report
+puts [format "place: %d spare clusters (%d on the grid), %.1f um2, %.2f%% of cell area" \
+  $cluster_count $grid_clusters $spare_area [expr {100 * $spare_area / $cell_area}]]
+
+write_db $::env(BUILD_DIR)/4_place.odb
