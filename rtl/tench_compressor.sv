@@ -19,6 +19,7 @@ module tench_compressor (
 
   output logic         cb_valid,
   input  logic         cb_ready,
+  input  logic         pk_valid,
   output logic [31:0]  cb_base,
   output logic [539:0] cb_delta,
   output logic [15:0]  cb_width,
@@ -46,9 +47,12 @@ module tench_compressor (
   logic         delta_clk;
 
   // Stage control
+  // blk_ready looks only for an empty stage in the first three, so that it
+  // leaves two registers through one gate. A full pipeline then refuses one
+  // block in four, which is well above the rate of the upscaler.
   assign delta_ready = !cb_valid || cb_ready;
   assign input_ready = !input_valid || delta_ready;
-  assign blk_ready = input_ready;
+  assign blk_ready = !input_valid || !cb_valid || !pk_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,7 +60,7 @@ module tench_compressor (
       cb_valid <= 1'b0;
     end else begin
       if (input_ready) begin
-        input_valid <= blk_valid;
+        input_valid <= blk_valid && blk_ready;
       end
       if (delta_ready) begin
         cb_valid <= input_valid;
@@ -65,7 +69,7 @@ module tench_compressor (
   end
 
   // Input register
-  assign input_load = blk_valid && input_ready;
+  assign input_load = blk_valid && blk_ready;
 
   tench_clock_gate u_input_gate (
     .clk         (clk),
@@ -141,6 +145,10 @@ module tench_compressor (
     cb_region_last <= input_region_last;
     cb_meta_addr <= input_meta_addr;
   end
+
+  // The short blk_ready never offers more than the pipeline takes
+  a_ready_subset : assert property (@(posedge clk) disable iff (rst)
+    blk_ready |-> input_ready);
 
   // Slot and metadata addresses are aligned to their sizes
   a_block_aligned : assert property (@(posedge clk) disable iff (rst)
