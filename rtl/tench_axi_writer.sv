@@ -65,12 +65,18 @@ module tench_axi_writer (
   logic [4:0]   queue_read_pointer;
   logic [4:0]   queue_count;
   logic [4:0]   queue_count_next;
+  logic [4:0]   queue_count_hold;
+  logic [4:0]   queue_count_taken;
   logic         queue_space;
 
   logic [39:5]  aw_addr;
   logic         aw_long;
   logic [4:0]   outstanding;
   logic [4:0]   outstanding_next;
+  logic [4:0]   outstanding_hold;
+  logic [4:0]   outstanding_taken;
+  logic         allowed_hold;
+  logic         allowed_taken;
   logic         response_counted;
   logic         aw_allowed;
   logic         response_seen;
@@ -180,14 +186,12 @@ module tench_axi_writer (
     end
   end
 
-  always_comb begin
-    queue_count_next = queue_count;
-    if (queue_push && !queue_pop) begin
-      queue_count_next = queue_count + 5'd1;
-    end else if (queue_pop && !queue_push) begin
-      queue_count_next = queue_count - 5'd1;
-    end
-  end
+  // Counts after this cycle, for either outcome on AW
+  // The values are formed from registers alone, and m_axi_awready only
+  // chooses between them at the end.
+  assign queue_count_hold = queue_count + {4'd0, queue_push};
+  assign queue_count_taken = queue_count_hold - 5'd1;
+  assign queue_count_next = queue_pop ? queue_count_taken : queue_count_hold;
 
   // AW port register
   // A write counts as outstanding from the cycle it is offered on AW, so the
@@ -204,8 +208,11 @@ module tench_axi_writer (
     end
   end
 
+  // The address is taken whenever the port register is free, also with
+  // nothing to send, because m_axi_awvalid then stays low anyway. This keeps
+  // the load enable down to m_axi_awready and m_axi_awvalid.
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (!m_axi_awvalid || m_axi_awready) begin
       aw_addr <= queue_addr[queue_read_pointer];
       aw_long <= queue_long[queue_read_pointer];
     end
@@ -237,14 +244,11 @@ module tench_axi_writer (
   // reset, so it is ignored rather than let the count wrap.
   assign response_counted = response_seen && outstanding != 5'd0;
 
-  always_comb begin
-    outstanding_next = outstanding;
-    if (queue_pop && !response_counted) begin
-      outstanding_next = outstanding + 5'd1;
-    end else if (!queue_pop && response_counted) begin
-      outstanding_next = outstanding - 5'd1;
-    end
-  end
+  assign outstanding_hold = outstanding - {4'd0, response_counted};
+  assign outstanding_taken = outstanding_hold + 5'd1;
+  assign outstanding_next = queue_pop ? outstanding_taken : outstanding_hold;
+  assign allowed_hold = queue_count_hold != 5'd0 && outstanding_hold != 5'(OUTSTANDING_LIMIT);
+  assign allowed_taken = queue_count_taken != 5'd0 && outstanding_taken != 5'(OUTSTANDING_LIMIT);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -254,7 +258,7 @@ module tench_axi_writer (
     end else begin
       queue_count <= queue_count_next;
       outstanding <= outstanding_next;
-      aw_allowed <= queue_count_next != 5'd0 && outstanding_next != 5'(OUTSTANDING_LIMIT);
+      aw_allowed <= queue_pop ? allowed_taken : allowed_hold;
     end
   end
 

@@ -145,7 +145,9 @@ module tench_output_staging (
         m_axi_wlast <= arrive_last;
       end
     end
-    if (!skid_valid && arrive && m_axi_wvalid && !pop) begin
+    // The skid register follows the arriving beat while it is empty, which
+    // keeps m_axi_wready out of its load enable.
+    if (!skid_valid) begin
       skid_data <= arrive_data;
       skid_last <= arrive_last;
     end
