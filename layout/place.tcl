@@ -82,9 +82,10 @@ global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -p
 # Spare clusters
 # One cluster holds each spare type and a tie cell that holds all of its
 # inputs low through routed wires (the flop's scan input waits for the
-# chains). Clusters sit on a square grid whose
-# pitch keeps every cell within 15 um of each type: a cluster is 4.6 um
-# wide, so its centre must be within 12.5 um of every cell.
+# chains). Clusters sit on a square grid whose pitch keeps every cell within
+# 15 um of each type: a cluster spans about 2.5 um in two rows, and
+# legalization moves it by up to a micron, so its centre must be within
+# 13 um of every cell.
 set spare_vt R
 set spare_types {INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 AO22x1 SDFHx1}
 set clock_net [[$block findBTerm clk] getNet]
@@ -116,16 +117,22 @@ proc spare_cluster {x y vt} {
     lappend members $inst
   }
 
-  # Side by side in one row, centred on the grid point
-  set width 0
-  foreach inst $members {
-    set width [expr {$width + [[$inst getMaster] getWidth]}]
-  }
-  set left [expr {[dbu $x] - $width / 2}]
-  foreach inst $members {
-    $inst setLocation $left [dbu $y]
-    $inst setPlacementStatus PLACED
-    set left [expr {$left + [[$inst getMaster] getWidth]}]
+  # Two rows of about 2.3 um, centred on the grid point
+  set rows [list [lrange $members 0 6] [lrange $members 7 end]]
+  set row_height [[[lindex $members 0] getMaster] getHeight]
+  set bottom [expr {[dbu $y] - $row_height}]
+  foreach row $rows {
+    set width 0
+    foreach inst $row {
+      set width [expr {$width + [[$inst getMaster] getWidth]}]
+    }
+    set left [expr {[dbu $x] - $width / 2}]
+    foreach inst $row {
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus PLACED
+      set left [expr {$left + [[$inst getMaster] getWidth]}]
+    }
+    set bottom [expr {$bottom + $row_height}]
   }
   lappend cluster_centers [list $x $y]
   return $members
@@ -139,7 +146,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set reach 12.5
+set reach 13.0
 set pitch [expr {$reach * sqrt(2.0)}]
 set columns [expr {int(ceil(($core_right - $core_left) / $pitch))}]
 set rows [expr {int(ceil(($core_top - $core_bottom) / $pitch))}]

@@ -3,13 +3,17 @@
 
 import argparse
 import math
+import os
 import re
 
 from layout_reader import Layout, area, center, fail
 
 parser = argparse.ArgumentParser()
-parser.add_argument("def_file", help="placed DEF")
-parser.add_argument("floorplan_report", help="the floorplan stage's report")
+build = os.environ.get("BUILD_DIR", "build/layout")
+parser.add_argument("def_file", nargs="?", default=os.environ.get("PLACED_DEF", os.path.join(build, "5_placed.def")),
+                    help="placed DEF")
+parser.add_argument("floorplan_report", nargs="?", default=os.path.join(build, "1_floorplan.rpt"),
+                    help="the floorplan stage's report")
 args = parser.parse_args()
 
 layout = Layout(args.def_file)
