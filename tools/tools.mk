@@ -1,0 +1,44 @@
+# Tool commands for the Makefile: synthesis, layout, equivalence, simulation
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
+
+# synthesis
+# Multi-Vt at the slow corner. LEAK_PRICE weighs the leakiest twin of a cell
+# against its area and so bounds the SLVT share; 0.15 left about 20% SLVT.
+SYNTH_VT := R L SL
+SYNTH_EFFORT ?= medium
+LEAK_PRICE ?= 0.15
+SYNTH_SETTINGS = vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) leak=$(LEAK_PRICE) lanes=$(UPSCALE_LANES)
+SYNTH_SCRIPT := tools/synth.tcl
+synth_run = RTL_FILES="$(RTL_FILES)" SDC_FUNC=constraints/func.sdc OUT_DIR=$(1) THREADS=$(THREADS) \
+	UPSCALE_LANES=$(UPSCALE_LANES) VT_LIST="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+
+# layout
+# Each stage script reads the previous stage's database from BUILD_DIR.
+pnr_run = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=constraints/func.sdc \
+	SDC_SHIFT=constraints/shift.sdc THREADS=$(THREADS) $(PNR_TOOL) -exit -threads $(THREADS) $(1) > $(2) 2>&1
+
+# equivalence
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real build folder with its inputs one folder below.
+EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,\
+	INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
+EQUIV_BUDGET_S ?= 1200
+equiv_reference = $(SYNTH_TOOL) ref --top tench_rop $(addprefix --lib ,$(EQUIV_LIBS) $(SRAM_LIBS)) \
+	-G UPSCALE_LANES=$(UPSCALE_LANES) --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES)
+equiv_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1
+equiv_job = python3 tools/eqcheck_job.py --folder $(1) --libs "$(EQUIV_LIBS) $(SRAM_LIBS)" \
+	--threads $(THREADS) --budget $(EQUIV_BUDGET_S)
+
+# netlist of a placed database, without physical-only cells
+netlist_run = DATABASE=$(1) NETLIST_OUT=$(2) $(PNR_TOOL) -exit -threads $(THREADS) scripts/write_netlist.tcl > $(3) 2>&1
+
+# four-state simulation
+sim4_run = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3)
