@@ -1,0 +1,187 @@
+# Tench-ROP: synthesis, layout, checks and sign-off
+# Tool commands are in tools/tools.mk; see tools/README.rst.
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+THREADS ?= 4
+UPSCALE_LANES ?= 4
+
+# Mutants join CI once every bench run passes on the RTL.
+CI_MUTANTS ?= 0
+
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBS := $(addprefix $(KIT_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_128x64.lib fakeram7_64x256.lib)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MISSING_RTL := $(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES))
+
+include tools/tools.mk
+
+# build folder
+# On a work machine build/ links to the cache; in CI and a release it
+# starts out missing and is made here as a plain folder.
+BUILD := build
+STAMPS := $(BUILD)/stamps
+$(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
+$(shell mkdir -p $(STAMPS) $(BUILD)/synth $(BUILD)/layout $(BUILD)/lint $(BUILD)/sim)
+BUILD_REAL := $(realpath $(BUILD))
+
+.PHONY: all help rtl-lint sim synth floorplan place layout check-placed eqcheck early \
+	signoff-bench signoff-mutants check-floorplan ci signoff FORCE
+all: synth
+
+help:
+	@echo "targets: rtl-lint sim synth floorplan place layout check-placed eqcheck early ci signoff"
+	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
+
+# content stamps
+# A stage reruns when the hash of its inputs and settings changes, not their
+# dates. The stamp is rewritten only when the hash differs.
+define content_stamp
+$(STAMPS)/$(1).sig: FORCE $(2)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+rtl-present:
+	@test -z "$(MISSING_RTL)" || { echo "design.json names missing RTL: $(MISSING_RTL)"; exit 1; }
+.PHONY: rtl-present
+
+# lint
+LINT_MODELS := $(addprefix tb/macros/,BUFx2_ASAP7_75t_R.sv ICGx1_ASAP7_75t_R.sv INVx1_ASAP7_75t_R.sv \
+	AO22x1_ASAP7_75t_R.sv tench_sram_model.sv fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_64x256.sv)
+$(eval $(call content_stamp,lint,$(RTL_FILES) $(LINT_MODELS),lanes=$(UPSCALE_LANES)))
+$(STAMPS)/lint.done: $(STAMPS)/lint.sig | rtl-present
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module tench_rop -GUPSCALE_LANES=$(UPSCALE_LANES) \
+		$(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/verilator.log
+	touch $@
+rtl-lint: $(STAMPS)/lint.done
+
+# testbench in Verilator
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+$(eval $(call content_stamp,sim,$(RTL_FILES) $(BENCH_FILES) design.json scripts/run_bench.py,threads=$(THREADS)))
+$(STAMPS)/sim.done: $(STAMPS)/sim.sig | rtl-present
+	python3 scripts/run_bench.py --out $(BUILD)/sim --threads $(THREADS)
+	touch $@
+sim: $(STAMPS)/sim.done
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tench_rop.v
+$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
+$(SYNTH_NETLIST): $(STAMPS)/synth.sig | rtl-present
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synth_run,$(SYNTH_DIR)) || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	python3 scripts/cell_report.py $@ > $(SYNTH_DIR)/cells.txt
+	cat $(SYNTH_DIR)/cells.txt
+synth: $(SYNTH_NETLIST)
+
+# layout stages
+# layout/stages.txt gives the stage scripts in order. Each stage reads the
+# previous stage's database from build/layout and writes its own.
+LAYOUT_DIR := $(BUILD)/layout
+STAGES := $(shell test -f layout/stages.txt && sed -e 's/\#.*//' layout/stages.txt)
+LAYOUT_HELPERS := $(filter-out $(addprefix layout/,$(addsuffix .tcl,$(STAGES)) picture.tcl),$(wildcard layout/*.tcl))
+CI_LAST_STAGE ?= detail_place
+CI_LAST_INDEX := $(shell echo $(STAGES) | tr ' ' '\n' | grep -n -x '$(CI_LAST_STAGE)' | cut -d: -f1)
+CI_STAGES := $(if $(CI_LAST_INDEX),$(wordlist 1,$(CI_LAST_INDEX),$(STAGES)))
+PREVIOUS_STAGES := none $(STAGES)
+PLACED_DB ?= $(LAYOUT_DIR)/5_placed.odb
+PLACED_DEF ?= $(LAYOUT_DIR)/5_placed.def
+PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
+
+define layout_stage
+$(call content_stamp,layout-$(1),layout/$(1).tcl $(LAYOUT_HELPERS) constraints/func.sdc constraints/shift.sdc $(if $(2),$(STAMPS)/layout-$(2).sig,$(SYNTH_NETLIST)),$(TOOL_VERSIONS))
+$(STAMPS)/layout-$(1).done: $(STAMPS)/layout-$(1).sig $(if $(2),$(STAMPS)/layout-$(2).done,$(SYNTH_NETLIST))
+	$$(call pnr_run,layout/$(1).tcl,$(LAYOUT_DIR)/$(1).log) || { tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout stage $(1) failed"; exit 1; }
+	touch $$@
+.PHONY: $(1)
+$(1): $(STAMPS)/layout-$(1).done
+endef
+$(foreach index,$(shell seq $(words $(STAGES))),$(eval $(call layout_stage,$(word $(index),$(STAGES)),$(filter-out none,$(word $(index),$(PREVIOUS_STAGES))))))
+
+layout-stages-present:
+	@test -n "$(STAGES)" || { echo "layout/stages.txt is missing or empty: no layout stage to run"; exit 1; }
+	@test -n "$(filter $(CI_LAST_STAGE),$(STAGES))" || { echo "layout/stages.txt has no stage $(CI_LAST_STAGE)"; exit 1; }
+.PHONY: layout-stages-present
+
+layout: layout-stages-present $(foreach stage,$(STAGES),$(STAMPS)/layout-$(stage).done)
+place: layout-stages-present $(STAMPS)/layout-$(CI_LAST_STAGE).done
+
+$(PLACED_DEF) $(PLACED_DB): layout-stages-present $(STAMPS)/layout-$(CI_LAST_STAGE).done
+	@test -f $@ || { echo "stage $(CI_LAST_STAGE) wrote no $@"; exit 1; }
+
+$(PLACED_NETLIST): $(STAMPS)/layout-$(CI_LAST_STAGE).done | layout-stages-present
+	$(call netlist_run,$(PLACED_DB),$@,$(LAYOUT_DIR)/placed_netlist.log) || { tail -20 $(LAYOUT_DIR)/placed_netlist.log; exit 1; }
+
+# gate on the placed design
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal or loose macro and an unconnected supply.
+UNMATCHED := not found\.|does nothing|STA-0366|STA-0363|STA-0364|STA-0365
+check-placed: $(PLACED_DB) $(STAMPS)/layout-$(CI_LAST_STAGE).done
+	for mode in func shift; do \
+		MODE=$$mode DATABASE=$(PLACED_DB) SDC=constraints/$$mode.sdc REPORT=$(LAYOUT_DIR)/check_$$mode.rpt \
+			$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_placed.tcl > $(LAYOUT_DIR)/check_$$mode.log 2>&1 \
+			|| { grep -h "FAIL\|ERROR" $(LAYOUT_DIR)/check_$$mode.log; echo "placed design fails in $$mode"; exit 1; }; \
+	done
+	! grep -E -H "$(UNMATCHED)" $(addprefix $(LAYOUT_DIR)/,$(addsuffix .log,$(CI_STAGES))) \
+		$(LAYOUT_DIR)/check_func.log $(LAYOUT_DIR)/check_shift.log \
+		|| { echo "a constraint matches nothing"; exit 1; }
+	@echo "placed design: constraints, macros and supplies pass"
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(BUILD_REAL)/eqcheck
+$(eval $(call content_stamp,eqcheck,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py tools/tools.mk,$(TOOL_VERSIONS) budget=$(EQUIV_BUDGET_S)))
+$(STAMPS)/eqcheck.done: $(STAMPS)/eqcheck.sig
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_reference,$(EQUIV_DIR)/in/ref.v) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	$(call equiv_job,$(EQUIV_DIR)) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages
+	$(call equiv_run,$(EQUIV_DIR)) || { tail -30 $(EQUIV_DIR)/eqcheck.log; echo "placed netlist not proved equal to the RTL"; exit 1; }
+	tail -3 $(EQUIV_DIR)/eqcheck.log
+	touch $@
+eqcheck: $(STAMPS)/eqcheck.done
+
+# sign-off command
+SIGNOFF_CONFIG := signoff/tench_rop.toml
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff-mutants
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
+	test -n "$$script" || { echo "scripts/check_floorplan.* is missing: floorplan and scan targets unchecked"; exit 1; }; \
+	case $$script in \
+		*.py) BUILD_DIR=$(LAYOUT_DIR) PLACED_DEF=$(PLACED_DEF) python3 $$script ;; \
+		*.tcl) BUILD_DIR=$(LAYOUT_DIR) PLACED_DEF=$(PLACED_DEF) DATABASE=$(PLACED_DB) $(PNR_TOOL) -exit -threads $(THREADS) $$script ;; \
+		*) bash $$script ;; \
+	esac
+
+# continuous integration
+CI_TARGETS := signoff-bench synth place check-placed eqcheck early check-floorplan
+ifeq ($(CI_MUTANTS),1)
+CI_TARGETS += signoff-mutants
+endif
+ci: $(CI_TARGETS)
+	@echo "ci: $(CI_TARGETS) passed"
+
+# whole sign-off from a clean checkout
+# The routed database, its DEF and the GDS come from the last stages of
+# layout/stages.txt; until those stages exist this target stops here.
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/tench_rop.gds
+signoff: layout check-placed eqcheck
+	@test -f $(FINAL_DEF) || { echo "no routed design: layout/stages.txt ends at '$(lastword $(STAGES))', which writes no $(FINAL_DEF)"; exit 1; }
+	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) check-floorplan
+
+FORCE:

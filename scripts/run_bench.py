@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Builds the testbench of design.json in Verilator and runs each of its runs."""
+import argparse
+import json
+import pathlib
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--out", required=True)
+parser.add_argument("--threads", type=int, default=2)
+args = parser.parse_args()
+
+design = json.loads(pathlib.Path("design.json").read_text())
+bench = design["bench"]
+out = pathlib.Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+period = design["clocks"][0]["period_ns"]
+
+build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "--top-module", bench["top"], "--Mdir", str(out / "obj"), "-j", str(args.threads),
+         "-o", "bench"]
+if bench.get("timescale"):
+    build += ["--timescale", bench["timescale"]]
+for folder in design.get("inc", []) + bench.get("inc", []):
+    build.append(f"-I{folder}")
+build += design["files"] + bench["files"]
+with open(out / "build.log", "w") as log:
+    if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode:
+        sys.exit(f"bench does not build; see {out / 'build.log'}")
+
+failed = []
+for index, plusargs in enumerate(bench["plusargs"]):
+    name = plusargs.replace("+", "").replace(" ", ",")
+    command = [str(out / "obj" / "bench")] + plusargs.split() + [f"+period_ns={period}"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    (out / f"run_{index}.log").write_text(result.stdout + result.stderr)
+    lines = [line for line in result.stdout.splitlines() if line.strip()]
+    passed = (result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
+              and "BENCH FAIL" not in result.stdout)
+    print(f"{'pass' if passed else 'FAIL'}  {name}")
+    if not passed:
+        failed.append(name)
+
+print(f"{len(bench['plusargs']) - len(failed)} passed, {len(failed)} failed")
+sys.exit(1 if failed else 0)

@@ -1,0 +1,63 @@
+include = "signoff/tench_rop.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tench_rop.v"
+def = "build/layout/final.def"
+gds = "build/layout/tench_rop.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros, with our own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv", "tb/macros/tench_sram_model.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv", "tb/macros/tench_sram_model.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv", "tb/macros/tench_sram_model.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv", "tb/macros/tench_sram_model.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awsize", "m_axi_awburst", "m_axi_wstrb", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "every write is INCR of 32-byte beats with all strobes set and at most two beats, so these AXI4 fields are fixed by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access is answered OKAY, as doc/interface.rst gives"
+
+# reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "in shift the scan enable selects the scan input of every flop, so the reset pins are not sampled and the synchronizer stages are links of a chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-stage synchronizer on its own clock"
