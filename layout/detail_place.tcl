@@ -173,4 +173,4 @@ report_design_area >> $::env(BUILD_DIR)/5_placed_slack.rpt
 set env(QT_QPA_PLATFORM) offscreen
 set env(PICTURE_DEF) $::env(BUILD_DIR)/5_placed.def
 set env(PICTURE_PNG) $::env(BUILD_DIR)/5_placed.png
-exec openroad -no_init -exit [file dirname [info script]]/picture.tcl >& $::env(BUILD_DIR)/5_picture.log
+exec openroad -no_init -threads $::env(THREADS) -exit [file dirname [info script]]/picture.tcl >& $::env(BUILD_DIR)/5_picture.log

@@ -11,6 +11,8 @@ Here the domain and each window count only the area left free by macros.
 import argparse
 import math
 import re
+import struct
+import zlib
 
 from layout_reader import Layout, area, center, fail
 
@@ -20,6 +22,7 @@ REACH = 15.0
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file", help="placed DEF")
 parser.add_argument("--density-map", help="write the window densities here as CSV")
+parser.add_argument("--density-png", help="draw the window densities here, black 0 to white 1, macros blue")
 parser.add_argument("--max-density", type=float, default=0.85,
                     help="highest density allowed in a window that holds spares")
 args = parser.parse_args()
@@ -124,6 +127,22 @@ if args.density_map:
         for (row, column), density in sorted(densities.items()):
             table.write(f"{row},{column},{core_left + column * side_x:.2f},{core_bottom + row * side_y:.2f},"
                         f"{density:.4f},{density / average:.4f}\n")
+
+if args.density_png:
+    scale = 6
+    lines = []
+    for row in reversed(range(rows)):
+        line = bytearray()
+        for column in range(columns):
+            density = densities.get((row, column))
+            pixel = (40, 60, 160) if density is None else (min(255, int(255 * density)),) * 3
+            line += bytes(pixel) * scale
+        lines += [b"\0" + bytes(line)] * scale
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+    with open(args.density_png, "wb") as picture:
+        picture.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", columns * scale, rows * scale, 8, 2, 0, 0, 0))
+                      + chunk(b"IDAT", zlib.compress(b"".join(lines))) + chunk(b"IEND", b""))
 
 print(f"spares {len(spares)} cells, {spare_area:.1f} um2, {share:.2f}% of {logic_area:.1f} um2 of cells")
 print("farthest spare of each type: " + ", ".join(f"{kind} {worst[kind][0]:.1f}" for kind in SPARE_TYPES) + " um")
