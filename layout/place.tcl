@@ -146,8 +146,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The pitch is the finer of two: the one the reach needs, and the one that
+# spreads 2% of the cell area in clusters over the area the macros leave free.
 set reach 13.0
-set pitch [expr {$reach * sqrt(2.0)}]
+set cluster_area 0.0
+foreach type [concat TIELOx1 $spare_types] {
+  set master [$db findMaster ${type}_ASAP7_75t_$spare_vt]
+  set cluster_area [expr {$cluster_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set free_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+foreach box $macro_boxes {
+  lassign $box left bottom right top
+  set free_area [expr {$free_area - ($right - $left) * ($top - $bottom)}]
+}
+set cluster_target [expr {0.02 * $cell_area / $cluster_area}]
+set pitch [expr {min($reach * sqrt(2.0), sqrt($free_area / $cluster_target))}]
 set columns [expr {int(ceil(($core_right - $core_left) / $pitch))}]
 set rows [expr {int(ceil(($core_top - $core_bottom) / $pitch))}]
 set step_x [expr {($core_right - $core_left) / $columns}]
@@ -162,6 +175,8 @@ for {set row 0} {$row < $rows} {incr row} {
     }
   }
 }
+
+set grid_clusters $cluster_count
 
 # Cells beside the macros that no grid cluster reaches get one of their own
 proc nearest_cluster {x y} {
@@ -185,7 +200,7 @@ foreach inst [$block getInsts] {
     lappend spares {*}[spare_cluster $x $y $spare_vt]
   }
 }
-set grid_clusters $cluster_count
+set filled_clusters [expr {$cluster_count - $grid_clusters}]
 
 # B0 design-in clusters
 # Change (a) needs up to 20 gates in the one-cycle grant, so three clusters
@@ -244,11 +259,12 @@ set report [open $::env(BUILD_DIR)/4_place.rpt w]
 puts $report [format "cell_area_um2 %.3f" $cell_area]
 puts $report "spare_clusters $cluster_count"
 puts $report "spare_grid_clusters $grid_clusters"
+puts $report "spare_filled_clusters $filled_clusters"
 puts $report [format "spare_pitch_um %.3f %.3f" $step_x $step_y]
 puts $report [format "spare_area_um2 %.3f" $spare_area]
 puts $report [format "spare_area_pct %.2f" [expr {100 * $spare_area / $cell_area}]]
 close $report
-puts [format "place: %d spare clusters (%d on the grid), %.1f um2, %.2f%% of cell area" \
-  $cluster_count $grid_clusters $spare_area [expr {100 * $spare_area / $cell_area}]]
+puts [format "place: %d spare clusters (%d on the grid, %d beside macros), %.1f um2, %.2f%% of cell area" \
+  $cluster_count $grid_clusters $filled_clusters $spare_area [expr {100 * $spare_area / $cell_area}]]
 
 write_db $::env(BUILD_DIR)/4_place.odb
