@@ -47,9 +47,10 @@ module tench_compressor (
   logic         delta_clk;
 
   // Stage control
-  // blk_ready looks only for an empty stage in the first three, so that it
-  // leaves two registers through one gate. A full pipeline then refuses one
-  // block in four, which is well above the rate of the upscaler.
+  // blk_ready only looks for an empty stage among the first three, so it
+  // comes from three registers through one gate. Offered a block every
+  // cycle, the pipeline then takes three in four, well above the upscaler's
+  // rate.
   assign delta_ready = !cb_valid || cb_ready;
   assign input_ready = !input_valid || delta_ready;
   assign blk_ready = !input_valid || !cb_valid || !pk_valid;
