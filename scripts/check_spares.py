@@ -6,6 +6,9 @@ the core is cut into square windows of 25 to 100 average cell areas, the
 density of a window is the cell area inside it over its area (2.8), and the
 scaled density divides that by the average density of the domain (2.9).
 Here the domain and each window count only the area left free by macros.
+A window that holds spares must stay under 85% full, so that the wiring of
+a metal-only change still reaches the spare pins; the peak, the scaled peak
+and the spread measure s (2.13) are reported besides.
 """
 
 import argparse
