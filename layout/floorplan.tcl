@@ -228,7 +228,8 @@ puts $report [format "macro_area_um2 %.3f" $macro_area]
 puts $report [format "core_um %.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
 puts $report [format "utilization_pct %.2f" [expr {100 * $utilization}]]
 puts $report [format "aspect_ratio %.4f" [expr {$core_width / $core_height}]]
-puts $report "routing_layers_signal M2 M7"
+set tech [[ord::get_db] getTech]
+puts $report "routing_layers_signal [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
 foreach inst [lsort -command by_name $macros] {
   set box [$inst getBBox]
   puts $report [format "macro %s %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
