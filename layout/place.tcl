@@ -207,11 +207,12 @@ set filled_clusters [expr {$cluster_count - $grid_clusters}]
 # of the faster threshold go into the arbiter region. Change (b) needs a
 # flop and up to 10 gates between the upscaler's rate registers and the
 # AXI4-Lite read-data mux, so two clusters go beside each.
-set design_in {}
+set arbiter_spares {}
 set arbiter_x [expr {($arbiter_left + $arbiter_right) / 2}]
 foreach offset {-6.0 0.0 6.0} {
-  lappend design_in {*}[spare_cluster $arbiter_x [expr {$tile_top + $offset - 3.0}] L]
+  lappend arbiter_spares {*}[spare_cluster $arbiter_x [expr {$tile_top + $offset - 3.0}] L]
 }
+set design_in $arbiter_spares
 foreach patterns {{*u_upscaler*rate_*q*} {*u_axil_regs*rdata*}} {
   set cells [matching $patterns]
   if {[llength $cells] == 0} {
@@ -232,10 +233,8 @@ foreach patterns {{*u_upscaler*rate_*q*} {*u_axil_regs*rdata*}} {
   }
 }
 set spares [concat $spares $design_in]
-foreach inst $design_in {
-  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L" && ![string match *_tie [$inst getName]]} {
-    $arbiter_group addInst $inst
-  }
+foreach inst $arbiter_spares {
+  $arbiter_group addInst $inst
 }
 
 # Spare gates keep their place and size through repair; spare flops stay
