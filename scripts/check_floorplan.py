@@ -86,41 +86,38 @@ outside = sorted(layer for layer in layout.routed_layers if not re.fullmatch(r"M
 if outside:
     failures.append(f"signal wires on {', '.join(outside)}")
 
-# Scan chains, traced through buffers and inverters
-drivers = {}
-for net, connections in layout.nets.items():
-    for inst, pin in connections:
-        drivers.setdefault((inst, pin), net)
-sinks = {net: connections for net, connections in layout.nets.items()}
+# Scan chains
+# Each chain is traced back from its scan_out port through buffers and
+# inverters, since every net has one driver. A synchronizer's first stage
+# is known by its name or by a D input fed from a reset pin.
+pin_net = {}
+driver_of = {}
 port_nets = {}
 for net, connections in layout.nets.items():
     for inst, pin in connections:
         if inst == "PIN":
             port_nets[pin] = net
+            continue
+        pin_net[(inst, pin)] = net
+        if pin in ("QN", "Q", "Y"):
+            driver_of[net] = (inst, pin)
 
 
 def first_stage(inst):
     if re.search(r"reset_sync.*first_stage", inst):
         return True
-    net = drivers.get((inst, "D"))
+    net = pin_net.get((inst, "D"))
     for _ in range(4):
-        connections = sinks.get(net, [])
-        if any(other == "PIN" and re.match(r"(rst_n|s_axil_aresetn)$", pin) for other, pin in connections):
+        connections = layout.nets.get(net, [])
+        if any(other == "PIN" and pin in ("rst_n", "s_axil_aresetn") for other, pin in connections):
             return True
-        source = next(((other, pin) for other, pin in connections if other != "PIN" and pin in ("Y",)
-                       and re.match(r"(BUF|INV|HB)", layout.components.get(other, {}).get("master", ""))), None)
-        if source is None:
+        source = driver_of.get(net)
+        if source is None or not re.match(r"(BUF|INV|HB)", layout.components[source[0]]["master"]):
             return False
-        net = drivers.get((source[0], "A"))
+        net = pin_net.get((source[0], "A"))
     return False
 
 
-# Each chain is traced back from its scan_out port, since every net has one driver
-driver_of = {}
-for net, connections in layout.nets.items():
-    for inst, pin in connections:
-        if inst != "PIN" and pin in ("QN", "Q", "Y"):
-            driver_of[net] = (inst, pin)
 lengths = []
 for chain in range(8):
     start = port_nets.get(f"scan_in[{chain}]")
@@ -140,9 +137,9 @@ for chain in range(8):
         if master.startswith("SDF"):
             count += 1
             last = last or inst
-            net = drivers.get((inst, "SI"))
+            net = pin_net.get((inst, "SI"))
         elif re.match(r"(BUF|INV|HB)", master):
-            net = drivers.get((inst, "A"))
+            net = pin_net.get((inst, "A"))
         else:
             failures.append(f"chain {chain} passes through {inst} ({master})")
             break
