@@ -1,0 +1,135 @@
+// Fragment port register and input queue. Every transfer is taken into the
+// port register in its acceptance cycle and then either bypasses straight
+// into the head register (q_*) or waits in a seven-entry FIFO behind it, so
+// the queue holds eight commands. frag_ready is a register, so it reserves
+// room for the transfer that may still be in the port register.
+module tench_input_queue (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         core_active,
+
+  input  logic         frag_valid,
+  output logic         frag_ready,
+  input  logic [1:0]   frag_cmd,
+  input  logic [4:0]   frag_region_x,
+  input  logic [4:0]   frag_region_y,
+  input  logic [4:0]   frag_quad_x,
+  input  logic [4:0]   frag_quad_y,
+  input  logic [3:0]   frag_mask,
+  input  logic [127:0] frag_color,
+
+  output logic         q_valid,
+  input  logic         q_ready,
+  output logic [1:0]   q_cmd,
+  output logic [4:0]   q_region_x,
+  output logic [4:0]   q_region_y,
+  output logic [4:0]   q_quad_x,
+  output logic [4:0]   q_quad_y,
+  output logic [3:0]   q_mask,
+  output logic [127:0] q_color,
+
+  output logic [3:0]   queue_count
+);
+
+  localparam int Width = 154;
+  localparam int FifoDepth = 7;
+  localparam int Capacity = FifoDepth + 1;
+
+  logic             port_valid;
+  logic             port_ready;
+  logic [Width-1:0] port_entry;
+  logic             in_valid;
+
+  logic [Width-1:0] fifo [FifoDepth];
+  logic [2:0]       read_pointer;
+  logic [2:0]       write_pointer;
+  logic [2:0]       fifo_count;
+  logic [Width-1:0] head;
+
+  logic             pop;
+  logic             head_free;
+  logic             fifo_empty;
+  logic             load_head;
+  logic             from_fifo;
+  logic             push;
+  logic [2:0]       fifo_count_next;
+  logic             head_valid_next;
+  logic [3:0]       count_next;
+  logic [2:0]       read_pointer_next;
+  logic [2:0]       write_pointer_next;
+
+  // port registers
+  always_ff @(posedge clk) begin
+    port_valid <= frag_valid;
+    port_entry <= {frag_cmd, frag_region_x, frag_region_y, frag_quad_x, frag_quad_y, frag_mask, frag_color};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= frag_ready;
+    end
+  end
+
+  assign in_valid = port_valid && port_ready;
+
+  // head and FIFO control
+  assign pop = q_valid && q_ready;
+  assign head_free = !q_valid || pop;
+  assign fifo_empty = fifo_count == 3'd0;
+  assign load_head = head_free && (!fifo_empty || in_valid);
+  assign from_fifo = head_free && !fifo_empty;
+  assign push = in_valid && !(head_free && fifo_empty);
+  assign head_valid_next = (q_valid && !pop) || load_head;
+  assign fifo_count_next = fifo_count + {2'b00, push} - {2'b00, from_fifo};
+  assign count_next = {3'b000, head_valid_next} + {1'b0, fifo_count_next};
+  assign read_pointer_next = (read_pointer == 3'(FifoDepth - 1)) ? 3'd0 : read_pointer + 3'd1;
+  assign write_pointer_next = (write_pointer == 3'(FifoDepth - 1)) ? 3'd0 : write_pointer + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_valid <= 1'b0;
+      fifo_count <= 3'd0;
+      read_pointer <= 3'd0;
+      write_pointer <= 3'd0;
+      queue_count <= 4'd0;
+      frag_ready <= 1'b0;
+    end else begin
+      q_valid <= head_valid_next;
+      fifo_count <= fifo_count_next;
+      if (from_fifo) begin
+        read_pointer <= read_pointer_next;
+      end
+      if (push) begin
+        write_pointer <= write_pointer_next;
+      end
+      queue_count <= count_next;
+      // Room for this transfer and the one that may sit in the port register
+      frag_ready <= core_active && ({1'b0, count_next} + {4'd0, frag_ready} + 5'd1 <= 5'(Capacity));
+    end
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[write_pointer] <= port_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      if (from_fifo) begin
+        head <= fifo[read_pointer];
+      end else begin
+        head <= port_entry;
+      end
+    end
+  end
+
+  assign {q_cmd, q_region_x, q_region_y, q_quad_x, q_quad_y, q_mask, q_color} = head;
+
+  // checks
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && fifo_count == 3'(FifoDepth)));
+
+endmodule
