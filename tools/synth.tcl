@@ -31,6 +31,11 @@ if {[info exists ::env(LEAK_PRICE)] && $::env(LEAK_PRICE) ne ""} {
   set_layout_estimate -figures [list leak_price $::env(LEAK_PRICE)]
 }
 
+# constant outputs
+# Each constant output gets a tie cell of its own and no buffer, so that
+# scan stitching can take the scan outputs over by removing their ties.
+set_tie_cells -per_port
+
 # registers as written
 # Registers keep their names and polarity so that the RTL check and the
 # equivalence checker pair them one to one.
