@@ -50,12 +50,8 @@ names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every AXI4-Lite access is answered OKAY, as doc/interface.rst gives"
 
 # reset synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["shift"]
-reason = "in shift the scan enable selects the scan input of every flop, so the reset pins are not sampled and the synchronizer stages are links of a chain"
-
+# Shift mode only shifts the chains and is not searched for crossings, so a
+# test-mode entry would match nothing.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "s_axil_aresetn"]
