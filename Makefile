@@ -81,23 +81,27 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sig | rtl-present
 synth: $(SYNTH_NETLIST)
 
 # layout stages
-# layout/stages.txt gives the stage scripts in order. Each stage reads the
-# previous stage's database from build/layout and writes its own.
+# Each line of layout/stages.txt gives a stage's name, its script, the
+# database it reads from build/layout and the one it writes, in order.
 LAYOUT_DIR := $(BUILD)/layout
-STAGES := $(shell test -f layout/stages.txt && sed -e 's/\#.*//' layout/stages.txt)
-LAYOUT_HELPERS := $(filter-out $(addprefix layout/,$(addsuffix .tcl,$(STAGES)) picture.tcl),$(wildcard layout/*.tcl))
+STAGE_TABLE := $(shell test -f layout/stages.txt && sed -e 's/\#.*//' layout/stages.txt | awk 'NF >= 4 {print $$1 ":" $$2 ":" $$4}')
+STAGES := $(foreach row,$(STAGE_TABLE),$(word 1,$(subst :, ,$(row))))
+stage_script = $(word 2,$(subst :, ,$(filter $(1):%,$(STAGE_TABLE))))
+stage_output = $(word 3,$(subst :, ,$(filter $(1):%,$(STAGE_TABLE))))
+LAYOUT_HELPERS := $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) layout/picture.tcl,$(wildcard layout/*.tcl))
 CI_LAST_STAGE ?= detail_place
 CI_LAST_INDEX := $(shell echo $(STAGES) | tr ' ' '\n' | grep -n -x '$(CI_LAST_STAGE)' | cut -d: -f1)
 CI_STAGES := $(if $(CI_LAST_INDEX),$(wordlist 1,$(CI_LAST_INDEX),$(STAGES)))
 PREVIOUS_STAGES := none $(STAGES)
-PLACED_DB ?= $(LAYOUT_DIR)/5_placed.odb
-PLACED_DEF ?= $(LAYOUT_DIR)/5_placed.def
+PLACED_DB := $(LAYOUT_DIR)/$(call stage_output,$(CI_LAST_STAGE))
+PLACED_DEF := $(basename $(PLACED_DB)).def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 
 define layout_stage
-$(call content_stamp,layout-$(1),layout/$(1).tcl $(LAYOUT_HELPERS) constraints/func.sdc constraints/shift.sdc $(if $(2),$(STAMPS)/layout-$(2).sig,$(SYNTH_NETLIST)),$(TOOL_VERSIONS))
+$(call content_stamp,layout-$(1),$(call stage_script,$(1)) $(LAYOUT_HELPERS) constraints/func.sdc constraints/shift.sdc $(if $(2),$(STAMPS)/layout-$(2).sig,$(SYNTH_NETLIST)),$(TOOL_VERSIONS))
 $(STAMPS)/layout-$(1).done: $(STAMPS)/layout-$(1).sig $(if $(2),$(STAMPS)/layout-$(2).done,$(SYNTH_NETLIST))
-	$$(call pnr_run,layout/$(1).tcl,$(LAYOUT_DIR)/$(1).log) || { tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout stage $(1) failed"; exit 1; }
+	$$(call pnr_run,$(call stage_script,$(1)),$(LAYOUT_DIR)/$(1).log) || { tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout stage $(1) failed"; exit 1; }
+	test -f $(LAYOUT_DIR)/$(call stage_output,$(1)) || { echo "layout stage $(1) wrote no $(call stage_output,$(1))"; exit 1; }
 	touch $$@
 .PHONY: $(1)
 $(1): $(STAMPS)/layout-$(1).done
@@ -112,8 +116,9 @@ layout-stages-present:
 layout: layout-stages-present $(foreach stage,$(STAGES),$(STAMPS)/layout-$(stage).done)
 place: layout-stages-present $(STAMPS)/layout-$(CI_LAST_STAGE).done
 
-$(PLACED_DEF) $(PLACED_DB): layout-stages-present $(STAMPS)/layout-$(CI_LAST_STAGE).done
-	@test -f $@ || { echo "stage $(CI_LAST_STAGE) wrote no $@"; exit 1; }
+placed-design: layout-stages-present $(STAMPS)/layout-$(CI_LAST_STAGE).done
+	@test -f $(PLACED_DEF) || { echo "stage $(CI_LAST_STAGE) wrote no $(PLACED_DEF)"; exit 1; }
+.PHONY: placed-design
 
 $(PLACED_NETLIST): $(STAMPS)/layout-$(CI_LAST_STAGE).done | layout-stages-present
 	$(call netlist_run,$(PLACED_DB),$@,$(LAYOUT_DIR)/placed_netlist.log) || { tail -20 $(LAYOUT_DIR)/placed_netlist.log; exit 1; }
@@ -122,7 +127,7 @@ $(PLACED_NETLIST): $(STAMPS)/layout-$(CI_LAST_STAGE).done | layout-stages-presen
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal or loose macro and an unconnected supply.
 UNMATCHED := not found\.|does nothing|STA-0366|STA-0363|STA-0364|STA-0365
-check-placed: $(PLACED_DB) $(STAMPS)/layout-$(CI_LAST_STAGE).done
+check-placed: placed-design
 	for mode in func shift; do \
 		MODE=$$mode DATABASE=$(PLACED_DB) SDC=constraints/$$mode.sdc REPORT=$(LAYOUT_DIR)/check_$$mode.rpt \
 			$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_placed.tcl > $(LAYOUT_DIR)/check_$$mode.log 2>&1 \
@@ -152,11 +157,11 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff-mutants
-early: $(PLACED_DEF)
+early: placed-design
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # floorplan and scan targets
-check-floorplan: $(PLACED_DEF)
+check-floorplan: placed-design
 	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
 	test -n "$$script" || { echo "scripts/check_floorplan.* is missing: floorplan and scan targets unchecked"; exit 1; }; \
 	case $$script in \
@@ -183,5 +188,7 @@ signoff: layout check-placed eqcheck
 	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) check-floorplan
+	python3 scripts/check_vt.py $(FINAL_DEF)
+	python3 scripts/check_spares.py $(FINAL_DEF)
 
 FORCE:
