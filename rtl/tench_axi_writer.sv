@@ -38,6 +38,7 @@ module tench_axi_writer (
   // One address more than the outstanding limit lets raw blocks fill the W
   // buffer (64 staged beats and two in the bypass) while 16 writes wait.
   localparam int QUEUE_DEPTH = 17;
+  localparam int PAGE_DEPTH = 4;
   localparam int OUTSTANDING_LIMIT = 16;
 
   typedef enum logic [1:0] {
@@ -59,8 +60,9 @@ module tench_axi_writer (
   logic         queue_pop;
   logic [39:5]  queue_push_addr;
   logic         queue_push_long;
-  logic [39:5]  queue_addr [QUEUE_DEPTH];
+  logic [13:5]  queue_low [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_long;
+  logic [QUEUE_DEPTH-1:0] queue_page_new;
   logic [4:0]   queue_write_pointer;
   logic [4:0]   queue_read_pointer;
   logic [4:0]   queue_count;
@@ -69,7 +71,18 @@ module tench_axi_writer (
   logic [4:0]   queue_count_taken;
   logic         queue_space;
 
-  logic [39:5]  aw_addr;
+  logic [39:14] last_page;
+  logic         last_page_valid;
+  logic         page_new;
+  logic         page_push;
+  logic         page_pop;
+  logic [39:14] page_addr [PAGE_DEPTH];
+  logic [1:0]   page_write_pointer;
+  logic [1:0]   page_read_pointer;
+  logic [2:0]   page_count;
+
+  logic [39:14] aw_page;
+  logic [13:5]  aw_low;
   logic         aw_long;
   logic [4:0]   outstanding;
   logic [4:0]   outstanding_next;
@@ -160,15 +173,29 @@ module tench_axi_writer (
   );
 
   // Address queue
+  // An entry keeps address bits [13:5] only. Bits [39:14] change seldom,
+  // because a region's slots span one or two 16 KiB pages and its metadata
+  // word lies in one more, so they wait in a short page queue of their own
+  // and an entry is marked when it starts a new page. Seventeen entries hold
+  // at most four pages.
   assign queue_push = beat_emit && beat_state != BEAT_SECOND;
   assign queue_push_addr = beat_state == BEAT_META ? pk_meta_addr : {pk_addr, 1'b0};
   assign queue_push_long = beat_state == BEAT_FIRST && !pk_coded;
-  assign queue_space = queue_count != 5'(QUEUE_DEPTH);
+  assign queue_space = queue_count != 5'(QUEUE_DEPTH) && page_count != 3'(PAGE_DEPTH);
+
+  assign page_new = !last_page_valid || queue_push_addr[39:14] != last_page;
+  assign page_push = queue_push && page_new;
+  assign page_pop = queue_pop && queue_page_new[queue_read_pointer];
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_addr[queue_write_pointer] <= queue_push_addr;
+      queue_low[queue_write_pointer] <= queue_push_addr[13:5];
       queue_long[queue_write_pointer] <= queue_push_long;
+      queue_page_new[queue_write_pointer] <= page_new;
+    end
+    if (page_push) begin
+      page_addr[page_write_pointer] <= queue_push_addr[39:14];
+      last_page <= queue_push_addr[39:14];
     end
   end
 
@@ -176,6 +203,10 @@ module tench_axi_writer (
     if (rst) begin
       queue_write_pointer <= 5'd0;
       queue_read_pointer <= 5'd0;
+      last_page_valid <= 1'b0;
+      page_write_pointer <= 2'd0;
+      page_read_pointer <= 2'd0;
+      page_count <= 3'd0;
     end else begin
       if (queue_push) begin
         queue_write_pointer <= queue_write_pointer == 5'(QUEUE_DEPTH - 1) ? 5'd0 : queue_write_pointer + 5'd1;
@@ -183,6 +214,14 @@ module tench_axi_writer (
       if (queue_pop) begin
         queue_read_pointer <= queue_read_pointer == 5'(QUEUE_DEPTH - 1) ? 5'd0 : queue_read_pointer + 5'd1;
       end
+      if (page_push) begin
+        last_page_valid <= 1'b1;
+        page_write_pointer <= page_write_pointer + 2'd1;
+      end
+      if (page_pop) begin
+        page_read_pointer <= page_read_pointer + 2'd1;
+      end
+      page_count <= page_count + {2'd0, page_push} - {2'd0, page_pop};
     end
   end
 
@@ -213,12 +252,15 @@ module tench_axi_writer (
   // the load enable down to m_axi_awready and m_axi_awvalid.
   always_ff @(posedge clk) begin
     if (!m_axi_awvalid || m_axi_awready) begin
-      aw_addr <= queue_addr[queue_read_pointer];
+      aw_low <= queue_low[queue_read_pointer];
       aw_long <= queue_long[queue_read_pointer];
+    end
+    if (page_pop) begin
+      aw_page <= page_addr[page_read_pointer];
     end
   end
 
-  assign m_axi_awaddr = {aw_addr, 5'd0};
+  assign m_axi_awaddr = {aw_page, aw_low, 5'd0};
   assign m_axi_awlen = {7'd0, aw_long};
   assign m_axi_awsize = 3'd5;
   assign m_axi_awburst = 2'd1;
@@ -270,6 +312,9 @@ module tench_axi_writer (
     outstanding <= 5'(OUTSTANDING_LIMIT));
 
   a_queue_bound : assert property (@(posedge clk) disable iff (rst)
-    queue_count <= 5'(QUEUE_DEPTH));
+    queue_count <= 5'(QUEUE_DEPTH) && page_count <= 3'(PAGE_DEPTH));
+
+  a_page_ahead : assert property (@(posedge clk) disable iff (rst)
+    page_pop |-> page_count != 3'd0);
 
 endmodule
