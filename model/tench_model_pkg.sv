@@ -405,14 +405,11 @@ package tench_model_pkg;
       offset = int'(entry[15:2]);
 
       // own samples
-      foreach (samples[i, j])
-        samples[i][j] = '0;
       for (int j = 0; j < size; j++)
         for (int i = 0; i < size; i++) begin
           address = packed_address(offset, rate, i / 2, j / 2);
           word = address % 1024;
-          if (written[word])
-            samples[i][j] = tile[word][32 * (i % 2 + 2 * (j % 2)) +: 32];
+          samples[i][j] = written[word] ? tile[word][32 * (i % 2 + 2 * (j % 2)) +: 32] : '0;
         end
 
       // neighbor scales, 0 where the frame ends
@@ -564,9 +561,11 @@ package tench_model_pkg;
       has_left = scale_left != 0;
       has_above = scale_above != 0;
       up_scale = s;
-      foreach (original[i, j])
-        original[i][j] = to16(samples[i][j]);
-      up_samples = original;
+      for (int j = 0; j < n; j++)
+        for (int i = 0; i < n; i++) begin
+          original[i][j] = to16(samples[i][j]);
+          up_samples[i][j] = original[i][j];
+        end
 
       // edges from the neighbors
       if (has_left && has_above)
@@ -623,15 +622,15 @@ package tench_model_pkg;
         up_corner = up_samples[0][0];
 
       // pixels
-      for (int y = 0; y < 64; y++)
-        for (int x = 0; x < 64; x++)
+      for (int y = 0; y < s * n; y++)
+        for (int x = 0; x < s * n; x++)
           up_pixel[x][y] = round16(point16(x, y));
 
       // Replaced samples are never read by a neighbor, so they are written
-      // back rounded.
-      for (int k = 0; k < 64; k++) begin
-        up_column_out[k] = k < n ? round16(up_samples[n - 1][k]) : '0;
-        up_row_out[k] = k < n ? round16(up_samples[k][n - 1]) : '0;
+      // back rounded. Entries from n on are unused.
+      for (int k = 0; k < n; k++) begin
+        up_column_out[k] = round16(up_samples[n - 1][k]);
+        up_row_out[k] = round16(up_samples[k][n - 1]);
       end
     endfunction
 

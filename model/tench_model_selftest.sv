@@ -448,6 +448,54 @@ module tench_model_selftest;
               samples[sample_key(rx, ry, i, j)] = next_random();
     endfunction
 
+    // A half-rate region of 0 right of a quarter-rate region whose last
+    // column starts 10, 21: its left edge interpolates the coarser column.
+    function void test_coarser_left();
+      int want[8];
+      rates[0][0] = 2;
+      rates[0][1] = 1;
+      start_frame(2, 1);
+      samples[sample_key(0, 0, 15, 0)] = {4{8'd10}};
+      for (int j = 1; j < 16; j++)
+        samples[sample_key(0, 0, 15, j)] = {4{8'd21}};
+      send_frame(2, 1);
+      collect_output();
+      want = '{5, 5, 5, 5, 6, 8, 9, 11};
+      for (int y = 0; y < 8; y++)
+        check(pixel_at(1, 0, 0, y) == {4{8'(want[y])}}, $sformatf("coarser left neighbor row %0d", y));
+      check(pixel_at(1, 0, 1, 5) == 32'h0, "coarser left neighbor, second column");
+    endfunction
+
+    // Regions are evicted at the bin end of the bin that holds their offset,
+    // and the walk starts again at region 0 after a frame end.
+    function void test_eviction_walk();
+      model = new();
+      model.lite_write(12'h800, {14'd4, 2'd1, 14'd0, 2'd1}, 4'hF);
+      model.lite_write(12'h804, {14'd48, 2'd2, 14'd16, 2'd0}, 4'hF);
+      model.lite_write(12'h008, 32'h0000_0003, 4'hF);
+      model.lite_write(12'h00C, OutBase[31:0], 4'hF);
+      model.lite_write(12'h010, 32'(OutBase[39:32]), 4'hF);
+      model.lite_write(12'h014, MetaBase[31:0], 4'hF);
+      model.lite_write(12'h018, 32'(MetaBase[39:32]), 4'hF);
+      model.lite_write(12'h000, 32'h1, 4'hF);
+      for (int frame = 0; frame < 2; frame++) begin
+        send_command(2'd1);
+        check(model.expected.size() == 2 * 257, "bin 0 evicts two half-rate regions");
+        check(model.expected[256].addr == MetaBase && model.expected[513].addr == MetaBase + 40'd32, "bin 0 regions");
+        send_command(2'd1);
+        check(model.expected.size() == 3 * 257, "bin 1 evicts the full-rate region");
+        send_command(2'd1);
+        check(model.expected.size() == 3 * 257, "bin 2 is empty");
+        send_command(2'd1);
+        check(model.expected.size() == 4 * 257 && model.expected[4 * 257 - 1].addr == MetaBase + 40'd96,
+              "bin 3 evicts the quarter-rate region");
+        send_command(2'd1);
+        check(model.expected.size() == 4 * 257, "nothing left after the last region");
+        send_command(2'd2);
+        model.expected.delete();
+      end
+    endfunction
+
     // Every pair of rates, in both orders, across vertical and horizontal
     // seams, with and without a region above or to the left.
     function void test_seams();
@@ -707,6 +755,8 @@ module tench_model_selftest;
       test_half_between_constants();
       test_worked_example();
       test_frame_edges();
+      test_coarser_left();
+      test_eviction_walk();
       test_seams();
       test_tile_store();
       test_registers();
