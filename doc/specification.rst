@@ -164,6 +164,10 @@ still pending waits at the grant stage. A word stops being pending at the
 eviction read that is its last use, so the next bin can fill the tile store
 behind the eviction. A pending word is read as the evicting bin wrote it;
 a word that the evicting bin did not write reads as transparent black.
+Written and pending state is kept per bank word (bank and bank address),
+because one packed address falls in different banks at different rates: word
+16 of a bin is bank 0, address 4 in a full-rate region but bank 2, address 4
+in a half-rate one.
 
 The eviction walks the frame's regions in raster order. For bin ``b`` it
 takes each region, from the first that no earlier bin has evicted, while the
@@ -332,9 +336,14 @@ frame end waits at the lookup until the eviction has adopted the previous
 one, so the next set is never overwritten. A reset of the AXI4-Lite domain
 after step 1 therefore cannot change the frame in flight.
 
-After ``rst_n`` the core is idle, and no quad is accepted until the first
-swap, which takes effect at once (step 1 and step 2 together) when it is
-requested.
+After ``rst_n`` the core is idle and both sides use map 0, so the window
+writes map 1. No quad is accepted until the first swap, which takes effect at
+once (step 1 and step 2 together) when it is requested. It is not a frame end
+and is not counted in ``FRAME_COUNT``.
+
+A frame end does not close the open bin. The driver sends the last bin end
+before the frame end; quads sent between them stay in the tile store and
+belong to bin 0 of the next frame.
 
 Map-window writes go to the map that the lookup does not use. They wait (the
 write is not accepted) while a swap is pending or while the lookup and the
