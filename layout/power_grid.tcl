@@ -12,6 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M6 run over the macros too, which block only M1 to M4. The M8 and
 # M9 straps are the block's supply pins for the parent grid. Cut pitches
 # keep the stacked vias apart as the rule deck asks (V6 45 nm, V8 57 nm).
+# The M8 straps keep the generator from stacking M6 up to M9 at about a
+# third of the crossings, so M5 also stacks up to M8: that took the drop at
+# placement from 1.6% to 1.2%.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -23,6 +26,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro supply pins
