@@ -2,10 +2,13 @@
 // port register in its acceptance cycle and then either bypasses straight
 // into the head register (q_*) or waits in a seven-entry FIFO behind it, so
 // the queue holds eight commands. frag_ready is a register, so it reserves
-// room for the transfer that may still be in the port register.
+// room for the transfer that may still be in the port register. The pop
+// from the lookup comes late in the cycle, so it only reaches a clock gate
+// and a few control registers, never a wide select.
 module tench_input_queue (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         core_active,
 
   input  logic         frag_valid,
@@ -45,6 +48,7 @@ module tench_input_queue (
   logic [2:0]       write_pointer;
   logic [2:0]       fifo_count;
   logic [Width-1:0] head;
+  logic [Width-1:0] fifo_head;
 
   logic             pop;
   logic             head_free;
@@ -54,7 +58,10 @@ module tench_input_queue (
   logic             push;
   logic [2:0]       fifo_count_next;
   logic             head_valid_next;
+  logic [3:0]       count_with_input;
+  logic [3:0]       reserved;
   logic [3:0]       count_next;
+  logic             head_clk;
   logic [2:0]       read_pointer_next;
   logic [2:0]       write_pointer_next;
 
@@ -83,7 +90,11 @@ module tench_input_queue (
   assign push = in_valid && !(head_free && fifo_empty);
   assign head_valid_next = (q_valid && !pop) || load_head;
   assign fifo_count_next = fifo_count + {2'b00, push} - {2'b00, from_fifo};
-  assign count_next = {3'b000, head_valid_next} + {1'b0, fifo_count_next};
+
+  // occupancy, with the pop applied last
+  assign count_with_input = queue_count + {3'd0, in_valid};
+  assign count_next = pop ? count_with_input - 4'd1 : count_with_input;
+  assign reserved = count_with_input + {3'd0, frag_ready} + 4'd1;
   assign read_pointer_next = (read_pointer == 3'(FifoDepth - 1)) ? 3'd0 : read_pointer + 3'd1;
   assign write_pointer_next = (write_pointer == 3'(FifoDepth - 1)) ? 3'd0 : write_pointer + 3'd1;
 
@@ -106,30 +117,52 @@ module tench_input_queue (
       end
       queue_count <= count_next;
       // Room for this transfer and the one that may sit in the port register
-      frag_ready <= core_active && ({1'b0, count_next} + {4'd0, frag_ready} + 5'd1 <= 5'(Capacity));
+      if (pop) begin
+        frag_ready <= core_active && reserved <= 4'(Capacity + 1);
+      end else begin
+        frag_ready <= core_active && reserved <= 4'(Capacity);
+      end
     end
   end
 
   // storage
+  // Every arriving command is written at the write pointer, which is a free
+  // slot, and the pointer only moves when the command stays in the FIFO.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_valid) begin
       fifo[write_pointer] <= port_entry;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_head) begin
-      if (from_fifo) begin
-        head <= fifo[read_pointer];
-      end else begin
-        head <= port_entry;
+  // Seven entries, so the read select is spelled out to keep pointer 7 defined
+  always_comb begin
+    fifo_head = fifo[0];
+    for (int k = 1; k < FifoDepth; k++) begin
+      if (read_pointer == 3'(k)) begin
+        fifo_head = fifo[k];
       end
+    end
+  end
+
+  tench_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (fifo_empty) begin
+      head <= port_entry;
+    end else begin
+      head <= fifo_head;
     end
   end
 
   assign {q_cmd, q_region_x, q_region_y, q_quad_x, q_quad_y, q_mask, q_color} = head;
 
   // checks
-  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && fifo_count == 3'(FifoDepth)));
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !from_fifo && fifo_count == 3'(FifoDepth)));
+  count_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= 4'(Capacity));
 
 endmodule

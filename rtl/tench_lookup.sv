@@ -8,6 +8,7 @@
 module tench_lookup (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         q_valid,
   output logic         q_ready,
@@ -71,23 +72,29 @@ module tench_lookup (
   logic [1:0]   addr_cmd;
   logic [1:0]   addr_entry_select;
   logic         addr_outside;
+  logic         addr_is_quad;
+  logic         addr_is_reserved;
+  logic         addr_passes;
+  logic         addr_half_fits;
+  logic         addr_quarter_fits;
   logic [4:2]   addr_quad_x;
   logic [4:0]   addr_quad_y;
   logic [1:0]   addr_bank;
   logic [3:0]   addr_mask;
   logic [127:0] addr_color;
   logic         addr_from_map;
+  logic         cache_load;
   logic [63:0]  cache_data;
   logic [9:0]   open_bin;
 
-  logic [63:0]  map_word;
+  logic [15:0]  map_entry;
+  logic [15:0]  cache_entry;
   logic [15:0]  entry;
   logic [1:0]   rate;
   logic [13:0]  offset;
-  logic         misaligned;
-  logic         position_bad;
-  logic         region_bad;
-  logic         is_quad;
+  logic         rate_fits;
+  logic         region_good;
+  logic         bin_match;
   logic         is_error;
   logic         is_drop;
   logic [7:0]   local_index;
@@ -100,6 +107,9 @@ module tench_lookup (
   // output register and skid entry
   logic                skid_valid;
   logic [OutWidth-1:0] skid;
+  logic                output_load;
+  logic                hold;
+  logic                output_clk;
 
   // map-read stage
   assign head_is_quad = q_cmd == CmdQuad;
@@ -138,6 +148,7 @@ module tench_lookup (
     if (rst) begin
       addr_valid <= 1'b0;
       addr_from_map <= 1'b0;
+      cache_load <= 1'b0;
     end else begin
       if (move) begin
         addr_valid <= 1'b1;
@@ -145,6 +156,7 @@ module tench_lookup (
         addr_valid <= 1'b0;
       end
       addr_from_map <= move && need_read;
+      cache_load <= move && need_read;
     end
   end
 
@@ -153,6 +165,11 @@ module tench_lookup (
       addr_cmd <= q_cmd;
       addr_entry_select <= q_region_x[1:0];
       addr_outside <= (q_region_x > lookup_frame_w_m1) || (q_region_y > lookup_frame_h_m1);
+      addr_is_quad <= q_cmd == CmdQuad;
+      addr_is_reserved <= q_cmd == CmdReserved;
+      addr_passes <= q_cmd == CmdBinEnd || q_cmd == CmdFrameEnd;
+      addr_half_fits <= !q_quad_x[4] && !q_quad_y[4];
+      addr_quarter_fits <= q_quad_x[4:3] == 2'd0 && q_quad_y[4:3] == 2'd0;
       addr_quad_x <= q_quad_x[4:2];
       addr_quad_y <= q_quad_y;
       addr_bank <= {q_quad_x[1] ^ q_quad_y[0], q_quad_x[0]};
@@ -161,48 +178,54 @@ module tench_lookup (
     end
   end
 
-  // The map word is valid only in the cycle after the read, so keep it
+  // The map word is valid only in the cycle after the read, so keep it.
+  // cache_load is a copy of addr_from_map that takes the 64 enables off the
+  // map data select.
   always_ff @(posedge clk) begin
-    if (addr_from_map) begin
+    if (cache_load) begin
       cache_data <= lk_map_rdata;
     end
   end
 
   // packed address and checks
-  assign map_word = addr_from_map ? lk_map_rdata : cache_data;
-  assign entry = map_word[16 * addr_entry_select +: 16];
+  // Pick the region's entry from each source first, so the late map data
+  // meets one narrow select
+  assign map_entry = lk_map_rdata[16 * addr_entry_select +: 16];
+  assign cache_entry = cache_data[16 * addr_entry_select +: 16];
+  assign entry = addr_from_map ? map_entry : cache_entry;
   assign rate = entry[1:0];
   assign offset = entry[15:2];
 
+  // Position checks are decoded a stage early, so only the rate selects here
   always_comb begin
-    misaligned = 1'b0;
-    position_bad = 1'b0;
-    local_index = {addr_quad_y, addr_quad_x[4:2]};
     case (rate)
       2'd0: begin
-        misaligned = offset[3:0] != 4'd0;
+        rate_fits = offset[3:0] == 4'd0;
         local_index = {addr_quad_y, addr_quad_x[4:2]};
       end
       2'd1: begin
-        misaligned = offset[1:0] != 2'd0;
-        position_bad = addr_quad_x[4] || addr_quad_y[4];
+        rate_fits = offset[1:0] == 2'd0 && addr_half_fits;
         local_index = {2'b00, addr_quad_y[3:0], addr_quad_x[3:2]};
       end
+      2'd2: begin
+        rate_fits = addr_quarter_fits;
+        local_index = {4'd0, addr_quad_y[2:0], addr_quad_x[2]};
+      end
       default: begin
-        position_bad = (addr_quad_x[4:3] != 2'd0) || (addr_quad_y[4:3] != 2'd0);
+        rate_fits = 1'b0;
         local_index = {4'd0, addr_quad_y[2:0], addr_quad_x[2]};
       end
     endcase
   end
 
-  assign is_quad = addr_cmd == CmdQuad;
-  assign region_bad = addr_outside || rate == 2'd3 || misaligned || position_bad;
-  assign is_error = (is_quad && region_bad) || addr_cmd == CmdReserved;
-  assign is_drop = is_quad && !region_bad && offset[13:4] != open_bin;
+  assign region_good = rate_fits && !addr_outside;
+  assign bin_match = offset[13:4] == open_bin;
+  assign is_error = addr_is_reserved || (addr_is_quad && !region_good);
+  assign is_drop = addr_is_quad && region_good && !bin_match;
   assign word_index = {offset[3:0], 4'd0} | local_index;
 
   assign leave = addr_valid && !skid_valid;
-  assign forward = !is_error && !is_drop;
+  assign forward = addr_passes || (addr_is_quad && region_good && bin_match);
   assign kind = (addr_cmd == CmdFrameEnd) ? KindFrameEnd : (addr_cmd == CmdBinEnd) ? KindBinEnd : KindQuad;
   assign result = {kind, addr_bank, word_index, addr_mask, addr_color, open_bin};
 
@@ -228,30 +251,42 @@ module tench_lookup (
   end
 
   // output register with skid entry
+  // Written as sums of products so that the map data (through forward)
+  // and the grant (through hold) each meet the last gates only.
+  assign hold = g_valid && !g_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       g_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (g_valid && !g_ready) begin
-      if (leave && forward) begin
-        skid_valid <= 1'b1;
-      end
-    end else if (skid_valid) begin
-      g_valid <= 1'b1;
-      skid_valid <= 1'b0;
     end else begin
-      g_valid <= leave && forward;
+      g_valid <= hold || skid_valid || (leave && forward);
+      skid_valid <= hold && (skid_valid || (leave && forward));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (g_valid && !g_ready) begin
-      if (leave) begin
-        skid <= result;
-      end
-    end else if (skid_valid) begin
+    if (leave) begin
+      skid <= result;
+    end
+  end
+
+  // The output register is the tile store's grant stage, and its hold
+  // comes from the grant late in the cycle. A clock gate takes that late
+  // enable on one pin instead of a buffer tree over 154 enables.
+  assign output_load = !hold && (skid_valid || leave);
+
+  tench_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (skid_valid) begin
       {g_kind, g_bank, g_index, g_mask, g_color, g_bin} <= skid;
-    end else if (leave) begin
+    end else begin
       {g_kind, g_bank, g_index, g_mask, g_color, g_bin} <= result;
     end
   end

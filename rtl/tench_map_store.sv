@@ -21,8 +21,8 @@ module tench_map_store (
 );
 
   logic        lookup_read;
-  logic        lookup_sel_read;
-  logic        evict_sel_read;
+  logic [3:0]  lookup_sel_read;
+  logic [3:0]  evict_sel_read;
   logic [63:0] rdata [2];
 
   // The eviction has the port first
@@ -53,17 +53,21 @@ module tench_map_store (
   end
 
   // read data select
+  // The select is kept once per 16-bit entry, because a single register
+  // would drive 64 mux pairs right where the late map data arrives.
   always_ff @(posedge clk) begin
     if (lookup_read) begin
-      lookup_sel_read <= lk_map_sel;
+      lookup_sel_read <= {4{lk_map_sel}};
     end
     if (ev_map_req) begin
-      evict_sel_read <= ev_map_sel;
+      evict_sel_read <= {4{ev_map_sel}};
     end
   end
 
-  assign lk_map_rdata = rdata[lookup_sel_read];
-  assign ev_map_rdata = rdata[evict_sel_read];
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    assign lk_map_rdata[16 * e +: 16] = lookup_sel_read[e] ? rdata[1][16 * e +: 16] : rdata[0][16 * e +: 16];
+    assign ev_map_rdata[16 * e +: 16] = evict_sel_read[e] ? rdata[1][16 * e +: 16] : rdata[0][16 * e +: 16];
+  end
 
   // checks
   window_bank_unused: assert property (@(posedge clk) disable iff (rst !== 1'b0)

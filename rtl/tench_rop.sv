@@ -201,6 +201,7 @@ module tench_rop #(
   tench_input_queue u_input_queue (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .core_active   (core_active),
     .frag_valid    (frag_valid),
     .frag_ready    (frag_ready),
@@ -226,6 +227,7 @@ module tench_rop #(
   tench_lookup u_lookup (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .q_valid           (q_valid),
     .q_ready           (q_ready),
     .q_cmd             (q_cmd),
