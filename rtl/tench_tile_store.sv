@@ -1,0 +1,319 @@
+// Tile store: four quad banks, their port arbiter, write buffers and the blend pipeline.
+// A quad is granted its bank's read port at the grant stage and is blended over the word
+// in blend 1 and 2; its result reaches the bank, or the bank's write buffer, exactly four
+// cycles after the grant. Results still in flight are forwarded into blend 1, and the
+// written and pending bits decide what an unwritten or still-evicting word reads as.
+module tench_tile_store (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         g_valid,
+  output logic         g_ready,
+  input  logic [1:0]   g_kind,
+  input  logic [1:0]   g_bank,
+  input  logic [7:0]   g_index,
+  input  logic [3:0]   g_mask,
+  input  logic [127:0] g_color,
+  input  logic [9:0]   g_bin,
+
+  output logic         ev_cmd_valid,
+  input  logic         ev_cmd_ready,
+  output logic         ev_cmd_frame_end,
+  output logic [9:0]   ev_cmd_bin,
+  input  logic         ev_idle,
+
+  input  logic         ev_rd_valid,
+  input  logic [3:0]   ev_rd_en,
+  input  logic [31:0]  ev_rd_addr,
+  input  logic [3:0]   ev_rd_last,
+  output logic         ev_rd_accept,
+  output logic [511:0] ev_rd_data,
+  input  logic         ev_done
+);
+
+  localparam logic [1:0] KIND_QUAD = 2'd0;
+  localparam logic [1:0] KIND_BIN_END = 2'd1;
+  localparam logic [1:0] KIND_FRAME_END = 2'd2;
+
+  logic [9:0]    g_word;
+  logic          is_quad;
+  logic          is_bin_end;
+  logic          is_frame_end;
+
+  logic          r_valid;
+  logic [9:0]    r_word;
+  logic          r_written;
+  logic [127:0]  r_src;
+
+  logic          b1_valid;
+  logic [9:0]    b1_word;
+  logic [127:0]  b1_src;
+  logic [127:0]  b1_rest;
+  logic          b1_forward_write;
+  logic [127:0]  b1_dst;
+
+  logic          b2_valid;
+  logic [9:0]    b2_word;
+
+  logic          w_valid;
+  logic [9:0]    w_word;
+  logic [127:0]  w_data;
+
+  logic [1023:0] written;
+  logic [1023:0] pending;
+  logic          pending_hit;
+  logic          evict_armed;
+  logic          issue;
+  logic          bin_end_ready;
+
+  logic          same_word;
+  logic [3:0]    buffer_room;
+  logic          quad_ready;
+  logic [3:0]    bank_select;
+  logic [3:0]    frag_want;
+  logic          grant;
+  logic [3:0]    evict_go;
+  logic [3:0]    evict_pending;
+  logic [3:0]    evict_keep;
+  logic          evict_read;
+
+  logic [3:0]    bank_write_ready;
+  logic [3:0]    bank_write_waiting;
+  logic [3:0]    write_go;
+  logic [3:0]    write_arrive;
+  logic [7:0]    commit_index [4];
+  logic [127:0]  commit_data [4];
+  logic [1:0]    write_count [4];
+  logic [3:0]    buffer_hit;
+  logic [127:0]  buffer_data [4];
+
+  logic [3:0]    bank_ce;
+  logic [3:0]    bank_we;
+  logic [7:0]    bank_addr [4];
+  logic [127:0]  bank_rdata [4];
+
+  logic [127:0]  crossbar;
+  logic [127:0]  rest;
+  logic          forward_write;
+  logic          blend_clk;
+  logic          blend_enable;
+  logic          evict_clk;
+
+  // Command decode
+  assign g_word = {g_bank, g_index};
+  assign is_quad = g_kind == KIND_QUAD;
+  assign is_bin_end = g_kind == KIND_BIN_END;
+  assign is_frame_end = g_kind == KIND_FRAME_END;
+
+  // Eviction read port
+  // B0 replaces the constant behind this buffer with its refusal term.
+  tench_keep_buffer u_accept (
+    .in  (1'b1),
+    .out (ev_rd_accept)
+  );
+
+  assign evict_go = ev_rd_en & {4{ev_rd_valid & ev_rd_accept}};
+
+  // Grant
+  assign same_word = r_valid && r_word == g_word;
+  assign pending_hit = pending[g_word];
+  assign quad_ready = g_valid & is_quad & !same_word & buffer_room[g_bank];
+  assign bank_select = 4'b0001 << g_bank;
+  assign frag_want = bank_select & {4{quad_ready}};
+  assign grant = |(frag_want & ~evict_go) & !pending_hit;
+
+  // Bin end and frame end
+  assign bin_end_ready = ev_idle && write_count[0] == 2'd0 && write_count[1] == 2'd0 && write_count[2] == 2'd0 && write_count[3] == 2'd0;
+  assign ev_cmd_valid = g_valid & (is_frame_end | (is_bin_end & bin_end_ready));
+  assign ev_cmd_frame_end = is_frame_end;
+  assign ev_cmd_bin = g_bin;
+  assign issue = g_valid & is_bin_end & bin_end_ready & ev_cmd_ready;
+  assign g_ready = grant | (ev_cmd_valid & ev_cmd_ready);
+
+  // Reads of an eviction may steal any bank from the bin end on, so from then until the
+  // eviction's end a bank admits only as many quads as its write buffer holds.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_armed <= 1'b0;
+    end else if (issue) begin
+      evict_armed <= 1'b1;
+    end else if (ev_done) begin
+      evict_armed <= 1'b0;
+    end
+  end
+
+  // Written and pending bits
+  tench_tile_flags u_flags (
+    .clk        (clk),
+    .rst        (rst),
+    .grant      (grant),
+    .grant_word (g_word),
+    .issue      (issue),
+    .evict_done (ev_done),
+    .read_last  (evict_go & ev_rd_last),
+    .read_addr  (ev_rd_addr),
+    .written    (written),
+    .pending    (pending)
+  );
+
+  // Bank ports
+  // A write takes its bank only when neither an eviction read nor the quad at the grant
+  // wants it; bank_write_waiting is the write that an eviction read keeps out.
+  for (genvar b = 0; b < 4; b++) begin : g_bank_port
+    assign write_arrive[b] = w_valid && w_word[9:8] == b;
+    assign bank_write_waiting[b] = bank_write_ready[b] & !frag_want[b];
+    assign write_go[b] = bank_write_waiting[b] & !evict_go[b];
+
+    // Uncommitted writes granted to this bank, at most three
+    // Two fit the buffer with every later cycle stolen by an eviction read; without
+    // eviction reads the bank drains whenever no quad reads it, so three are safe.
+    assign buffer_room[b] = write_count[b] == 2'd0 || write_count[b] == 2'd1 || (write_count[b] == 2'd2 && !evict_armed);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_count[b] <= 2'd0;
+      end else begin
+        write_count[b] <= write_count[b] + {1'b0, grant & bank_select[b]} - {1'b0, write_go[b]};
+      end
+    end
+
+    tench_tile_write_buffer u_buffer (
+      .clk          (clk),
+      .rst          (rst),
+      .arrive       (write_arrive[b]),
+      .arrive_index (w_word[7:0]),
+      .arrive_data  (w_data),
+      .commit       (write_go[b]),
+      .write_ready  (bank_write_ready[b]),
+      .commit_index (commit_index[b]),
+      .commit_data  (commit_data[b]),
+      .lookup_index (r_word[7:0]),
+      .lookup_hit   (buffer_hit[b]),
+      .lookup_data  (buffer_data[b])
+    );
+
+    assign bank_ce[b] = evict_go[b] | frag_want[b] | bank_write_ready[b];
+    assign bank_we[b] = write_go[b];
+    assign bank_addr[b] = evict_go[b] ? ev_rd_addr[8*b +: 8] : (frag_want[b] ? g_index : commit_index[b]);
+
+    tench_sram_256x128 u_bank (
+      .clk   (clk),
+      .ce    (bank_ce[b]),
+      .we    (bank_we[b]),
+      .addr  (bank_addr[b]),
+      .wdata (commit_data[b]),
+      .rdata (bank_rdata[b])
+    );
+
+    // Eviction read data, zero where the word was not pending
+    assign evict_pending[b] = pending[{b[1:0], ev_rd_addr[8*b +: 8]}];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        evict_keep[b] <= 1'b0;
+      end else begin
+        evict_keep[b] <= evict_go[b] & evict_pending[b];
+      end
+    end
+
+    always_ff @(posedge evict_clk) begin
+      ev_rd_data[128*b +: 128] <= bank_rdata[b] & {128{evict_keep[b]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_read <= 1'b0;
+    end else begin
+      evict_read <= |evict_go;
+    end
+  end
+
+  tench_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (evict_read),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clk)
+  );
+
+  // Stage valids
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid <= 1'b0;
+      b1_valid <= 1'b0;
+      b2_valid <= 1'b0;
+      w_valid <= 1'b0;
+    end else begin
+      r_valid <= grant;
+      b1_valid <= r_valid;
+      b2_valid <= b1_valid;
+      w_valid <= b2_valid;
+    end
+  end
+
+  // Blend datapath clock, running while a quad is granted or in bank read, blend 1 or blend 2
+  assign blend_enable = grant | r_valid | b1_valid | b2_valid;
+
+  tench_clock_gate u_blend_gate (
+    .clk         (clk),
+    .enable      (blend_enable),
+    .test_enable (scan_en),
+    .gated_clk   (blend_clk)
+  );
+
+  // Grant to bank read
+  // Uncovered samples get zero source and zero alpha, which blends to the destination unchanged.
+  always_ff @(posedge blend_clk) begin
+    r_word <= g_word;
+    r_written <= written[g_word];
+    for (int k = 0; k < 4; k++) begin
+      r_src[32*k +: 32] <= g_mask[k] ? g_color[32*k +: 32] : 32'd0;
+    end
+  end
+
+  // Bank read: crossbar and forwarding from the write side
+  // Every write to this word that the bank read missed is now in the bank-write stage or the
+  // write buffer, and by blend 1 it is either still buffered or was committed in the cycle
+  // before, so one youngest-first choice here covers both. The quad two ahead is compared
+  // here too and forwarded from the bank-write stage in blend 1.
+  assign crossbar = bank_rdata[r_word[9:8]];
+  assign rest = (w_valid && w_word == r_word) ? w_data : (buffer_hit[r_word[9:8]] ? buffer_data[r_word[9:8]] : (r_written ? crossbar : 128'd0));
+  assign forward_write = b2_valid && b2_word == r_word;
+
+  always_ff @(posedge blend_clk) begin
+    b1_word <= r_word;
+    b1_src <= r_src;
+    b1_rest <= rest;
+    b1_forward_write <= forward_write;
+  end
+
+  // Blend 1 and blend 2
+  assign b1_dst = b1_forward_write ? w_data : b1_rest;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    tench_blend_lane u_lane (
+      .clk    (blend_clk),
+      .src    (b1_src[32*k +: 32]),
+      .dst    (b1_dst[32*k +: 32]),
+      .result (w_data[32*k +: 32])
+    );
+  end
+
+  always_ff @(posedge blend_clk) begin
+    b2_word <= b1_word;
+    w_word <= b2_word;
+  end
+
+  // Checks
+  grant_to_write: assert property (@(posedge clk) disable iff (rst) $past(grant, 4) |-> w_valid && w_word == $past(g_word, 4));
+  write_after_grant: assert property (@(posedge clk) disable iff (rst) w_valid |-> $past(grant, 4));
+  no_same_word_behind: assert property (@(posedge clk) disable iff (rst) (r_valid && b1_valid) |-> r_word != b1_word);
+  no_reserved_kind: assert property (@(posedge clk) disable iff (rst) g_valid |-> g_kind != 2'd3);
+  evict_data_timing: assert property (@(posedge clk) disable iff (rst) !$past(ev_rd_valid && ev_rd_accept, 2) |-> $stable(ev_rd_data));
+
+  for (genvar b = 0; b < 4; b++) begin : g_check
+    pending_never_written: assert property (@(posedge clk) disable iff (rst) write_go[b] |-> !pending[{b[1:0], commit_index[b]}]);
+  end
+
+endmodule
