@@ -1,6 +1,7 @@
 // AXI4-Lite slave with the control and status registers and the map window.
-// AW and W are each held in a register until both have arrived; the write
-// then happens and B follows. A read address is held for one cycle and the
+// The address is taken first and held; W is taken only behind it, and for
+// a map-window address only while the window is open, so a window write is
+// not accepted while it must wait. The write then happens and B follows. A read address is held for one cycle and the
 // read data is registered from the register values of that cycle, so a read
 // handshaked together with a write sees the old value. Core-domain state is
 // read directly, because clk_lite is divided from clk.
@@ -100,7 +101,7 @@ module tench_axil_regs (
   assign write_to_window = write_addr[11];
   assign write_high_half = write_addr[2];
   assign write_register = write_addr[10:2];
-  assign perform = !link_reset && write_addr_full && write_data_full && !s_axil_bvalid && (!(write_to_window && write_high_half) || window_open);
+  assign perform = !link_reset && write_addr_full && write_data_full && !s_axil_bvalid && (!write_to_window || window_open);
 
   assign write_addr_full_next = perform ? 1'b0 : (write_addr_full || (s_axil_awvalid && s_axil_awready));
   assign write_data_full_next = perform ? 1'b0 : (write_data_full || (s_axil_wvalid && s_axil_wready));
@@ -116,7 +117,7 @@ module tench_axil_regs (
       write_addr_full <= write_addr_full_next;
       write_data_full <= write_data_full_next;
       s_axil_awready <= !write_addr_full_next;
-      s_axil_wready <= !write_data_full_next;
+      s_axil_wready <= write_addr_full && !perform && !write_data_full_next && (!write_to_window || window_open);
       if (perform) begin
         s_axil_bvalid <= 1'b1;
       end else if (s_axil_bready) begin
