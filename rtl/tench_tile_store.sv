@@ -118,9 +118,9 @@ module tench_tile_store (
   // Grant
   assign same_word = r_valid && r_word == g_word;
   assign pending_hit = pending[g_word];
-  assign quad_ready = g_valid & is_quad & !same_word & buffer_room[g_bank];
+  assign quad_ready = g_valid & is_quad & !same_word;
   assign bank_select = 4'b0001 << g_bank;
-  assign frag_want = bank_select & {4{quad_ready}};
+  assign frag_want = bank_select & buffer_room & {4{quad_ready}};
   assign grant = |(frag_want & ~evict_go) & !pending_hit;
 
   // Bin end and frame end
