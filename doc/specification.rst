@@ -307,10 +307,13 @@ response other than OKAY is counted in ``BRESP_COUNT`` and otherwise
 ignored.
 
 The W path has a two-beat bypass in front of the output staging SRAM. The
-staging SRAM is a stall buffer of 64 beats. It is filled only while the W
-channel stalls. While it holds data, the packer waits and the SRAM only
-reads, one beat a cycle, because its one port cannot take a write and a read
-together.
+staging SRAM is a stall buffer of 64 beats. It is written only while the W
+channel stalls and the bypass is full. Once W moves again the SRAM only
+reads, one beat a cycle, and the packer waits until it is empty, because its
+one port cannot take a write and a read together. The 16 outstanding writes
+and the writer's address queue bound how much of the buffer is used: raw
+blocks can fill all 64 beats, coded blocks about half. The WLAST flag of each
+staged beat is kept in registers beside the SRAM.
 
 Map swap and frame settings
 ---------------------------
