@@ -63,7 +63,8 @@ port                 dir  width  meaning
 ``m_axi_wstrb``      out  32     always all ones
 ``m_axi_wlast``      out  1
 ``m_axi_bvalid``     in   1
-``m_axi_bready``     out  1      high whenever the core is out of reset
+``m_axi_bready``     out  1      high from the second cycle after the core
+                                 reset ends
 ``m_axi_bresp``      in   2      counted in ``BRESP_COUNT`` when not OKAY
 ===================  ===  =====  ===============================================
 
