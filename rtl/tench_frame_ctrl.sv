@@ -84,15 +84,11 @@ module tench_frame_ctrl (
     end
   end
 
-  // The map selects survive a reset of one domain alone, so a map written
-  // through the window before a core reset is still the one that the next
-  // swap takes. After a core reset the eviction uses the lookup's map.
+  // map selects
   always_ff @(posedge clk) begin
-    if (rst && lite_rst) begin
+    if (rst) begin
       lookup_map_sel <= 1'b0;
       evict_map_sel <= 1'b0;
-    end else if (rst) begin
-      evict_map_sel <= lookup_map_sel;
     end else begin
       if (first_swap || frame_swap) begin
         lookup_map_sel <= !lookup_map_sel;
