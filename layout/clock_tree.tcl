@@ -1,0 +1,253 @@
+# Clock trunk and trees, then timing and hold repair at both corners
+
+set input_database $::env(BUILD_DIR)/5_placed.odb
+set library_corners {slow fast}
+source [file dirname [info script]]/platform.tcl
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+proc report_slack {title} {
+  puts "clock_tree: $title"
+  foreach corner $::library_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "  %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Clock wires are estimated on M5, where the trunk and the upper levels of
+# the tree run, not with the platform's far more resistive default.
+set_wire_rc -clock -layer M5
+
+# Clock sources by query
+# clk_lite is defined on the bypass gate; the divider is the register
+# behind that gate's data input, through inverters and buffers.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+proc is_register {inst} {
+  return [dict exists $::registers [get_full_name [sta::db_to_sta_inst $inst]]]
+}
+proc register_behind {inst depth} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      if {[is_register [$driver getInst]]} {
+        return [$driver getInst]
+      }
+      set inputs [llength [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? 1 : [continue]}}]]
+      if {$depth > 0 && $inputs == 1} {
+        set found [register_behind [$driver getInst] [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+set lite_source [lindex [get_property [get_clocks clk_lite] sources] 0]
+set bypass [sta::sta_to_db_inst [get_cells -of_objects $lite_source]]
+set divider [register_behind $bypass 3]
+if {$divider eq ""} {
+  error "clock_tree: no register drives the clk_lite gate [$bypass getName]"
+}
+foreach iterm [$bypass getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set lite_net [$iterm getNet]
+  }
+}
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+puts "clock_tree: divider [$divider getName], clk_lite gate [$bypass getName]"
+
+# Trunk from the clock entry towards the core centre
+# Buffers stand on the straight line from the port to the centre, at most
+# trunk_pitch apart, and one that falls on a macro moves off its nearer
+# edge. The last trunk net runs to the root of the balanced tree, which the
+# builder places at the centre of the leaves. The first buffer stands
+# beside the entry, and its net is the tap of the divider and of the bypass
+# gate's scan-mode input, ahead of balancing. The divider is a clock
+# source, so its clock pin is left out of the skew figure.
+set clock_vt SL
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_$clock_vt]
+set trunk_pitch 80.0
+set port_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set start_x [expr {max([um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]], [um [$core xMin]] + 2.0)}]
+set start_y [expr {max([um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]], [um [$core yMin]] + 2.0)}]
+set centre_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
+set centre_y [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+set length [expr {hypot($centre_x - $start_x, $centre_y - $start_y)}]
+set segments [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+proc off_macros {x y} {
+  set clearance 3.0
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} {
+      set moves [list [list [expr {$left - $clearance - $x}] 0] [list [expr {$right + $clearance - $x}] 0] \
+        [list 0 [expr {$bottom - $clearance - $y}]] [list 0 [expr {$top + $clearance - $y}]]]
+      set best [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
+      return [list [expr {$x + [lindex $best 1]}] [expr {$y + [lindex $best 2]}]]
+    }
+  }
+  return [list $x $y]
+}
+
+set trunk_nets [list $port_net]
+set trunk_buffers {}
+set driver_net $port_net
+for {set index 0} {$index < $segments} {incr index} {
+  set fraction [expr {double($index) / $segments}]
+  lassign [off_macros [expr {$start_x + $fraction * ($centre_x - $start_x)}] \
+    [expr {$start_y + $fraction * ($centre_y - $start_y)}]] x y
+  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+  $buffer setLocation [dbu [expr {$x - [um [$trunk_master getWidth]] / 2}]] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $driver_net
+  set driver_net [odb::dbNet_create $block clock_trunk_$index]
+  $driver_net setSigType CLOCK
+  [$buffer findITerm Y] connect $driver_net
+  lappend trunk_buffers $buffer
+  lappend trunk_nets $driver_net
+}
+set tap_net $driver_net
+set divider_tap [lindex $trunk_nets 1]
+
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $trunk_buffers $inst] >= 0} {
+    continue
+  }
+  $iterm disconnect
+  if {$inst eq $divider || $inst eq $bypass} {
+    $iterm connect $divider_tap
+  } else {
+    $iterm connect $tap_net
+  }
+}
+
+# Trunk rule: double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts [format "clock_tree: trunk of %d buffers over %.1f um towards (%.1f, %.1f)" \
+  [llength $trunk_buffers] $length $centre_x $centre_y]
+
+# Clock gates
+# Each gate drives a tree of its own from the upper levels of the main
+# tree, so the single-drive gate of the netlist is sized up to drive that
+# tree's root without a slow first stage.
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
+  }
+}
+detailed_placement
+
+# Gated clock nets, found from the outputs that carry a clock
+report_wns > /dev/null
+set gated_nets {}
+set pending [list $tap_net $lite_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      set next [$output getNet]
+      if {[$output isOutputSignal] && $next ne "NULL" && [lsearch -exact $gated_nets $next] < 0 &&
+          [sta::is_clock [sta::db_to_sta_pin $output]]} {
+        lappend gated_nets $next
+        lappend pending $next
+      }
+    }
+  }
+}
+
+# Balanced trees
+# The gated trees are built first. The main tree and the clk_lite tree are
+# then built over them, counting the delay behind each gate, so gated
+# leaves arrive with free ones and clk_lite leaves with clk leaves. The
+# skew bound keeps the builder from spending skew on timing. SRAM clock
+# pins are leaves of the register tree.
+set tree_buffers [lmap size {4f 6f 8 12f 16f} {format BUFx%s_ASAP7_75t_%s $size $clock_vt}]
+set root_buffer BUFx16f_ASAP7_75t_$clock_vt
+set max_skew 30
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list $tree_buffers \
+    -root_buf $root_buffer -max_skew $max_skew -apply_ndr none
+}
+clock_tree_synthesis -clk_nets [list [$tap_net getName] [$lite_net getName]] -buf_list $tree_buffers \
+  -root_buf $root_buffer -max_skew $max_skew -apply_ndr none
+
+# Divider's scan path
+# The divider's output also feeds the next flop of its scan chain. Its
+# clock comes from the trunk, well ahead of the leaves, so that path needs
+# hold delay; a buffer of its own keeps the hold cells off the clock path.
+set divider_loads {}
+foreach output [$divider getITerms] {
+  if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $divider && [is_register [$iterm getInst]]} {
+      lappend divider_loads [sta::db_to_sta_pin $iterm]
+    }
+  }
+}
+if {[llength $divider_loads] > 0} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $divider_loads -buffer_name divider_scan -net_name divider_scan
+}
+
+# Port budgets now count from the mean clock arrival of the built tree
+set clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_slack "after the tree"
+
+# Timing and hold repair at both corners
+# With both corners loaded, clk_lite takes the slow corner's latency up to
+# the divider at the fast corner too, so hold between the two clocks is
+# judged again one corner at a time after this stage.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "after repair"
+
+write_db $::env(BUILD_DIR)/6_clock_tree.odb
+
+# Reports
+set report_path $::env(BUILD_DIR)/6_clock_tree
+report_clock_latency -digits 1 > ${report_path}_latency.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${report_path}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> ${report_path}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout > ${report_path}_slack.rpt
+report_design_area >> ${report_path}_slack.rpt
