@@ -159,10 +159,16 @@ module tench_tile_store (
 
   // Bank ports
   // A write takes its bank only when neither an eviction read nor the quad at the grant
-  // wants it; bank_write_waiting is the write that an eviction read keeps out.
+  // wants it. bank_write_waiting is the write that an eviction read keeps out; it passes a
+  // kept buffer so that the net survives synthesis for the B0 arbiter change.
   for (genvar b = 0; b < 4; b++) begin : g_bank_port
     assign write_arrive[b] = w_valid && w_word[9:8] == b;
-    assign bank_write_waiting[b] = bank_write_ready[b] & !frag_want[b];
+
+    tench_keep_buffer u_write_waiting (
+      .in  (bank_write_ready[b] & !frag_want[b]),
+      .out (bank_write_waiting[b])
+    );
+
     assign write_go[b] = bank_write_waiting[b] & !evict_go[b];
 
     // Uncommitted writes granted to this bank, at most three
