@@ -69,6 +69,7 @@ module tench_axi_slave
   longint   drain_beats = 0;
   longint   drain_cycles = 0;
   bit       drain_open = 0;
+  int       drain_window = 0;
 
   // payload of the previous cycle for the stability checks
   logic         aw_waiting = 0;
@@ -113,6 +114,8 @@ module tench_axi_slave
       seen.strb = b.strb;
       seen.extra_beats = b.extra_beats;
       writes++;
+      if (trace)
+        $display("TRACE %0d AXI4 write %010h len %0d", cycle, seen.addr, seen.len);
       board.check(seen);
       responses.push_back(cycle + longint'(random_range(0, b_delay_max)));
     end
@@ -196,7 +199,8 @@ module tench_axi_slave
       end
       if (drain_open) begin
         drain_cycles++;
-        if (!wvalid || drain_cycles >= 64)
+        drain_window++;
+        if (!wvalid || drain_window >= 64)
           drain_open = 0;
       end
 
@@ -226,13 +230,14 @@ module tench_axi_slave
       if (stall_left > 0) begin
         stall_left--;
         wready <= #DRIVE 1'b0;
-        if (stall_left == 0) begin
+        // W beats in the 64 cycles after a stall that held a beat back
+        if (stall_left == 0 && wvalid) begin
           stall_release_cycle = cycle;
-          if (!drain_open && drain_cycles == 0) begin
-            drain_open = 1;
-            drain_beats = 0;
-          end
+          drain_open = 1;
+          drain_window = 0;
         end
+      end else if (drain_open) begin
+        wready <= #DRIVE 1'b1;
       end else if (long_stall_percent > 0 && chance(long_stall_percent)) begin
         stall_left = random_range(long_stall_min, long_stall_max);
         wready <= #DRIVE 1'b0;

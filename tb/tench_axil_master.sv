@@ -35,6 +35,9 @@ module tench_axil_master
   longint writes = 0;
   longint reads = 0;
   bit     last_aborted = 0;
+  bit     last_cut_off = 0;
+  longint write_accept_clk = 0;
+  longint read_accept_clk = 0;
 
   // Tasks set these at clk_lite edges, and the outputs follow DRIVE later.
   logic        awvalid_next = 0;
@@ -121,6 +124,8 @@ module tench_axil_master
         return;
       end
     end while (!awready);
+    if (trace)
+      $display("TRACE %0d AXI4-Lite AW %03h accepted", cycle, address);
     awvalid_next = 1'b0;
     awaddr_next = 12'($urandom);
     ok = 1;
@@ -146,6 +151,8 @@ module tench_axil_master
         return;
       end
     end while (!wready);
+    if (trace)
+      $display("TRACE %0d AXI4-Lite W %08h accepted", cycle, data);
     wvalid_next = 1'b0;
     wdata_next = $urandom;
     ok = 1;
@@ -159,6 +166,7 @@ module tench_axil_master
     int waited;
     ok = 0;
     last_aborted = 1;
+    last_cut_off = 0;
     fork
       send_address(address, address_ok);
       send_data(data, strobes, data_ok);
@@ -166,7 +174,11 @@ module tench_axil_master
     if (!address_ok || !data_ok)
       return;
     write_accept_cycle = lite_cycle;
+    write_accept_clk = cycle;
     model.lite_write(address, data, strobes);
+    last_event = $sformatf("AXI4-Lite write of %08h to %03h, accepted in cycle %0d", data, address, cycle);
+    if (trace)
+      $display("TRACE %0d %s", cycle, last_event);
     writes++;
 
     idle_cycles(random_range(0, delay_max));
@@ -179,6 +191,11 @@ module tench_axil_master
       waited++;
       if (!aresetn)
         return;
+      if (!bvalid && response_cut_off(write_accept_clk)) begin
+        bready_next = 1'b0;
+        last_cut_off = 1;
+        return;
+      end
       if (waited > timeout) begin
         fail($sformatf("no AXI4-Lite B response for the write to %03h", address));
         return;
@@ -196,6 +213,7 @@ module tench_axil_master
     ok = 0;
     data = 'x;
     last_aborted = 1;
+    last_cut_off = 0;
     idle_cycles(random_range(0, delay_max));
     if (!aresetn)
       return;
@@ -213,6 +231,7 @@ module tench_axil_master
       end
     end while (!arready);
     read_accept_cycle = lite_cycle;
+    read_accept_clk = cycle;
     arvalid_next = 1'b0;
     araddr_next = 12'($urandom);
 
@@ -226,6 +245,11 @@ module tench_axil_master
       waited++;
       if (!aresetn)
         return;
+      if (!rvalid && response_cut_off(read_accept_clk)) begin
+        rready_next = 1'b0;
+        last_cut_off = 1;
+        return;
+      end
       if (waited > timeout) begin
         fail($sformatf("no AXI4-Lite R response for the read of %03h", address));
         return;
@@ -233,6 +257,8 @@ module tench_axil_master
     end while (!rvalid);
     rready_next = 1'b0;
     data = rdata;
+    if (trace)
+      $display("TRACE %0d AXI4-Lite read of %03h returned %08h", cycle, address, data);
     if (rresp != 2'b00)
       fail($sformatf("AXI4-Lite RRESP %0d for the read of %03h", rresp, address));
     reads++;

@@ -85,6 +85,10 @@ module tench_frag_driver
       // accepted transfer
       if (offered && frag_ready) begin
         model.fragment(current.cmd, current.rx, current.ry, current.qx, current.qy, current.mask, current.color);
+        last_event = $sformatf("fragment command %0d region (%0d, %0d) quad (%0d, %0d), accepted in cycle %0d",
+                               current.cmd, current.rx, current.ry, current.qx, current.qy, cycle);
+        if (trace)
+          $display("TRACE %0d %s", cycle, last_event);
         accepted++;
         last_accept_cycle = cycle;
         if (current.cmd == CMD_QUAD)

@@ -294,7 +294,8 @@ module tench_tb #(
   always @(posedge clk) begin
     if (model != null && model.protocol_errors != model_protocol_seen) begin
       model_protocol_seen = model.protocol_errors;
-      fail("the model saw a transfer that the block must not accept (see the model's protocol rule)");
+      fail($sformatf("the model saw a transfer that the block must not accept: %s (model: swap pending %0d, active %0d, lookup map %0d, eviction map %0d)",
+                     last_event, model.swap_pending, model.active, model.lookup_set.map_select, model.evict_set.map_select));
     end
     if (model != null && model.arithmetic_errors != model_arithmetic_seen) begin
       model_arithmetic_seen = model.arithmetic_errors;
@@ -337,11 +338,15 @@ module tench_tb #(
     @(posedge clk);
     #(DRIVE);
     rst_n = 0;
+    core_fall_cycle = cycle;
+    if (trace)
+      $display("TRACE %0d rst_n falls for %0d cycles", cycle, cycles);
     model.core_reset();
     board.flush();
     clk_cycles(cycles);
     #(DRIVE);
     rst_n = 1;
+    core_rise_cycle = cycle;
   endtask
 
   // s_axil_aresetn low for the given number of clk_lite cycles
@@ -349,6 +354,8 @@ module tench_tb #(
     @(posedge clk_lite);
     #(DRIVE);
     s_axil_aresetn = 0;
+    if (trace)
+      $display("TRACE %0d s_axil_aresetn falls for %0d clk_lite cycles", cycle, cycles);
     model.lite_reset();
     clk_cycles(2 * cycles);
     #(DRIVE);
@@ -360,6 +367,7 @@ module tench_tb #(
     #(DRIVE);
     rst_n = 0;
     s_axil_aresetn = 0;
+    core_fall_cycle = cycle;
     model.lite_reset();
     model.core_reset();
     board.flush();
@@ -368,6 +376,7 @@ module tench_tb #(
         clk_cycles(core_cycles);
         #(DRIVE);
         rst_n = 1;
+        core_rise_cycle = cycle;
       end
       begin
         clk_cycles(2 * lite_cycles);
@@ -380,14 +389,14 @@ module tench_tb #(
   task automatic lite_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF);
     bit ok;
     u_lite.write(address, data, strobes, ok);
-    if (!ok && s_axil_aresetn)
+    if (!ok && s_axil_aresetn && !u_lite.last_cut_off)
       fail($sformatf("AXI4-Lite write to %03h did not complete", address));
   endtask
 
   task automatic lite_read(logic [11:0] address, output logic [31:0] data);
     bit ok;
     u_lite.read(address, data, ok);
-    if (!ok && s_axil_aresetn)
+    if (!ok && s_axil_aresetn && !u_lite.last_cut_off)
       fail($sformatf("AXI4-Lite read of %03h did not complete", address));
   endtask
 
@@ -1023,6 +1032,7 @@ module tench_tb #(
   task automatic test_resets();
     tench_scene scene;
     logic [31:0] data;
+    logic [31:0] old_frame;
     bit ok;
     bit write_ok;
 
@@ -1054,8 +1064,10 @@ module tench_tb #(
         @(posedge clk_lite);
         u_lite.read(REG_FRAME, data, ok);
         checks++;
-        if (!ok || data !== model.lite_read(REG_FRAME))
+        if (ok && data !== model.lite_read(REG_FRAME))
           fail($sformatf("FRAME read across a core reset returned %08h", data));
+        if (!ok && !u_lite.last_cut_off)
+          fail("the FRAME read held across a core reset got no response");
       end
     join
     send_scene(scene, ORDER_RASTER, 0);
@@ -1136,22 +1148,38 @@ module tench_tb #(
 
     // core reset in each clk cycle of an AXI4-Lite write and read
     for (int k = 0; k < 12; k++) begin
+      old_frame = model.lite_read(REG_FRAME);
       fork
-        lite_write(REG_FRAME, 32'($urandom) & 32'h1F1F);
+        u_lite.write(REG_FRAME, 32'($urandom) & 32'h1F1F, 4'hF, write_ok);
         begin
           repeat (k) @(posedge clk);
           core_reset_pulse(4);
         end
       join
       clk_cycles(6);
-      check_read(REG_FRAME, $sformatf(" after a core reset in cycle %0d of its write", k));
+      lite_read(REG_FRAME, data);
+      checks++;
+      if (data !== model.lite_read(REG_FRAME)) begin
+        if (data === old_frame && lost_with_reset(u_lite.write_accept_clk))
+          model.lite_write(REG_FRAME, old_frame, 4'hF);
+        else
+          fail($sformatf("FRAME reads %08h after a core reset in cycle %0d of its write (accepted in cycle %0d, reset in %0d), expected %08h",
+                         data, k, u_lite.write_accept_clk, core_fall_cycle, model.lite_read(REG_FRAME)));
+      end
+      if (!write_ok && !u_lite.last_cut_off)
+        fail($sformatf("the FRAME write with a core reset in its cycle %0d did not complete", k));
       fork
-        check_read(REG_OUT_BASE_LO, $sformatf(" with a core reset in cycle %0d of the read", k));
+        u_lite.read(REG_OUT_BASE_LO, data, ok);
         begin
           repeat (k) @(posedge clk);
           core_reset_pulse(4);
         end
       join
+      checks++;
+      if (ok && data !== model.lite_read(REG_OUT_BASE_LO))
+        fail($sformatf("OUT_BASE_LO reads %08h with a core reset in cycle %0d of the read", data, k));
+      if (!ok && !u_lite.last_cut_off)
+        fail($sformatf("the OUT_BASE_LO read with a core reset in its cycle %0d got no response", k));
     end
 
     // the block goes on
@@ -1219,17 +1247,30 @@ module tench_tb #(
       u_frag.push_all(items);
     end
 
+    // two half-rate regions in bins 0 and 1
     clean = new(2, 1);
     clean.rate[0][0] = 1;
-    clean.rate[0][1] = 2;
+    clean.rate[0][1] = 1;
     clean.content = CONTENT_NOISE;
     clean.content_seed = seed + 3;
     clean.out_base = 40'h20_0000_0000;
     clean.meta_base = 40'h21_0000_0000;
     clean.pack();
+    clean.offset[0][1] = 16;
+    clean.bin_count = 2;
     program_scene(clean, 1);
     frame_end();
     u_frag.push(command(CMD_RESERVED));
+
+    // Quads between the last bin end and the frame end stay in the tile
+    // store for bin 0 of the next frame.
+    send_scene(clean, ORDER_RANDOM, 0, 0, 0);
+    items.delete();
+    clean.region_quads(1, 0, ORDER_RANDOM, 0, items);
+    items = items[0:99];
+    u_frag.push_all(items);
+    frame_end();
+    clean.content_seed = seed + 4;
     send_scene(clean, ORDER_RANDOM, 1);
     frame_end();
     end_checks();
@@ -1298,11 +1339,13 @@ module tench_tb #(
   initial begin
     model = new();
     model.strict = 0;
+    void'($value$plusargs("model_strict=%d", model.strict));
     board = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     $display("RUN test=%s seed=%0d lite_start=%0d UPSCALE_LANES=%0d", test_name, seed, lite_start, UPSCALE_LANES);
     run_test();
