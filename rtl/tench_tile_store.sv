@@ -312,14 +312,14 @@ module tench_tile_store (
   end
 
   // Checks
-  grant_to_write: assert property (@(posedge clk) disable iff (rst) $past(grant, 4) |-> w_valid && w_word == $past(g_word, 4));
-  write_after_grant: assert property (@(posedge clk) disable iff (rst) w_valid |-> $past(grant, 4));
-  no_same_word_behind: assert property (@(posedge clk) disable iff (rst) (r_valid && b1_valid) |-> r_word != b1_word);
-  no_reserved_kind: assert property (@(posedge clk) disable iff (rst) g_valid |-> g_kind != 2'd3);
-  evict_data_timing: assert property (@(posedge clk) disable iff (rst) !$past(ev_rd_valid && ev_rd_accept, 2) |-> $stable(ev_rd_data));
+  grant_to_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(grant && rst === 1'b0, 4) && $past(rst === 1'b0, 3) && $past(rst === 1'b0, 2) && $past(rst === 1'b0, 1) |-> w_valid && w_word == $past(g_word, 4));
+  write_after_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) w_valid |-> $past(grant, 4));
+  no_same_word_behind: assert property (@(posedge clk) disable iff (rst !== 1'b0) (r_valid && b1_valid) |-> r_word != b1_word);
+  no_reserved_kind: assert property (@(posedge clk) disable iff (rst !== 1'b0) g_valid |-> g_kind != 2'd3);
+  evict_data_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(ev_rd_valid && ev_rd_accept, 2) |-> $stable(ev_rd_data));
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    pending_never_written: assert property (@(posedge clk) disable iff (rst) write_go[b] |-> !pending[{b[1:0], commit_index[b]}]);
+    pending_never_written: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_go[b] |-> !pending[{b[1:0], commit_index[b]}]);
   end
 
 endmodule

@@ -73,6 +73,6 @@ module tench_tile_write_buffer (
   assign lookup_data = tail_hit ? tail_data : head_data;
 
   // Checks
-  never_overflows: assert property (@(posedge clk) disable iff (rst) !(push && remaining == 2'd2));
+  never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && remaining == 2'd2));
 
 endmodule
