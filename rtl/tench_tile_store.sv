@@ -199,7 +199,8 @@ module tench_tile_store (
       .lookup_data  (buffer_data[b])
     );
 
-    assign bank_ce[b] = evict_go[b] | frag_want[b] | bank_write_ready[b];
+    // A quad held on a pending word keeps its address on the bank but no enable, to save power.
+    assign bank_ce[b] = evict_go[b] | write_go[b] | (frag_want[b] & !pending_hit);
     assign bank_we[b] = write_go[b];
     assign bank_addr[b] = evict_go[b] ? ev_rd_addr[8*b +: 8] : (frag_want[b] ? g_index : commit_index[b]);
 
