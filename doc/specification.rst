@@ -126,8 +126,8 @@ The grant stage does the same-word compare and the bank grant in one cycle.
 A quad is held at the grant stage while any of these holds:
 
 - its word is the word of the quad just ahead of it (that result does not
-  exist yet), so a run of quads to one word goes at one quad every two
-  cycles;
+  exist yet), so with no eviction running a run of quads to one word goes at
+  one quad every two cycles;
 - its word still holds data that the evicting bin will read again;
 - an eviction read has its bank in that cycle;
 - its bank's write buffer could not take its write.
@@ -432,8 +432,10 @@ cells. Two changes are designed in now.
 
 a. A0 gives eviction reads strict priority at every bank. B0 lets fragment
    writes win once the input queue holds six or more quads: an eviction read
-   that needs a bank whose write buffer or bank-write stage holds a write then
-   waits a cycle. A0 already carries the eviction's accept signal, which
+   that needs a bank on which a buffered or bank-write-stage write would take
+   the port in that cycle then waits a cycle. A write that cannot take the
+   port (a quad held at the grant keeps the bank) does not refuse the read,
+   because the held quad may itself wait for that read. A0 already carries the eviction's accept signal, which
    holds the read address, the pending-bit update and the data valid of a
    refused read; in A0 it is driven high by a kept buffer, and B0 drives it
    from at most 20 spare gates in the one-cycle grant.
