@@ -1,0 +1,51 @@
+# Detailed route and fill
+
+set input_database $::env(BUILD_DIR)/7_global_route.odb
+set library_corners {slow fast}
+source [file dirname [info script]]/platform.tcl
+set clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+proc report_slack {title} {
+  puts "detail_route: $title"
+  foreach corner $::library_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "  %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Detailed route on the global route's guides
+set drc_report $::env(BUILD_DIR)/8_detail_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Fill
+# Every gap in the rows gets a filler cell, so the wells and rails run
+# unbroken; fill has no pins, so the routed wires are not touched. Each
+# threshold flavour has its own fillers, which go beside its cells.
+filler_placement [concat {*}[lmap vt $vt_flavors {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement -verbose
+
+write_db $::env(BUILD_DIR)/8_detail_route.odb
+
+# Router violations left, from the router's own checker
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+}
+puts "detail_route: router violations $violations"
+
+# Own timing on extracted wires, with a SPEF for this build only
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/8_detail_route.spef
+read_spef $::env(BUILD_DIR)/8_detail_route.spef
+report_slack "after detailed route"
+
+set report_path $::env(BUILD_DIR)/8_detail_route
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${report_path}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> ${report_path}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout > ${report_path}_slack.rpt
+report_design_area >> ${report_path}_slack.rpt
