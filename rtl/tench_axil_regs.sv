@@ -1,10 +1,9 @@
 // AXI4-Lite slave with the control and status registers and the map window.
-// The address is taken first and held; W is taken only behind it, and for
-// a map-window address only while the window is open, so a window write is
-// not accepted while it must wait. The write then happens and B follows. A read address is held for one cycle and the
-// read data is registered from the register values of that cycle, so a read
-// handshaked together with a write sees the old value. Core-domain state is
-// read directly, because clk_lite is divided from clk.
+// W is taken only behind a held address, and for a map-window address only
+// while the window is open, so a window write that must wait is not
+// accepted. Read data is registered from the values of the cycle after the
+// address, so a read beside a write of the same register sees the old value.
+// Core-domain state is read directly, because clk_lite is divided from clk.
 module tench_axil_regs (
   input  logic        clk_lite,
   input  logic        lite_rst,
@@ -87,6 +86,7 @@ module tench_axil_regs (
   logic        read_addr_full;
   logic [11:2] read_addr;
   logic        read_addr_full_next;
+  logic        read_issue;
   logic        read_valid_next;
   logic [31:0] read_value;
   logic [31:0] status;
@@ -94,7 +94,9 @@ module tench_axil_regs (
   logic [31:0] window_low;
   logic        seam_flag;
 
-  // Both domains' resets silence the port, and a response cut off is lost
+  // Both domains' resets silence the port and cut off a pending response.
+  // A core reset keeps a half-received transfer, because the master goes on
+  // with it, and the transfer completes once the reset is over.
   assign link_reset = lite_rst || core_rst;
 
   // write address and data
@@ -107,15 +109,21 @@ module tench_axil_regs (
   assign write_data_full_next = perform ? 1'b0 : (write_data_full || (s_axil_wvalid && s_axil_wready));
 
   always_ff @(posedge clk_lite) begin
-    if (link_reset) begin
+    if (lite_rst) begin
       write_addr_full <= 1'b0;
       write_data_full <= 1'b0;
+    end else begin
+      write_addr_full <= write_addr_full_next;
+      write_data_full <= write_data_full_next;
+    end
+  end
+
+  always_ff @(posedge clk_lite) begin
+    if (link_reset) begin
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
-      write_addr_full <= write_addr_full_next;
-      write_data_full <= write_data_full_next;
       s_axil_awready <= !write_addr_full_next;
       s_axil_wready <= write_addr_full && !perform && !write_data_full_next && (!write_to_window || window_open);
       if (perform) begin
@@ -233,16 +241,23 @@ module tench_axil_regs (
   end
 
   // read address
-  assign read_addr_full_next = read_addr_full ? 1'b0 : (s_axil_arvalid && s_axil_arready);
-  assign read_valid_next = read_addr_full || (s_axil_rvalid && !s_axil_rready);
+  assign read_issue = read_addr_full && !link_reset;
+  assign read_addr_full_next = read_issue ? 1'b0 : (read_addr_full || (s_axil_arvalid && s_axil_arready));
+  assign read_valid_next = read_issue || (s_axil_rvalid && !s_axil_rready);
+
+  always_ff @(posedge clk_lite) begin
+    if (lite_rst) begin
+      read_addr_full <= 1'b0;
+    end else begin
+      read_addr_full <= read_addr_full_next;
+    end
+  end
 
   always_ff @(posedge clk_lite) begin
     if (link_reset) begin
-      read_addr_full <= 1'b0;
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      read_addr_full <= read_addr_full_next;
       s_axil_arready <= !read_addr_full_next && !read_valid_next;
       s_axil_rvalid <= read_valid_next;
     end
@@ -285,7 +300,7 @@ module tench_axil_regs (
   end
 
   always_ff @(posedge clk_lite) begin
-    if (read_addr_full) begin
+    if (read_issue) begin
       s_axil_rdata <= read_value;
     end
   end

@@ -1,9 +1,9 @@
-// Core-domain frame control. It takes swap requests from the AXI4-Lite
-// registers over a four-phase handshake and keeps three copies of the frame
-// settings: the lookup set, the next set waiting for the eviction, and the
-// eviction set. The lookup set and the next set share registers, because a
-// second frame end waits until the eviction has adopted the next set. It
-// also performs map-window writes, exactly once each, and keeps the counters.
+// Core-domain frame control. A swap request arrives from the AXI4-Lite
+// registers over a four-phase handshake, a frame end loads it into the
+// lookup set, and the eviction copies that set when it adopts the frame. The
+// lookup set doubles as the next set, because a second frame end waits for
+// the adoption. Map-window writes (each exactly once) and the counters are
+// kept here too.
 module tench_frame_ctrl (
   input  logic        clk,
   input  logic        rst,

@@ -1,10 +1,9 @@
-// Fragment port register and input queue. Every transfer is taken into the
-// port register in its acceptance cycle and then either bypasses straight
-// into the head register (q_*) or waits in a seven-entry FIFO behind it, so
-// the queue holds eight commands. frag_ready is a register, so it reserves
-// room for the transfer that may still be in the port register. The pop
-// from the lookup comes late in the cycle, so it only reaches a clock gate
-// and a few control registers, never a wide select.
+// Fragment port register and input queue. A transfer is registered at the
+// port in its acceptance cycle, then bypasses into the head register (q_*)
+// or waits in a seven-entry FIFO behind it, eight commands in all.
+// frag_ready is registered, so it also reserves room for a transfer still in
+// the port register. The late pop from the lookup reaches only a clock gate
+// and a few control registers.
 module tench_input_queue (
   input  logic         clk,
   input  logic         rst,

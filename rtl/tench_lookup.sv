@@ -1,10 +1,9 @@
-// Region lookup. The command at the queue head reads its map word (unless
-// the last word read is the same one) and moves into the packed-address
-// stage, which selects the region's entry, checks it and forms the bank and
-// bank address. Because regions are aligned to their size, the packed
-// address is the offset with the quad position placed in its low bits, so
-// the stage needs no adder. Results leave through an output register with a
-// skid entry, so q_ready never waits on the tile store's grant.
+// Region lookup. The command at the queue head reads its map word, unless
+// it is the word read last, and moves into the packed-address stage, which
+// checks the region's entry and forms the bank and bank address. Regions are
+// aligned to their size, so the packed address is the offset with the quad
+// position in its low bits and needs no adder. An output register with a
+// skid entry keeps q_ready off the tile store's grant.
 module tench_lookup (
   input  logic         clk,
   input  logic         rst,
@@ -160,8 +159,10 @@ module tench_lookup (
     end
   end
 
+  // Loaded whenever the stage is free rather than on a move, which keeps
+  // the map grant off these enables. Without a move addr_valid stays low.
   always_ff @(posedge clk) begin
-    if (move) begin
+    if (stage_free) begin
       addr_cmd <= q_cmd;
       addr_entry_select <= q_region_x[1:0];
       addr_outside <= (q_region_x > lookup_frame_w_m1) || (q_region_y > lookup_frame_h_m1);
