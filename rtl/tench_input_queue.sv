@@ -45,7 +45,6 @@ module tench_input_queue (
   logic [Width-1:0] fifo [FifoDepth];
   logic [2:0]       read_pointer;
   logic [2:0]       write_pointer;
-  logic [2:0]       fifo_count;
   logic [Width-1:0] head;
   logic [Width-1:0] fifo_head;
 
@@ -55,7 +54,6 @@ module tench_input_queue (
   logic             load_head;
   logic             from_fifo;
   logic             push;
-  logic [2:0]       fifo_count_next;
   logic             head_valid_next;
   logic [3:0]       count_with_input;
   logic [3:0]       reserved;
@@ -83,12 +81,11 @@ module tench_input_queue (
   // head and FIFO control
   assign pop = q_valid && q_ready;
   assign head_free = !q_valid || pop;
-  assign fifo_empty = fifo_count == 3'd0;
+  assign fifo_empty = queue_count == {3'd0, q_valid};
   assign load_head = head_free && (!fifo_empty || in_valid);
   assign from_fifo = head_free && !fifo_empty;
   assign push = in_valid && !(head_free && fifo_empty);
   assign head_valid_next = (q_valid && !pop) || load_head;
-  assign fifo_count_next = fifo_count + {2'b00, push} - {2'b00, from_fifo};
 
   // occupancy, with the pop applied last
   assign count_with_input = queue_count + {3'd0, in_valid};
@@ -100,14 +97,12 @@ module tench_input_queue (
   always_ff @(posedge clk) begin
     if (rst) begin
       q_valid <= 1'b0;
-      fifo_count <= 3'd0;
       read_pointer <= 3'd0;
       write_pointer <= 3'd0;
       queue_count <= 4'd0;
       frag_ready <= 1'b0;
     end else begin
       q_valid <= head_valid_next;
-      fifo_count <= fifo_count_next;
       if (from_fifo) begin
         read_pointer <= read_pointer_next;
       end
@@ -161,7 +156,7 @@ module tench_input_queue (
   assign {q_cmd, q_region_x, q_region_y, q_quad_x, q_quad_y, q_mask, q_color} = head;
 
   // checks
-  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !from_fifo && fifo_count == 3'(FifoDepth)));
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !from_fifo && queue_count == 4'(Capacity)));
   count_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= 4'(Capacity));
 
 endmodule
