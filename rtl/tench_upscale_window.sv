@@ -34,9 +34,11 @@ module tench_upscale_window (
   output logic [639:0] window,
   output logic [1:0]   window_rate,
 
+  output logic         row_write_busy,
   output logic [3:0]   row_write,
   output logic [31:0]  row_write_addr,
   output logic [255:0] row_write_data,
+  output logic         column_write_busy,
   output logic         column_write,
   output logic [6:0]   column_write_addr,
   output logic [63:0]  column_write_data
@@ -280,9 +282,15 @@ module tench_upscale_window (
   logic [3:0]            block_x_q;
   logic [3:0]            block_y_q;
   logic                  column_slot_q;
+  logic                  row_planned_q;
+  logic                  column_planned_q;
 
+  // Write-backs are decided a stage early, so the issue stage sees a busy
+  // memory straight from a register
   always_ff @(posedge data_clk) begin
     if (stage2_valid) begin
+      row_planned_q <= block_y == 4'd15 && has_down && (rate != 2'd2 || block_x[0]);
+      column_planned_q <= block_x == 4'd15 && has_right && (rate != 2'd2 || block_y[0]);
       own_q <= own;
       top_q <= top;
       left_q <= left;
@@ -424,7 +432,7 @@ module tench_upscale_window (
   logic        row_enable;
 
   always_comb begin
-    row_enable = stage3_valid && block_y_q == 4'd15 && has_down_q;
+    row_enable = stage3_valid && row_planned_q;
     case (rate_q)
       2'd0: begin
         row_bank = {block_x_q[0], 1'b0};
@@ -440,7 +448,6 @@ module tench_upscale_window (
         row_bank = block_x_q[2:1];
         row_addr = {region_x_q, 2'b00, block_x_q[3]};
         row_word = {own_q[1][1], row_hold_q};
-        row_enable = row_enable && block_x_q[0];
       end
     endcase
   end
@@ -463,7 +470,7 @@ module tench_upscale_window (
   logic [63:0] column_second_data_q;
 
   always_comb begin
-    column_enable = stage3_valid && block_x_q == 4'd15 && has_right_q;
+    column_enable = stage3_valid && column_planned_q;
     case (rate_q)
       2'd0: begin
         column_word = {1'b0, block_y_q, 1'b0};
@@ -476,7 +483,6 @@ module tench_upscale_window (
       default: begin
         column_word = {3'b000, block_y_q[3:1]};
         column_data_first = {own_q[1][1], column_hold_q};
-        column_enable = column_enable && block_y_q[0];
       end
     endcase
   end
@@ -494,6 +500,9 @@ module tench_upscale_window (
       column_second_data_q <= {own_q[3][2], own_q[3][0]};
     end
   end
+
+  assign row_write_busy = row_enable;
+  assign column_write_busy = column_write;
 
   always_comb begin
     column_write = column_enable || (stage4_valid && column_second_q);

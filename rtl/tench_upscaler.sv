@@ -530,6 +530,8 @@ module tench_upscaler #(
 
   // Border writes have their memory first. A block that needs a border
   // word that is being written in this cycle is offered a cycle later.
+  logic        row_write_busy;
+  logic        column_write_busy;
   logic [3:0]  row_write;
   logic [31:0] row_write_addr;
   logic [255:0] row_write_data;
@@ -538,8 +540,8 @@ module tench_upscaler #(
   logic [63:0] column_write_data;
 
   assign ev_rd_valid = req_valid_q
-                       && !(req_row_read_q && row_write != 4'd0)
-                       && !(req_column_read_q && column_write);
+                       && !(req_row_read_q && row_write_busy)
+                       && !(req_column_read_q && column_write_busy);
   assign ev_rd_en = req_en_q;
   assign ev_rd_addr = req_addr_q;
   assign ev_rd_last = req_last_q;
@@ -660,9 +662,11 @@ module tench_upscaler #(
     .stage4_valid      (stage4_q),
     .window            (window),
     .window_rate       (window_rate),
+    .row_write_busy    (row_write_busy),
     .row_write         (row_write),
     .row_write_addr    (row_write_addr),
     .row_write_data    (row_write_data),
+    .column_write_busy (column_write_busy),
     .column_write      (column_write),
     .column_write_addr (column_write_addr),
     .column_write_data (column_write_data)
