@@ -12,12 +12,11 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
 proc report_slack {title} {
   puts "clock_tree: $title"
-  foreach corner $::library_corners {
-    set scene [sta::find_scene $corner]
-    puts [format "  %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
-      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  foreach scene [sta::scenes] {
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    puts [format "  %-10s setup %.1f ps, tns %.1f ps, hold %.1f ps" [$scene name] [expr {1e12 * $setup}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] [expr {1e12 * $hold}]]
   }
 }
 
@@ -224,13 +223,18 @@ if {[llength $divider_loads] > 0} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $divider_loads -buffer_name divider_scan -net_name divider_scan
 }
 
-# Port budgets now count from the mean clock arrival of the built tree
+# Port budgets now count from the mean clock arrival of the built tree.
+# The constraints are read again by mode, which replaces those read for the
+# tree, and the scan shift mode joins at both corners for hold repair.
 set clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene shift_slow -mode shift -liberty [corner_liberty slow]
+define_scene shift_fast -mode shift -liberty [corner_liberty fast]
 estimate_parasitics -placement
 report_slack "after the tree"
 
-# Timing and hold repair at both corners
+# Timing and hold repair at both corners, hold in both modes
 # With both corners loaded, clk_lite takes the slow corner's latency up to
 # the divider at the fast corner too, so hold between the two clocks is
 # judged again one corner at a time after this stage.

@@ -4,16 +4,18 @@ set input_database $::env(BUILD_DIR)/7_global_route.odb
 set library_corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 set clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene shift_slow -mode shift -liberty [corner_liberty slow]
+define_scene shift_fast -mode shift -liberty [corner_liberty fast]
 
 proc report_slack {title} {
   puts "detail_route: $title"
-  foreach corner $::library_corners {
-    set scene [sta::find_scene $corner]
-    puts [format "  %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
-      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  foreach scene [sta::scenes] {
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    puts [format "  %-10s setup %.1f ps, tns %.1f ps, hold %.1f ps" [$scene name] [expr {1e12 * $setup}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] [expr {1e12 * $hold}]]
   }
 }
 
