@@ -137,7 +137,6 @@ bit    name               meaning
 4      ``EVICT_BUSY``     an eviction is running or waiting to start
 5      ``WINDOW_OPEN``    map-window writes are accepted now
 6      ``SEAM_FLAG``      reserved for stepping B0; reads 0 in A0
-7      ``CORE_RESET``     the core domain is in reset
 =====  =================  =====================================================
 
 The map window covers 0x800 to 0xFFF. Map word ``w`` (regions ``4w`` to
@@ -199,4 +198,12 @@ first cycle after a reset ends      each port may accept in that cycle when it
 ==================================  ===========================================
 
 A reset takes hold inside two cycles of its own clock after the pin falls
-(the synchronizer), and ends two cycles after the pin rises.
+(the synchronizer), and ends two cycles after the pin rises. ``frag_ready``
+falls one ``clk`` cycle after the core reset takes hold, and the AXI4-Lite
+readies at the next ``clk_lite`` edge.
+
+An AXI4-Lite request whose AW, W or AR was taken before a core reset is kept
+and completed after it; only a B or R response that the reset cuts off is
+lost. A core reset sets both map selects to map 0, so after it the driver
+writes the next map again (the window then writes map 1) before it requests
+a swap.

@@ -276,7 +276,7 @@ module tench_axil_regs (
     .out (seam_flag)
   );
 
-  assign status = {24'd0, core_rst, seam_flag, window_open, evict_busy, evict_map_sel, lookup_map_sel, core_active, swap_request};
+  assign status = {25'd0, seam_flag, window_open, evict_busy, evict_map_sel, lookup_map_sel, core_active, swap_request};
 
   // read data
   always_comb begin
