@@ -23,6 +23,9 @@ foreach net [$block getNets] {
 }
 if {$wired} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $::env(REPORT)].spef
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } elseif {![catch {estimate_parasitics -global_routing}]} {
   set parasitics global_route
