@@ -248,8 +248,12 @@ module tench_tb #(
     end
   end
 
+  // The divider is in phase two clk cycles after the first lite_phase pulse,
+  // so clk_lite cycles of the block count from cycle 5.
   always @(posedge clk_lite) begin
-    if (!s_axil_aresetn) begin
+    if (!s_axil_aresetn && cycle < 5) begin
+      lite_low_run = 0;
+    end else if (!s_axil_aresetn) begin
       lite_low_run++;
       lite_high_run = 0;
     end else begin
@@ -285,6 +289,29 @@ module tench_tb #(
                        lite_outputs_before, lite_outputs));
     end
     lite_outputs_before = lite_outputs;
+  end
+
+  // Every output comes from a register, so none may move while the inputs
+  // change DRIVE after the edge. Control outputs are never unknown once both
+  // resets have acted.
+  wire [8:0] control_outputs = {frag_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, s_axil_awready,
+                                s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid};
+  wire [394:0] all_outputs = {scan_out, frag_ready, m_axi_awvalid, m_axi_awaddr, m_axi_awlen, m_axi_awsize,
+                               m_axi_awburst, m_axi_wvalid, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_bready,
+                               s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
+                               s_axil_rvalid, s_axil_rdata, s_axil_rresp};
+  logic [394:0] outputs_after_edge;
+  bit            started = 0;
+
+  always @(posedge clk) begin
+    if (started && $isunknown(control_outputs))
+      fail($sformatf("a control output is unknown: frag_ready, AW, W valids, bready, AXI4-Lite readies and valids = %b",
+                     control_outputs));
+    #(DRIVE / 2);
+    outputs_after_edge = all_outputs;
+    #(period_ns * 1ns - DRIVE);
+    if (started && all_outputs !== outputs_after_edge)
+      fail("an output changed inside a clk cycle, after the inputs moved: a path from an input to an output has no register");
   end
 
   // model reports
@@ -331,6 +358,7 @@ module tench_tb #(
     join
     @(posedge clk_lite);
     phase_check = 1;
+    started = 1;
   endtask
 
   // rst_n low for exactly the given number of clk cycles
@@ -645,6 +673,7 @@ module tench_tb #(
     frag_t pool[$];
     int qx;
     int qy;
+    real same_word_rate;
 
     scene = new(4, 1);
     scene.fill_rate(0);
@@ -653,6 +682,23 @@ module tench_tb #(
     scene.pack();
     power_on(5, 5);
     program_scene(scene, 1);
+
+    // A run of quads to one word, with no eviction running, goes at one
+    // quad every two cycles once the input queue has filled.
+    qx = random_range(0, 31);
+    qy = random_range(0, 31);
+    for (int k = 0; k < 80; k++) begin
+      items.push_back(random_quad(0, 0, qx, qy));
+      items[$].measure = k >= 16;
+    end
+    u_frag.start_measure();
+    u_frag.push_all(items);
+    u_frag.wait_idle();
+    same_word_rate = real'(u_frag.measured - 1) / real'(u_frag.measure_last - u_frag.measure_first);
+    $display("FIGURE same_word_quads_per_cycle %0.3f", same_word_rate);
+    if (same_word_rate < 0.49)
+      fail($sformatf("a run of quads to one word went at %0.3f quads a cycle, expected one every two cycles", same_word_rate));
+    items.delete();
 
     // bin 0: back-to-back runs, then every distance from 1 to 6
     scene.region_quads(0, 0, ORDER_RASTER, 0, items);
@@ -1033,6 +1079,7 @@ module tench_tb #(
     tench_scene scene;
     logic [31:0] data;
     logic [31:0] old_frame;
+    bit write_cut_off;
     bit ok;
     bit write_ok;
 
@@ -1156,6 +1203,7 @@ module tench_tb #(
           core_reset_pulse(4);
         end
       join
+      write_cut_off = u_lite.last_cut_off;
       clk_cycles(6);
       lite_read(REG_FRAME, data);
       checks++;
@@ -1166,7 +1214,7 @@ module tench_tb #(
           fail($sformatf("FRAME reads %08h after a core reset in cycle %0d of its write (accepted in cycle %0d, reset in %0d), expected %08h",
                          data, k, u_lite.write_accept_clk, core_fall_cycle, model.lite_read(REG_FRAME)));
       end
-      if (!write_ok && !u_lite.last_cut_off)
+      if (!write_ok && !write_cut_off)
         fail($sformatf("the FRAME write with a core reset in its cycle %0d did not complete", k));
       fork
         u_lite.read(REG_OUT_BASE_LO, data, ok);
