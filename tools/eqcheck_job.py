@@ -35,6 +35,11 @@ if stages.exists():
 shutil.copytree(args.stages, stages)
 
 libs = ", ".join(f"'{lib}'" for lib in args.libs.split())
+
+# The reference holds x where the RTL reads past the end of an array that
+# is not 2^n deep, so an x of the golden may take any value. Both resets are
+# held for 10 clk cycles, longer than either one's minimum (4 clk, and 4
+# clk_lite, which is 8 clk), so the search starts from the reset state.
 job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
@@ -42,7 +47,9 @@ verilog_design1_top: 'tench_rop'
 verilog_design2_top: 'tench_rop'
 liberty_files: [{libs}]
 mode: replace
-golden_x: free
+golden_x: dont_care
+reset: {{rst_n: 0, s_axil_aresetn: 0}}
+reset_cycles: 10
 coarse_cells: true
 clock: ['clk']
 control_rule: off
