@@ -285,30 +285,29 @@ module tench_upscale_window (
   logic                  row_planned_q;
   logic                  column_planned_q;
 
-  // Write-backs are decided a stage early, so the issue stage sees a busy
-  // memory straight from a register
+  // Stage 3 registers load in every cycle of the data clock, because only a
+  // valid stage 3 uses them. Write-backs are decided here, a stage early, so
+  // the issue stage sees a busy memory straight from a register.
   always_ff @(posedge data_clk) begin
-    if (stage2_valid) begin
-      row_planned_q <= block_y == 4'd15 && has_down && (rate != 2'd2 || block_x[0]);
-      column_planned_q <= block_x == 4'd15 && has_right && (rate != 2'd2 || block_y[0]);
-      own_q <= own;
-      top_q <= top;
-      left_q <= left;
-      corner_used_q <= corner_q;
-      right_before_q <= right_before;
-      down_before_q <= down_before;
-      rate_q <= rate;
-      rate_right_q <= rate_right;
-      rate_down_q <= rate_down;
-      has_left_q <= has_left;
-      has_up_q <= has_up;
-      has_right_q <= has_right;
-      has_down_q <= has_down;
-      region_x_q <= region_x;
-      block_x_q <= block_x;
-      block_y_q <= block_y;
-      column_slot_q <= column_slot;
-    end
+    row_planned_q <= block_y == 4'd15 && has_down && (rate != 2'd2 || block_x[0]);
+    column_planned_q <= block_x == 4'd15 && has_right && (rate != 2'd2 || block_y[0]);
+    own_q <= own;
+    top_q <= top;
+    left_q <= left;
+    corner_used_q <= corner_q;
+    right_before_q <= right_before;
+    down_before_q <= down_before;
+    rate_q <= rate;
+    rate_right_q <= rate_right;
+    rate_down_q <= rate_down;
+    has_left_q <= has_left;
+    has_up_q <= has_up;
+    has_right_q <= has_right;
+    has_down_q <= has_down;
+    region_x_q <= region_x;
+    block_x_q <= block_x;
+    block_y_q <= block_y;
+    column_slot_q <= column_slot;
   end
 
   logic [3:0][3:0][39:0] conformed;
@@ -495,10 +494,10 @@ module tench_upscale_window (
       if (block_x_q == 4'd15 && rate_q == 2'd2 && !block_y_q[0]) begin
         column_hold_q <= own_q[1][1];
       end
-      column_second_q <= block_x_q == 4'd15 && has_right_q && rate_q == 2'd0;
-      column_second_addr_q <= {column_slot_q, column_word | 6'd1};
-      column_second_data_q <= {own_q[3][2], own_q[3][0]};
     end
+    column_second_q <= block_x_q == 4'd15 && has_right_q && rate_q == 2'd0;
+    column_second_addr_q <= {column_slot_q, column_word | 6'd1};
+    column_second_data_q <= {own_q[3][2], own_q[3][0]};
   end
 
   assign row_write_busy = row_enable;

@@ -595,16 +595,12 @@ module tench_upscaler #(
     end
   end
 
+  // The request register holds its block until the read is accepted, so the
+  // stages copy it in every cycle and their valid bits tell what counts.
   always_ff @(posedge front_clk) begin
-    if (req_accept) begin
-      side1_q <= req_side_q;
-    end
-    if (stage1_q) begin
-      side2_q <= side1_q;
-    end
-    if (stage2_q) begin
-      tag3_q <= {side2_q[23:6], side2_q[0]};
-    end
+    side1_q <= req_side_q;
+    side2_q <= side1_q;
+    tag3_q <= {side2_q[23:6], side2_q[0]};
   end
 
   logic       side2_readable;
@@ -693,20 +689,31 @@ module tench_upscaler #(
     end
   end
 
+  // Each entry has a clock gate of its own, so an entry loads only when it
+  // is written or shifted and needs no hold path
   for (genvar i = 0; i < DEPTH; i++) begin : g_queue
     logic write_here;
+    logic entry_enable;
+    logic entry_clk;
     assign write_here = push && (pop ? (count_q == COUNT_BITS'(i + 1)) : (count_q == COUNT_BITS'(i)));
-    always_ff @(posedge front_clk) begin
+    assign entry_enable = write_here || (pop && i + 1 < DEPTH);
+
+    tench_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (write_here) begin
         queue_q[i] <= window;
         queue_rate_q[i] <= window_rate;
         queue_tag_q[i] <= tag3_q;
-      end else if (pop) begin
-        if (i + 1 < DEPTH) begin
-          queue_q[i] <= queue_q[(i + 1 < DEPTH) ? i + 1 : i];
-          queue_rate_q[i] <= queue_rate_q[(i + 1 < DEPTH) ? i + 1 : i];
-          queue_tag_q[i] <= queue_tag_q[(i + 1 < DEPTH) ? i + 1 : i];
-        end
+      end else begin
+        queue_q[i] <= queue_q[(i + 1 < DEPTH) ? i + 1 : i];
+        queue_rate_q[i] <= queue_rate_q[(i + 1 < DEPTH) ? i + 1 : i];
+        queue_tag_q[i] <= queue_tag_q[(i + 1 < DEPTH) ? i + 1 : i];
       end
     end
   end
