@@ -147,8 +147,11 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
-# Trunk rule: double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk rule: double spacing
+# The kit's width tables skip twice the least width on every layer, and its
+# cuts are as narrow as the least width, so the router would route a wider
+# rule at the least width anyway; the rule keeps the double spacing.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
