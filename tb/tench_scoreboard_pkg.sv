@@ -65,14 +65,17 @@ package tench_scoreboard_pkg;
 
     function void report_left(int limit);
       int shown;
+      axi_write_t list[$];
       shown = 0;
       pull();
-      foreach (pending[address])
-        foreach (pending[address][k]) begin
+      foreach (pending[address]) begin
+        list = pending[address];
+        foreach (list[k]) begin
           if (shown < limit)
-            fail($sformatf("expected write never seen: address %010h len %0d", address, pending[address][k].len));
+            fail($sformatf("expected write never seen: address %010h len %0d", address, list[k].len));
           shown++;
         end
+      end
     endfunction
 
     function void check(seen_write_t seen);

@@ -543,9 +543,6 @@ module tench_tb #(
   endtask
 
   // ---------------------------------------------------------------
-  // Tests
-
-  // ---------------------------------------------------------------
   // Stimulus helpers
 
   function automatic logic [31:0] random_color();
