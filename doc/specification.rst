@@ -176,7 +176,9 @@ region it emits all 64 x 64 pixels in 4x4 blocks, the blocks in raster order
 within the region and the pixels in raster order within each block, at
 ``UPSCALE_LANES`` pixels per cycle, and then the region's metadata word.
 
-A region's rate code 3 is treated as quarter rate by the eviction.
+A region with rate code 3 is treated as quarter rate by the eviction. A
+region with rate code 3 or an offset not aligned to its size, whose quads the
+lookup drops, is evicted as transparent black.
 
 Upscaling
 ~~~~~~~~~
@@ -199,7 +201,8 @@ A linear interpolation between grid positions ``p`` and ``p + t`` at position
 ``q`` is ``((p + t - q) V(p) + (q - p) V(p + t)) / t``, with no rounding.
 
 **Own samples.** ``S[i][j]`` is sample ``(i, j)`` of the region from the tile
-store, or 0 in all channels if the evicting bin did not write its word.
+store, or 0 in all channels if the evicting bin did not write its word or the
+region is one that the lookup rejects.
 
 **Edges from the neighbors.** With ``ry > 0`` the top edge ``T[i]`` is the
 upper neighbor's last row at this region's column ``x = s i + s - 1``. If
@@ -256,8 +259,9 @@ Its last column holds samples at pixel rows 1, 3, 5, 7 and so on; rows 3, 7,
 11 lie on the neighbor's grid. Row 5 is replaced by the mean of rows 3 and 7,
 and row 1 by the mean of ``T[31]`` (pixel row -1) and row 3.
 
-The seam path, from the border read to the written-back edge, takes at most 7
-cycles, because the next region in raster order reads that edge.
+The seam path, from the cycle in which a block's border words are read to
+the cycle in which that block's own edge samples are written back, takes at
+most 7 cycles, because the next region in raster order reads that edge.
 
 Eviction rate
 ~~~~~~~~~~~~~

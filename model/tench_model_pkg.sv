@@ -396,6 +396,7 @@ package tench_model_pkg;
       logic [31:0] edge_left[64];
       logic [31:0] edge_above[64];
       logic [15:0] entry;
+      bit bad_region;
 
       region = 32 * ry + rx;
       scale = region_scale(evict_set.map_select, region);
@@ -404,12 +405,13 @@ package tench_model_pkg;
       entry = map_entry(evict_set.map_select, region);
       offset = int'(entry[15:2]);
 
-      // own samples
+      // own samples; a region that the lookup rejects reads as transparent black
+      bad_region = entry[1:0] == 2'd3 || (rate == 0 && offset % 16 != 0) || (rate == 1 && offset % 4 != 0);
       for (int j = 0; j < size; j++)
         for (int i = 0; i < size; i++) begin
           address = packed_address(offset, rate, i / 2, j / 2);
           word = address % 1024;
-          samples[i][j] = written[word] ? tile[word][32 * (i % 2 + 2 * (j % 2)) +: 32] : '0;
+          samples[i][j] = written[word] && !bad_region ? tile[word][32 * (i % 2 + 2 * (j % 2)) +: 32] : '0;
         end
 
       // neighbor scales, 0 where the frame ends
