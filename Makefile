@@ -69,11 +69,16 @@ $(STAMPS)/sim.done: $(STAMPS)/sim.sig | rtl-present
 sim: $(STAMPS)/sim.done
 
 # synthesis
+# Synthesis reads a copy of the RTL, and the equivalence reference is made
+# from that copy, so an edit made while the flow runs cannot split the two.
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tench_rop.v
+SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
 $(SYNTH_NETLIST): $(STAMPS)/synth.sig | rtl-present
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(call synth_run,$(SYNTH_DIR)) || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	python3 scripts/cell_report.py $@ > $(SYNTH_DIR)/cells.txt
