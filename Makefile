@@ -55,7 +55,7 @@ LINT_MODELS := $(addprefix tb/macros/,BUFx2_ASAP7_75t_R.sv ICGx1_ASAP7_75t_R.sv 
 	AO22x1_ASAP7_75t_R.sv tench_sram_model.sv fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_64x256.sv)
 $(eval $(call content_stamp,lint,$(RTL_FILES) $(LINT_MODELS),lanes=$(UPSCALE_LANES)))
 $(STAMPS)/lint.done: $(STAMPS)/lint.sig | rtl-present
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module tench_rop -GUPSCALE_LANES=$(UPSCALE_LANES) \
+	verilator --lint-only -Wall --top-module tench_rop -GUPSCALE_LANES=$(UPSCALE_LANES) \
 		$(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/verilator.log
 	touch $@
 rtl-lint: $(STAMPS)/lint.done

@@ -35,7 +35,8 @@ for index, plusargs in enumerate(bench["plusargs"]):
     command = [str(out / "obj" / "bench")] + plusargs.split() + [f"+period_ns={period}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     (out / f"run_{index}.log").write_text(result.stdout + result.stderr)
-    lines = [line for line in result.stdout.splitlines() if line.strip()]
+    # The simulator's own closing report lines start with "- ".
+    lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     passed = (result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
               and "BENCH FAIL" not in result.stdout)
     print(f"{'pass' if passed else 'FAIL'}  {name}")
