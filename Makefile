@@ -176,7 +176,7 @@ check-floorplan: placed-design
 	esac
 
 # continuous integration
-CI_TARGETS := signoff-bench synth place check-placed eqcheck early check-floorplan
+CI_TARGETS := rtl-lint signoff-bench synth place check-placed eqcheck early check-floorplan
 ifeq ($(CI_MUTANTS),1)
 CI_TARGETS += signoff-mutants
 endif
