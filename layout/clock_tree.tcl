@@ -34,7 +34,7 @@ foreach cell [all_registers -cells] {
 proc is_register {inst} {
   return [dict exists $::registers [get_full_name [sta::db_to_sta_inst $inst]]]
 }
-proc register_behind {inst depth} {
+proc path_to_register {inst depth} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -44,26 +44,28 @@ proc register_behind {inst depth} {
       if {![$driver isOutputSignal]} {
         continue
       }
-      if {[is_register [$driver getInst]]} {
-        return [$driver getInst]
+      set cell [$driver getInst]
+      if {[is_register $cell]} {
+        return [list $cell]
       }
-      set inputs [llength [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? 1 : [continue]}}]]
+      set inputs [llength [lmap pin [$cell getITerms] {expr {[$pin isInputSignal] ? 1 : [continue]}}]]
       if {$depth > 0 && $inputs == 1} {
-        set found [register_behind [$driver getInst] [expr {$depth - 1}]]
-        if {$found ne ""} {
-          return $found
+        set path [path_to_register $cell [expr {$depth - 1}]]
+        if {[llength $path] > 0} {
+          return [concat [list $cell] $path]
         }
       }
     }
   }
-  return ""
+  return {}
 }
 set lite_source [lindex [get_property [get_clocks clk_lite] sources] 0]
 set bypass [sta::sta_to_db_inst [get_cells -of_objects $lite_source]]
-set divider [register_behind $bypass 3]
-if {$divider eq ""} {
+set lite_path [path_to_register $bypass 3]
+if {[llength $lite_path] == 0} {
   error "clock_tree: no register drives the clk_lite gate [$bypass getName]"
 }
+set divider [lindex $lite_path end]
 foreach iterm [$bypass getITerms] {
   if {[$iterm isOutputSignal]} {
     set lite_net [$iterm getNet]
@@ -159,13 +161,60 @@ puts [format "clock_tree: trunk of %d buffers over %.1f um towards (%.1f, %.1f)"
   [llength $trunk_buffers] $length $centre_x $centre_y]
 
 # Clock gates
-# Each gate drives a tree of its own from the upper levels of the main
-# tree, so the single-drive gate of the netlist is sized up to drive that
-# tree's root without a slow first stage.
+# One gate of the netlist clocks registers across most of the die (the
+# upscaler's front gate spans 160 um), and trees that wide set the
+# insertion delay. Each gate is copied into every square of gate_span that
+# holds its registers, each copy stands at the centre of its registers, and
+# all are sized up to drive their tree's root.
+set gate_span 60.0
+set gate_master [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
+set gate_copies 0
 foreach inst [$block getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
   }
+  $inst swapMaster $gate_master
+  set squares [dict create]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend squares [list [expr {int([um $x] / $gate_span)}] [expr {int([um $y] / $gate_span)}]] [list $iterm [um $x] [um $y]]
+    }
+  }
+  set gate $inst
+  dict for {square members} $squares {
+    if {$gate eq ""} {
+      set gate [odb::dbInst_create $block $gate_master [$inst getName]_copy[incr gate_copies]]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gate getName]_clk]
+      $copy_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $copy_net
+      foreach member $members {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $copy_net
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    lassign [off_macros $x $y] x y
+    $gate setLocation [dbu $x] [dbu $y]
+    $gate setPlacementStatus PLACED
+    set gate ""
+  }
+}
+global_connect
+puts "clock_tree: $gate_copies copies of clock gates"
+
+# clk_lite source
+# With the netlist's single-drive gates between the divider and the clk_lite
+# tree, the clk_lite leaves arrived about 35 ps after the mean of the clk
+# leaves; stronger gates put them at that mean. The divider keeps its cell,
+# which with the faster threshold took them 30 ps early instead.
+foreach cell [concat [list $bypass] [lrange $lite_path 0 end-1]] {
+  regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] {} function
+  $cell swapMaster [$db findMaster ${function}x[expr {$cell eq $bypass ? 2 : 3}]_ASAP7_75t_$clock_vt]
 }
 detailed_placement
 
