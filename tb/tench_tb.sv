@@ -1075,7 +1075,6 @@ module tench_tb #(
   task automatic test_resets();
     tench_scene scene;
     logic [31:0] data;
-    logic [31:0] old_frame;
     bit write_cut_off;
     bit ok;
     bit write_ok;
@@ -1192,7 +1191,6 @@ module tench_tb #(
 
     // core reset in each clk cycle of an AXI4-Lite write and read
     for (int k = 0; k < 12; k++) begin
-      old_frame = model.lite_read(REG_FRAME);
       fork
         u_lite.write(REG_FRAME, 32'($urandom) & 32'h1F1F, 4'hF, write_ok);
         begin
@@ -1204,13 +1202,11 @@ module tench_tb #(
       clk_cycles(6);
       lite_read(REG_FRAME, data);
       checks++;
-      if (data !== model.lite_read(REG_FRAME)) begin
-        if (data === old_frame && lost_with_reset(u_lite.write_accept_clk))
-          model.lite_write(REG_FRAME, old_frame, 4'hF);
-        else
-          fail($sformatf("FRAME reads %08h after a core reset in cycle %0d of its write (accepted in cycle %0d, reset in %0d), expected %08h",
-                         data, k, u_lite.write_accept_clk, core_fall_cycle, model.lite_read(REG_FRAME)));
-      end
+      // A request taken before a core reset is completed after it; only its
+      // response may be lost.
+      if (data !== model.lite_read(REG_FRAME))
+        fail($sformatf("FRAME reads %08h after a core reset in cycle %0d of its write (accepted in cycle %0d, reset in %0d), expected %08h",
+                       data, k, u_lite.write_accept_clk, core_fall_cycle, model.lite_read(REG_FRAME)));
       if (!write_ok && !write_cut_off)
         fail($sformatf("the FRAME write with a core reset in its cycle %0d did not complete", k));
       fork

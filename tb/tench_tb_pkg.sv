@@ -65,15 +65,10 @@ package tench_tb_pkg;
   longint      core_fall_cycle = -1000;
   longint      core_rise_cycle = -1000;
 
-  // A core reset began at or after the given cycle, less the two cycles in
-  // which a transfer is lost with it, and has been over for a while.
+  // A core reset began after the given acceptance cycle, or in the few
+  // cycles before it, and has been over for a while.
   function automatic bit response_cut_off(longint accept_cycle);
     return core_fall_cycle >= accept_cycle - 3 && !core_in_reset && cycle > core_rise_cycle + 80;
-  endfunction
-
-  // accepted in the cycles before the core reset took hold
-  function automatic bit lost_with_reset(longint accept_cycle);
-    return accept_cycle >= core_fall_cycle - 1 && accept_cycle <= core_fall_cycle + 3;
   endfunction
 
   function automatic void fail(string message);
