@@ -8,7 +8,7 @@ SHELL := bash
 MAKEFLAGS += --no-builtin-rules
 
 THREADS ?= 4
-UPSCALE_LANES ?= 4
+UPSCALE_LANES ?= 2
 
 # Mutants join CI once every bench run passes on the RTL.
 CI_MUTANTS ?= 0

@@ -1,6 +1,6 @@
 // Tench-ROP foveated render-target writer, top level (wiring only)
 module tench_rop #(
-  parameter int UPSCALE_LANES = 4
+  parameter int UPSCALE_LANES = 2
 ) (
   // clock, reset and test
   input  logic         clk,

@@ -34,6 +34,15 @@ count moves the block by less than a quarter, so no setting comes near the
 planned 50,000 placed cells. Two lanes would save 7,900 cells (11%) and halve
 the eviction rate.
 
+Choice
+------
+
+``UPSCALE_LANES`` is set to 2, the setting that comes nearest the planned
+50,000 placed cells (63,358 at synthesis). The eviction rate follows the lane
+count, to two pixels a cycle, and the figure ``evict_lane_rate`` is measured
+against it. The remaining overrun is in the units themselves and is taken as
+measured: nothing is cut to reach the estimate.
+
 Where the cells go
 ------------------
 
