@@ -46,8 +46,19 @@ reason = "every write is INCR of 32-byte beats with all strobes set and at most 
 
 [[allow]]
 what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "block slots are 64-byte and metadata words 32-byte aligned, so the low five address bits of every write are zero"
+
+[[allow]]
+what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every AXI4-Lite access is answered OKAY, as doc/interface.rst gives"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers and map-window halves are 32-bit words at word addresses, so the byte offset within a word is not decoded"
 
 # reset synchronizers
 # Shift mode only shifts the chains and is not searched for crossings, so a
