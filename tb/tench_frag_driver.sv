@@ -36,6 +36,7 @@ module tench_frag_driver
 
   // ready must stay low while the model's core has taken no swap
   bit     check_idle_ready = 1;
+  bit     idle_ready_seen = 0;
 
   initial begin
     frag_valid = 0;
@@ -79,8 +80,9 @@ module tench_frag_driver
       wait_left = 0;
       frag_valid <= #DRIVE 1'b0;
     end else begin
-      if (check_idle_ready && frag_ready && !core_in_reset && !model.active)
+      if (check_idle_ready && frag_ready && !core_in_reset && !model.active && !idle_ready_seen)
         fail("frag_ready is high before the first swap");
+      idle_ready_seen = frag_ready && !model.active && !core_in_reset;
 
       // accepted transfer
       if (offered && frag_ready) begin

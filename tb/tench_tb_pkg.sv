@@ -74,6 +74,10 @@ package tench_tb_pkg;
   function automatic void fail(string message);
     errors++;
     $display("ERROR test=%s seed=%0d time=%0t cycle=%0d: %s", test_name, seed, $time, cycle, message);
+    if (errors >= 40) begin
+      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $finish;
+    end
   endfunction
 
   function automatic int random_range(int low, int high);
