@@ -182,6 +182,9 @@ CI_TARGETS += signoff-mutants
 endif
 ci: $(CI_TARGETS)
 	@echo "ci: $(CI_TARGETS) passed"
+ci-targets:
+	@echo $(CI_TARGETS)
+.PHONY: ci-targets
 
 # whole sign-off from a clean checkout
 # The routed database, its DEF and the GDS come from the last stages of
