@@ -533,8 +533,8 @@ module tench_tb #(
     $finish;
   endtask
 
-  task automatic end_checks();
-    wait_quiet();
+  task automatic end_checks(int limit = 100000);
+    wait_quiet(limit);
     check_registers();
     if (u_frag.quads_accepted == 0 || u_axi.writes == 0)
       fail("the run sent no quad or saw no AXI4 write");
@@ -1359,6 +1359,38 @@ module tench_tb #(
     end_checks();
   endtask
 
+  // ---------------------------------------------------------------
+  // the widest and the tallest frame, every border row slot
+
+  task automatic test_wide();
+    tench_scene scene;
+
+    power_on(5, 5);
+    u_frag.gap_percent = 5;
+    for (int frame = 0; frame < 2; frame++) begin
+      if (frame == 0)
+        scene = new(32, 2);
+      else
+        scene = new(1, 32);
+      scene.fill_rate(2);
+      for (int y = 0; y < scene.height; y++)
+        for (int x = 0; x < scene.width; x++)
+          if (chance(20))
+            scene.rate[y][x] = 1;
+      scene.content = CONTENT_SMOOTH;
+      scene.content_seed = seed + frame;
+      scene.out_base = 40'h60_0000_0000 + 40'(frame) * 40'h400_0000;
+      scene.meta_base = 40'h70_0000_0000 + 40'(frame) * 40'h400_0000;
+      scene.pack();
+      program_scene(scene, 1);
+      if (frame > 0)
+        frame_end();
+      send_scene(scene, ORDER_RANDOM, 0);
+    end
+    frame_end();
+    end_checks(200000);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -1373,6 +1405,10 @@ module tench_tb #(
       "resets": test_resets();
       "errors": test_errors();
       "random": test_random();
+      "wide": begin
+        watchdog_cycles = 300000;
+        test_wide();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
