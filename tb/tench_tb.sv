@@ -1,8 +1,10 @@
 // Tench-ROP top-level testbench
 `timescale 1ns/1ps
 
+// UPSCALE_LANES follows the default of tench_rop, so that the block runs as
+// it is built and the eviction figure divides by its own lane count.
 module tench_tb #(
-  parameter int UPSCALE_LANES = 4
+  parameter int UPSCALE_LANES = 2
 );
 
   import tench_model_pkg::*;
@@ -10,6 +12,9 @@ module tench_tb #(
   import tench_scoreboard_pkg::*;
 
   localparam realtime DRIVE = 0.2ns;
+
+  // eviction time of one region, with some margin, for the time limits
+  localparam int REGION_CYCLES = 4096 / UPSCALE_LANES + 100;
 
   // clocks and resets
   logic clk = 0;
@@ -181,7 +186,7 @@ module tench_tb #(
 
   real    period_ns = 0.943;
   int     lite_start = 0;
-  longint watchdog_cycles = 200000;
+  longint watchdog_cycles = 200 * REGION_CYCLES;
 
   // clk_lite rises with every other rising edge of clk, and lite_phase is
   // high in the clk cycle before each of those edges.
@@ -502,7 +507,7 @@ module tench_tb #(
   endtask
 
   // nothing left to send, to write or to answer
-  task automatic wait_quiet(int limit = 100000);
+  task automatic wait_quiet(int limit = 40 * REGION_CYCLES);
     int waited;
     waited = 0;
     while (!(u_frag.idle() && board.left() == 0 && u_axi.idle())) begin
@@ -533,7 +538,7 @@ module tench_tb #(
     $finish;
   endtask
 
-  task automatic end_checks(int limit = 100000);
+  task automatic end_checks(int limit = 40 * REGION_CYCLES);
     wait_quiet(limit);
     check_registers();
     if (u_frag.quads_accepted == 0 || u_axi.writes == 0)
@@ -875,7 +880,7 @@ module tench_tb #(
     do begin
       lite_read(REG_STATUS, data);
       waited++;
-    end while (data[0] && waited < 5000);
+    end while (data[0] && waited < 4 * REGION_CYCLES);
     want = model.lite_read(REG_STATUS);
     want[3] = ~want[2];
     want[4] = 1'b1;
@@ -1388,15 +1393,12 @@ module tench_tb #(
       send_scene(scene, ORDER_RANDOM, 0);
     end
     frame_end();
-    end_checks(200000);
+    end_checks(120 * REGION_CYCLES);
   endtask
 
   task automatic run_test();
     case (test_name)
-      "workload": begin
-        watchdog_cycles = 60000;
-        test_workload();
-      end
+      "workload": test_workload();
       "same_word": test_same_word();
       "seams": test_seams();
       "swap": test_swap();
@@ -1406,7 +1408,7 @@ module tench_tb #(
       "errors": test_errors();
       "random": test_random();
       "wide": begin
-        watchdog_cycles = 300000;
+        watchdog_cycles = 300 * REGION_CYCLES;
         test_wide();
       end
       default: fail($sformatf("unknown test %s", test_name));
@@ -1416,6 +1418,7 @@ module tench_tb #(
   initial begin
     model = new();
     model.strict = 0;
+    u_lite.timeout = 30 * REGION_CYCLES;
     void'($value$plusargs("model_strict=%d", model.strict));
     board = new();
     if (!$value$plusargs("test=%s", test_name))
