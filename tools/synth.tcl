@@ -44,7 +44,12 @@ set_register_policy keep
 set_keep_registers
 
 # sources
-read_rtl -top tench_rop -parameter UPSCALE_LANES=$::env(UPSCALE_LANES) {*}$::env(RTL_FILES)
+# The lane count is the RTL's own unless a trial names another.
+set parameters {}
+if {$::env(UPSCALE_LANES) ne ""} {
+  lappend parameters -parameter UPSCALE_LANES=$::env(UPSCALE_LANES)
+}
+read_rtl -top tench_rop {*}$parameters {*}$::env(RTL_FILES)
 
 # kept nets
 # Each keep buffer's output is a border that no logic crosses, so that its

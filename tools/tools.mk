@@ -32,7 +32,7 @@ EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,\
 	AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
 EQUIV_BUDGET_S ?= 1200
 equiv_reference = $(SYNTH_TOOL) ref --top tench_rop $(addprefix --lib ,$(EQUIV_LIBS) $(SRAM_LIBS)) \
-	-G UPSCALE_LANES=$(UPSCALE_LANES) --remove-port scan_out --findings $(1).findings -o $(1) $(SYNTH_SOURCES)
+	$(if $(UPSCALE_LANES),-G UPSCALE_LANES=$(UPSCALE_LANES)) --remove-port scan_out --findings $(1).findings -o $(1) $(SYNTH_SOURCES)
 equiv_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1
 equiv_job = python3 tools/eqcheck_job.py --folder $(1) --libs "$(EQUIV_LIBS) $(SRAM_LIBS)" \
 	--threads $(THREADS) --budget $(EQUIV_BUDGET_S)
