@@ -8,7 +8,9 @@ SHELL := bash
 MAKEFLAGS += --no-builtin-rules
 
 THREADS ?= 4
-UPSCALE_LANES ?= 2
+
+# The lane count comes from the RTL; set it here only for a trial.
+UPSCALE_LANES ?=
 
 # Mutants join CI once every bench run passes on the RTL.
 CI_MUTANTS ?= 0
@@ -55,7 +57,7 @@ LINT_MODELS := $(addprefix tb/macros/,BUFx2_ASAP7_75t_R.sv ICGx1_ASAP7_75t_R.sv 
 	AO22x1_ASAP7_75t_R.sv tench_sram_model.sv fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_64x256.sv)
 $(eval $(call content_stamp,lint,$(RTL_FILES) $(LINT_MODELS),lanes=$(UPSCALE_LANES)))
 $(STAMPS)/lint.done: $(STAMPS)/lint.sig | rtl-present
-	verilator --lint-only -Wall --top-module tench_rop -GUPSCALE_LANES=$(UPSCALE_LANES) \
+	verilator --lint-only -Wall --top-module tench_rop $(if $(UPSCALE_LANES),-GUPSCALE_LANES=$(UPSCALE_LANES)) \
 		$(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/verilator.log
 	touch $@
 rtl-lint: $(STAMPS)/lint.done
