@@ -1,11 +1,11 @@
 // Tench-ROP top-level testbench
 `timescale 1ns/1ps
 
-// UPSCALE_LANES follows the default of tench_rop, so that the block runs as
-// it is built and the eviction figure divides by its own lane count.
-module tench_tb #(
-  parameter int UPSCALE_LANES = 2
-);
+module tench_tb;
+
+  // The block is instantiated with its own default lane count, which this
+  // constant must equal, since the eviction figure divides by it.
+  localparam int UPSCALE_LANES = 2;
 
   import tench_model_pkg::*;
   import tench_tb_pkg::*;
@@ -73,9 +73,7 @@ module tench_tb #(
   wire  [31:0]  s_axil_rdata;
   wire  [1:0]   s_axil_rresp;
 
-  tench_rop #(
-    .UPSCALE_LANES(UPSCALE_LANES)
-  ) dut (
+  tench_rop dut (
     .clk            (clk),
     .lite_phase     (lite_phase),
     .rst_n          (rst_n),
