@@ -12,8 +12,8 @@ THREADS ?= 4
 # The lane count comes from the RTL; set it here only for a trial.
 UPSCALE_LANES ?=
 
-# Mutants join CI once every bench run passes on the RTL.
-CI_MUTANTS ?= 0
+# Mutants are part of CI: every bench run passes on the RTL.
+CI_MUTANTS ?= 1
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS := $(addprefix $(KIT_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_128x64.lib fakeram7_64x256.lib)
