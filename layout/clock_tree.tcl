@@ -181,6 +181,19 @@ foreach inst [$block getInsts] {
       dict lappend squares [list [expr {int([um $x] / $gate_span)}] [expr {int([um $y] / $gate_span)}]] [list $iterm [um $x] [um $y]]
     }
   }
+  # The copies' test enables get a buffer of their own, because the scan
+  # enable is constant in both modes and repair leaves its nets alone.
+  set copy_enable ""
+  if {[dict size $squares] > 1} {
+    set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] [$inst getName]_test_enable]
+    [$enable_buffer findITerm A] connect [[$inst findITerm SE] getNet]
+    set copy_enable [odb::dbNet_create $block [$inst getName]_test_enable]
+    [$enable_buffer findITerm Y] connect $copy_enable
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SE] connect $copy_enable
+    $enable_buffer setLocation {*}[$inst getLocation]
+    $enable_buffer setPlacementStatus PLACED
+  }
   set gate $inst
   dict for {square members} $squares {
     if {$gate eq ""} {
@@ -283,6 +296,16 @@ read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 define_scene shift_slow -mode shift -liberty [corner_liberty slow]
 define_scene shift_fast -mode shift -liberty [corner_liberty fast]
+
+# Crossings between clk and clk_lite
+# Their clock paths part at the first trunk buffer. Sign-off's timer puts
+# the two trees up to 26 ps further apart than this tool's estimates, so
+# the repair keeps that much more in hand on the crossings, both ways.
+set_mode func
+foreach {from to} {clk clk_lite clk_lite clk} {
+  set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 38 -from [get_clocks $from] -to [get_clocks $to]
+}
 estimate_parasitics -placement
 report_slack "after the tree"
 

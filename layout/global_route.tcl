@@ -9,6 +9,16 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 define_scene shift_slow -mode shift -liberty [corner_liberty slow]
 define_scene shift_fast -mode shift -liberty [corner_liberty fast]
 
+# Crossings between clk and clk_lite
+# Their clock paths part at the first trunk buffer. Sign-off's timer puts
+# the two trees up to 26 ps further apart than this tool's estimates, so
+# the repair keeps that much more in hand on the crossings, both ways.
+set_mode func
+foreach {from to} {clk clk_lite clk_lite clk} {
+  set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 38 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 proc report_slack {title} {
   puts "global_route: $title"
   foreach scene [sta::scenes] {
