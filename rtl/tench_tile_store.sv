@@ -43,8 +43,11 @@ module tench_tile_store (
 
   logic          r_valid;
   logic [9:0]    r_word;
-  logic          r_written;
   logic [127:0]  r_src;
+  logic          r_take_stage;
+  logic [3:0]    r_take_tail;
+  logic [3:0]    r_take_head;
+  logic [3:0]    r_take_bank;
 
   logic          b1_valid;
   logic [9:0]    b1_word;
@@ -85,15 +88,19 @@ module tench_tile_store (
   logic [7:0]    commit_index [4];
   logic [127:0]  commit_data [4];
   logic [1:0]    write_count [4];
-  logic [3:0]    buffer_hit;
-  logic [127:0]  buffer_data [4];
+  logic [3:0]    next_head_hit;
+  logic [3:0]    next_tail_hit;
+  logic [127:0]  head_data [4];
+  logic [127:0]  tail_data [4];
+  logic          stage_hit;
+  logic [3:0]    tail_hit;
+  logic [3:0]    head_hit;
 
   logic [3:0]    bank_ce;
   logic [3:0]    bank_we;
   logic [7:0]    bank_addr [4];
   logic [127:0]  bank_rdata [4];
 
-  logic [127:0]  crossbar;
   logic [127:0]  rest;
   logic          forward_write;
   logic          blend_clk;
@@ -194,9 +201,11 @@ module tench_tile_store (
       .write_ready  (bank_write_ready[b]),
       .commit_index (commit_index[b]),
       .commit_data  (commit_data[b]),
-      .lookup_index (r_word[7:0]),
-      .lookup_hit   (buffer_hit[b]),
-      .lookup_data  (buffer_data[b])
+      .lookup_index  (g_index),
+      .next_head_hit (next_head_hit[b]),
+      .next_tail_hit (next_tail_hit[b]),
+      .head_data     (head_data[b]),
+      .tail_data     (tail_data[b])
     );
 
     // A quad held on a pending word keeps its address on the bank but no enable, to save power.
@@ -269,23 +278,39 @@ module tench_tile_store (
     .gated_clk   (blend_clk)
   );
 
+  // Forwarding choice for the bank-read stage
+  // Every write to this word that the bank read misses is then in the bank-write stage or
+  // the write buffer, and by blend 1 it is either still buffered or was committed in the
+  // cycle before, so one youngest-first choice covers both. The choice is made here, from
+  // the quad in blend 2 and the buffers as they will stand, and registered one-hot so that
+  // the bank-read stage has only the wide select left.
+  assign stage_hit = b2_valid && b2_word == g_word;
+  assign tail_hit = bank_select & next_tail_hit;
+  assign head_hit = bank_select & next_head_hit & ~next_tail_hit;
+
   // Grant to bank read
   // Uncovered samples get zero source and zero alpha, which blends to the destination unchanged.
   always_ff @(posedge blend_clk) begin
     r_word <= g_word;
-    r_written <= written[g_word];
     for (int k = 0; k < 4; k++) begin
       r_src[32*k +: 32] <= g_mask[k] ? g_color[32*k +: 32] : 32'd0;
     end
+    r_take_stage <= stage_hit;
+    r_take_tail <= tail_hit & {4{!stage_hit}};
+    r_take_head <= head_hit & {4{!stage_hit}};
+    r_take_bank <= bank_select & ~next_tail_hit & ~next_head_hit & {4{!stage_hit && written[g_word]}};
   end
 
-  // Bank read: crossbar and forwarding from the write side
-  // Every write to this word that the bank read missed is now in the bank-write stage or the
-  // write buffer, and by blend 1 it is either still buffered or was committed in the cycle
-  // before, so one youngest-first choice here covers both. The quad two ahead is compared
-  // here too and forwarded from the bank-write stage in blend 1.
-  assign crossbar = bank_rdata[r_word[9:8]];
-  assign rest = (w_valid && w_word == r_word) ? w_data : (buffer_hit[r_word[9:8]] ? buffer_data[r_word[9:8]] : (r_written ? crossbar : 128'd0));
+  // Bank read: forwarding select
+  // An unwritten word selects nothing and reads as zero. The quad two ahead is compared here
+  // and forwarded from the bank-write stage in blend 1.
+  always_comb begin
+    rest = {128{r_take_stage}} & w_data;
+    for (int b = 0; b < 4; b++) begin
+      rest = rest | ({128{r_take_tail[b]}} & tail_data[b]) | ({128{r_take_head[b]}} & head_data[b]) | ({128{r_take_bank[b]}} & bank_rdata[b]);
+    end
+  end
+
   assign forward_write = b2_valid && b2_word == r_word;
 
   always_ff @(posedge blend_clk) begin
@@ -316,11 +341,13 @@ module tench_tile_store (
   grant_to_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(grant && rst === 1'b0, 4) && $past(rst === 1'b0, 3) && $past(rst === 1'b0, 2) && $past(rst === 1'b0, 1) |-> w_valid && w_word == $past(g_word, 4));
   write_after_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) w_valid |-> $past(grant, 4));
   no_same_word_behind: assert property (@(posedge clk) disable iff (rst !== 1'b0) (r_valid && b1_valid) |-> r_word != b1_word);
+  forward_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) r_valid |-> $onehot0({r_take_stage, r_take_tail, r_take_head, r_take_bank}));
   no_reserved_kind: assert property (@(posedge clk) disable iff (rst !== 1'b0) g_valid |-> g_kind != 2'd3);
   evict_data_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(ev_rd_valid && ev_rd_accept, 2) |-> $stable(ev_rd_data));
 
   for (genvar b = 0; b < 4; b++) begin : g_check
     pending_never_written: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_go[b] |-> !pending[{b[1:0], commit_index[b]}]);
+    grant_holds_port: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant && bank_select[b]) |-> !write_go[b]);
   end
 
 endmodule

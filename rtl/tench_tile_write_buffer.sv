@@ -13,22 +13,21 @@ module tench_tile_write_buffer (
   output logic [127:0] commit_data,
 
   input  logic [7:0]   lookup_index,
-  output logic         lookup_hit,
-  output logic [127:0] lookup_data
+  output logic         next_head_hit,
+  output logic         next_tail_hit,
+  output logic [127:0] head_data,
+  output logic [127:0] tail_data
 );
 
   logic [1:0]   count;
   logic [7:0]   head_index;
-  logic [127:0] head_data;
   logic [7:0]   tail_index;
-  logic [127:0] tail_data;
   logic         occupied;
   logic         full;
   logic         pop;
   logic         push;
   logic [1:0]   remaining;
-  logic         head_hit;
-  logic         tail_hit;
+  logic         arrive_hit;
 
   assign occupied = count != 2'd0;
   assign full = count == 2'd2;
@@ -66,11 +65,13 @@ module tench_tile_write_buffer (
     end
   end
 
-  // Forwarding, youngest entry first
-  assign tail_hit = full && tail_index == lookup_index;
-  assign head_hit = occupied && head_index == lookup_index;
-  assign lookup_hit = tail_hit | head_hit;
-  assign lookup_data = tail_hit ? tail_data : head_data;
+  // Forwarding compare, one cycle ahead of its use
+  // The index is the grant stage's, and the hits are those of the entries as they will
+  // stand in the bank-read stage. A granted quad holds its bank's port, so nothing
+  // commits in that cycle and the arriving write is the only change to allow for.
+  assign arrive_hit = arrive && arrive_index == lookup_index;
+  assign next_tail_hit = (full && tail_index == lookup_index) || (count == 2'd1 && arrive_hit);
+  assign next_head_hit = (occupied && head_index == lookup_index) || (!occupied && arrive_hit);
 
   // Checks
   never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && remaining == 2'd2));
