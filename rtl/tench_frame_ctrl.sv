@@ -64,7 +64,9 @@ module tench_frame_ctrl (
   logic         window_seen;
 
   // swap handshake
-  assign take_swap = swap_request && !swap_ack;
+  // A request is taken only while the AXI4-Lite domain is out of reset: from
+  // power-up its request register holds any value until that reset acts.
+  assign take_swap = swap_request && !swap_ack && !lite_rst;
   assign first_swap = take_swap && !core_active;
   assign frame_swap = take_swap && frame_end_pass;
 
