@@ -31,11 +31,23 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "s_axil_aresetn", "active": "low", "sync": false}
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tench_tb",
@@ -62,22 +74,42 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=same_word",
-      "+test=seams",
-      "+test=swap",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=resets",
-      "+test=errors",
-      "+test=random +seed=1"
+      "+test=workload +seed=1",
+      "+test=same_word +seed=2",
+      "+test=seams +seed=3",
+      "+test=swap +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=registers +seed=6",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +seed=40 +verilator+rand+reset+2 +verilator+seed+40",
+      "+test=errors +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=wide +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tench_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -362,6 +362,7 @@ module tench_tb;
     @(posedge clk_lite);
     phase_check = 1;
     started = 1;
+    $asserton;
   endtask
 
   // rst_n low for exactly the given number of clk cycles
@@ -1413,7 +1414,10 @@ module tench_tb;
     endcase
   endtask
 
+  // The block's own assertions judge nothing before its first reset has
+  // acted, since a random start leaves its state arbitrary until then.
   initial begin
+    $assertoff;
     model = new();
     model.strict = 0;
     u_lite.timeout = 30 * REGION_CYCLES;
