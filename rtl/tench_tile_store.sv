@@ -53,7 +53,7 @@ module tench_tile_store (
   logic [9:0]    b1_word;
   logic [127:0]  b1_src;
   logic [127:0]  b1_rest;
-  logic          b1_forward_write;
+  logic [15:0]   b1_forward_write;
   logic [127:0]  b1_dst;
 
   logic          b2_valid;
@@ -317,11 +317,15 @@ module tench_tile_store (
     b1_word <= r_word;
     b1_src <= r_src;
     b1_rest <= rest;
-    b1_forward_write <= forward_write;
+    b1_forward_write <= {16{forward_write}};
   end
 
   // Blend 1 and blend 2
-  assign b1_dst = b1_forward_write ? w_data : b1_rest;
+  // One copy of the forwarding select per byte, because each byte drives its multiplier's
+  // partial products and one register could not reach all 128 in time.
+  for (genvar k = 0; k < 16; k++) begin : g_dst
+    assign b1_dst[8*k +: 8] = b1_forward_write[k] ? w_data[8*k +: 8] : b1_rest[8*k +: 8];
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     tench_blend_lane u_lane (
