@@ -94,9 +94,9 @@ module tench_axil_regs (
   logic [31:0] window_low;
   logic        seam_flag;
 
-  // Both domains' resets silence the port and cut off a pending response.
-  // A core reset keeps a half-received transfer, because the master goes on
-  // with it, and the transfer completes once the reset is over.
+  // Both domains' resets hold the readies low. A core reset keeps a
+  // half-received transfer and an offered response, because the master goes
+  // on with them, and the transfer completes once the reset is over.
   assign link_reset = lite_rst || core_rst;
 
   // write address and data
@@ -122,15 +122,21 @@ module tench_axil_regs (
     if (link_reset) begin
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
     end else begin
       s_axil_awready <= !write_addr_full_next;
       s_axil_wready <= write_addr_full && !perform && !write_data_full_next && (!write_to_window || window_open);
-      if (perform) begin
-        s_axil_bvalid <= 1'b1;
-      end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
-      end
+    end
+  end
+
+  // An offered response stays offered through a core reset, as AXI4-Lite
+  // requires of a slave whose own reset is not asserted.
+  always_ff @(posedge clk_lite) begin
+    if (lite_rst) begin
+      s_axil_bvalid <= 1'b0;
+    end else if (perform) begin
+      s_axil_bvalid <= 1'b1;
+    end else if (s_axil_bready) begin
+      s_axil_bvalid <= 1'b0;
     end
   end
 
@@ -256,9 +262,15 @@ module tench_axil_regs (
   always_ff @(posedge clk_lite) begin
     if (link_reset) begin
       s_axil_arready <= 1'b0;
-      s_axil_rvalid <= 1'b0;
     end else begin
       s_axil_arready <= !read_addr_full_next && !read_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk_lite) begin
+    if (lite_rst) begin
+      s_axil_rvalid <= 1'b0;
+    end else begin
       s_axil_rvalid <= read_valid_next;
     end
   end
