@@ -35,7 +35,6 @@ module tench_axil_master
   longint writes = 0;
   longint reads = 0;
   bit     last_aborted = 0;
-  bit     last_cut_off = 0;
   longint write_accept_clk = 0;
   longint read_accept_clk = 0;
 
@@ -166,7 +165,6 @@ module tench_axil_master
     int waited;
     ok = 0;
     last_aborted = 1;
-    last_cut_off = 0;
     fork
       send_address(address, address_ok);
       send_data(data, strobes, data_ok);
@@ -191,11 +189,6 @@ module tench_axil_master
       waited++;
       if (!aresetn)
         return;
-      if (!bvalid && response_cut_off(write_accept_clk)) begin
-        bready_next = 1'b0;
-        last_cut_off = 1;
-        return;
-      end
       if (waited > timeout) begin
         fail($sformatf("no AXI4-Lite B response for the write to %03h", address));
         return;
@@ -213,7 +206,6 @@ module tench_axil_master
     ok = 0;
     data = 'x;
     last_aborted = 1;
-    last_cut_off = 0;
     idle_cycles(random_range(0, delay_max));
     if (!aresetn)
       return;
@@ -245,11 +237,6 @@ module tench_axil_master
       waited++;
       if (!aresetn)
         return;
-      if (!rvalid && response_cut_off(read_accept_clk)) begin
-        rready_next = 1'b0;
-        last_cut_off = 1;
-        return;
-      end
       if (waited > timeout) begin
         fail($sformatf("no AXI4-Lite R response for the read of %03h", address));
         return;

@@ -247,7 +247,7 @@ module tench_tb;
       if (m_axi_bready !== 1'b0)
         fail("m_axi_bready is not low while the core domain is in reset");
       if (lite_edge && (core_low_run >= 5 || core_high_run == 2))
-        check_lite_quiet("the core domain");
+        check_lite_readies_low();
     end
   end
 
@@ -268,6 +268,14 @@ module tench_tb;
     if ((!s_axil_aresetn && lite_low_run >= 4) || (s_axil_aresetn && lite_low_run >= 4 && lite_high_run <= 2))
       check_lite_quiet("the AXI4-Lite domain");
   end
+
+  // A core reset holds the AXI4-Lite readies low but keeps an offered
+  // response offered.
+  function automatic void check_lite_readies_low();
+    if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b0)
+      fail($sformatf("an AXI4-Lite ready is not low while the core domain is in reset (awready %b wready %b arready %b)",
+                     s_axil_awready, s_axil_wready, s_axil_arready));
+  endfunction
 
   function automatic void check_lite_quiet(string domain);
     if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0)
@@ -421,14 +429,14 @@ module tench_tb;
   task automatic lite_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF);
     bit ok;
     u_lite.write(address, data, strobes, ok);
-    if (!ok && s_axil_aresetn && !u_lite.last_cut_off)
+    if (!ok && s_axil_aresetn)
       fail($sformatf("AXI4-Lite write to %03h did not complete", address));
   endtask
 
   task automatic lite_read(logic [11:0] address, output logic [31:0] data);
     bit ok;
     u_lite.read(address, data, ok);
-    if (!ok && s_axil_aresetn && !u_lite.last_cut_off)
+    if (!ok && s_axil_aresetn)
       fail($sformatf("AXI4-Lite read of %03h did not complete", address));
   endtask
 
@@ -1079,7 +1087,6 @@ module tench_tb;
   task automatic test_resets();
     tench_scene scene;
     logic [31:0] data;
-    bit write_cut_off;
     bit ok;
     bit write_ok;
 
@@ -1113,7 +1120,7 @@ module tench_tb;
         checks++;
         if (ok && data !== model.lite_read(REG_FRAME))
           fail($sformatf("FRAME read across a core reset returned %08h", data));
-        if (!ok && !u_lite.last_cut_off)
+        if (!ok)
           fail("the FRAME read held across a core reset got no response");
       end
     join
@@ -1202,16 +1209,15 @@ module tench_tb;
           core_reset_pulse(4);
         end
       join
-      write_cut_off = u_lite.last_cut_off;
       clk_cycles(6);
       lite_read(REG_FRAME, data);
       checks++;
-      // A request taken before a core reset is completed after it; only its
-      // response may be lost.
+      // A request taken before a core reset is completed after it, with its
+      // response.
       if (data !== model.lite_read(REG_FRAME))
         fail($sformatf("FRAME reads %08h after a core reset in cycle %0d of its write (accepted in cycle %0d, reset in %0d), expected %08h",
                        data, k, u_lite.write_accept_clk, core_fall_cycle, model.lite_read(REG_FRAME)));
-      if (!write_ok && !write_cut_off)
+      if (!write_ok)
         fail($sformatf("the FRAME write with a core reset in its cycle %0d did not complete", k));
       fork
         u_lite.read(REG_OUT_BASE_LO, data, ok);
@@ -1223,7 +1229,7 @@ module tench_tb;
       checks++;
       if (ok && data !== model.lite_read(REG_OUT_BASE_LO))
         fail($sformatf("OUT_BASE_LO reads %08h with a core reset in cycle %0d of the read", data, k));
-      if (!ok && !u_lite.last_cut_off)
+      if (!ok)
         fail($sformatf("the OUT_BASE_LO read with a core reset in its cycle %0d got no response", k));
     end
 

@@ -65,12 +65,6 @@ package tench_tb_pkg;
   longint      core_fall_cycle = -1000;
   longint      core_rise_cycle = -1000;
 
-  // A core reset began after the given acceptance cycle, or in the few
-  // cycles before it, and has been over for a while.
-  function automatic bit response_cut_off(longint accept_cycle);
-    return core_fall_cycle >= accept_cycle - 3 && !core_in_reset && cycle > core_rise_cycle + 80;
-  endfunction
-
   function automatic void fail(string message);
     errors++;
     $display("ERROR test=%s seed=%0d time=%0t cycle=%0d: %s", test_name, seed, $time, cycle, message);
