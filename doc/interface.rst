@@ -189,7 +189,9 @@ condition                           ports
 ==================================  ===========================================
 core domain in reset                ``frag_ready``, ``m_axi_awvalid``,
                                     ``m_axi_wvalid``, ``m_axi_bready`` low;
-                                    every AXI4-Lite ready and valid low
+                                    every AXI4-Lite ready low; a B or R
+                                    response already offered stays offered
+                                    until it is taken
 AXI4-Lite domain in reset           every AXI4-Lite ready and valid low; the
                                     fragment and AXI4 ports go on
 core idle after ``rst_n``           ``frag_ready`` low until the first swap
@@ -203,7 +205,7 @@ falls one ``clk`` cycle after the core reset takes hold, and the AXI4-Lite
 readies at the next ``clk_lite`` edge.
 
 An AXI4-Lite request whose AW, W or AR was taken before a core reset is kept
-and completed after it; only a B or R response that the reset cuts off is
-lost. A core reset sets both map selects to map 0, so after it the driver
+and completed after it, and its response is given then. Only an AXI4-Lite
+reset drops a request or a response. A core reset sets both map selects to map 0, so after it the driver
 writes the next map again (the window then writes map 1) before it requests
 a swap.

@@ -415,10 +415,13 @@ reset              minimum length, and what a reset of that domain alone does
 =================  =========================================================
 
 While the core domain is in reset, ``frag_ready``, ``m_axi_awvalid``,
-``m_axi_wvalid``, ``m_axi_bready`` and every AXI4-Lite ready and valid are
-low. While the AXI4-Lite domain is in reset, its readies and valids are low.
-A transfer accepted in the two cycles before a reset takes hold inside is
-lost with the reset. A response that a reset cuts off is never given.
+``m_axi_wvalid``, ``m_axi_bready`` and every AXI4-Lite ready are low; an
+AXI4-Lite request already taken is completed after the reset. While the
+AXI4-Lite domain is in reset, its readies and valids are low. A transfer
+accepted in the two cycles before a reset takes hold inside is lost with the
+reset, and a response that a reset of its own domain cuts off is never
+given. The core takes a swap request only while the AXI4-Lite domain is out
+of reset.
 
 Scan
 ----
