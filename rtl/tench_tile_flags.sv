@@ -3,8 +3,8 @@ module tench_tile_flags (
   input  logic          clk,
   input  logic          rst,
 
-  input  logic          grant,
-  input  logic [9:0]    grant_word,
+  input  logic          mark,
+  input  logic [9:0]    mark_word,
   input  logic          issue,
   input  logic          evict_done,
   input  logic [3:0]    read_last,
@@ -24,8 +24,8 @@ module tench_tile_flags (
       written <= '0;
       pending <= written;
     end else begin
-      if (grant) begin
-        written[grant_word] <= 1'b1;
+      if (mark) begin
+        written[mark_word] <= 1'b1;
       end
       if (evict_done) begin
         pending <= '0;

@@ -66,6 +66,7 @@ module tench_tile_store (
   logic [1023:0] written;
   logic [1023:0] pending;
   logic          pending_hit;
+  logic          pending_wait;
   logic          evict_armed;
   logic          issue;
   logic          bin_end_ready;
@@ -151,11 +152,14 @@ module tench_tile_store (
   end
 
   // Written and pending bits
+  // A word is marked written from the bank-read stage, which keeps the grant off the 1024
+  // enables. The quad behind it cannot be granted to that word in the same cycle, and a bin
+  // end waits until nothing of its bin is past the grant, so no reader sees the difference.
   tench_tile_flags u_flags (
     .clk        (clk),
     .rst        (rst),
-    .grant      (grant),
-    .grant_word (g_word),
+    .mark       (r_valid),
+    .mark_word  (r_word),
     .issue      (issue),
     .evict_done (ev_done),
     .read_last  (evict_go & ev_rd_last),
@@ -208,8 +212,7 @@ module tench_tile_store (
       .tail_data     (tail_data[b])
     );
 
-    // A quad held on a pending word keeps its address on the bank but no enable, to save power.
-    assign bank_ce[b] = evict_go[b] | write_go[b] | (frag_want[b] & !pending_hit);
+    assign bank_ce[b] = evict_go[b] | write_go[b] | (frag_want[b] & !pending_wait);
     assign bank_we[b] = write_go[b];
     assign bank_addr[b] = evict_go[b] ? ev_rd_addr[8*b +: 8] : (frag_want[b] ? g_index : commit_index[b]);
 
@@ -252,6 +255,18 @@ module tench_tile_store (
     .test_enable (scan_en),
     .gated_clk   (evict_clk)
   );
+
+  // A quad held on a pending word keeps its address on the bank, and from its second cycle
+  // there also no enable, to save power. The register leaves the 1024-word pending lookup off
+  // the bank enables. It is cleared whenever a last read on the quad's bank or the eviction's
+  // end may have released the word, so a granted quad always has its read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_wait <= 1'b0;
+    end else begin
+      pending_wait <= g_valid && is_quad && pending_hit && !ev_done && !(|(evict_go & ev_rd_last & bank_select));
+    end
+  end
 
   // Stage valids
   always_ff @(posedge clk) begin
@@ -346,6 +361,8 @@ module tench_tile_store (
   write_after_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) w_valid |-> $past(grant, 4));
   no_same_word_behind: assert property (@(posedge clk) disable iff (rst !== 1'b0) (r_valid && b1_valid) |-> r_word != b1_word);
   forward_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) r_valid |-> $onehot0({r_take_stage, r_take_tail, r_take_head, r_take_bank}));
+  pending_wait_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0) pending_wait |-> pending_hit);
+  no_mark_at_issue: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |-> !r_valid);
   no_reserved_kind: assert property (@(posedge clk) disable iff (rst !== 1'b0) g_valid |-> g_kind != 2'd3);
   evict_data_timing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(ev_rd_valid && ev_rd_accept, 2) |-> $stable(ev_rd_data));
 
