@@ -258,13 +258,14 @@ module tench_tile_store (
 
   // A quad held on a pending word keeps its address on the bank, and from its second cycle
   // there also no enable, to save power. The register leaves the 1024-word pending lookup off
-  // the bank enables. It is cleared whenever a last read on the quad's bank or the eviction's
-  // end may have released the word, so a granted quad always has its read.
+  // the bank enables. It is cleared whenever a last read offered on the quad's bank or the
+  // eviction's end may release the word, so a granted quad always has its read. The offer is
+  // taken without its valid and accept, which come late from the upscaler and B0's arbiter.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_wait <= 1'b0;
     end else begin
-      pending_wait <= g_valid && is_quad && pending_hit && !ev_done && !(|(evict_go & ev_rd_last & bank_select));
+      pending_wait <= g_valid && is_quad && pending_hit && !ev_done && !(|(ev_rd_en & ev_rd_last & bank_select));
     end
   end
 
