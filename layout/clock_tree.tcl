@@ -183,7 +183,6 @@ foreach inst [$block getInsts] {
   }
   # The copies' test enables get a buffer of their own, because the scan
   # enable is constant in both modes and repair leaves its nets alone.
-  set copy_enable ""
   if {[dict size $squares] > 1} {
     set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] [$inst getName]_test_enable]
     [$enable_buffer findITerm A] connect [[$inst findITerm SE] getNet]
@@ -223,8 +222,8 @@ puts "clock_tree: $gate_copies copies of clock gates"
 # clk_lite source
 # With the netlist's single-drive gates between the divider and the clk_lite
 # tree, the clk_lite leaves arrived about 35 ps after the mean of the clk
-# leaves; stronger gates put them at that mean. The divider keeps its cell,
-# which with the faster threshold took them 30 ps early instead.
+# leaves; stronger gates put them at that mean. The divider keeps its own
+# cell, because a faster one put them 30 ps early instead.
 foreach cell [concat [list $bypass] [lrange $lite_path 0 end-1]] {
   regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] {} function
   $cell swapMaster [$db findMaster ${function}x[expr {$cell eq $bypass ? 2 : 3}]_ASAP7_75t_$clock_vt]
