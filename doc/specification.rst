@@ -23,14 +23,16 @@ The screen is up to 2048 x 2048 pixels in regions of 64 x 64. A frame is
 Each region has a rate. At rate code ``r`` the region is sampled on a grid of
 scale ``s = 2^r`` and holds ``n x n`` samples with ``n = 64 / s``:
 
-===========  ======  ====  =======  ============  ======================
-rate code    name    s     n        samples       quads per row (n/2)
-===========  ======  ====  =======  ============  ======================
-0            full    1     64       4096          32
-1            half    2     32       1024          16
-2            quarter 4     16       256           8
-3            (reserved; treated as quarter by the eviction)
-===========  ======  ====  =======  ============  ======================
+=========  ========  =====  ====  =======  ===================
+rate code  name      s      n     samples  quads per row (n/2)
+=========  ========  =====  ====  =======  ===================
+0          full      1      64    4096     32
+1          half      2      32    1024     16
+2          quarter   4      16    256      8
+3          reserved  4      16    256      8
+=========  ========  =====  ====  =======  ===================
+
+The lookup rejects rate code 3, and the eviction treats it as quarter rate.
 
 Sample ``(i, j)`` (column ``i``, row ``j``) stands for the last pixel of its
 cell, pixel ``(s i + s - 1, s j + s - 1)`` of the region. All grids therefore
@@ -398,21 +400,21 @@ Both are active low and asynchronous at the pins, and each passes a
 two-stage synchronizer on its own clock; inside, every reset is synchronous.
 Both clocks run through both resets. The divider has no reset.
 
-=================  =========================================================
-reset              minimum length, and what a reset of that domain alone does
-=================  =========================================================
-``rst_n``          4 ``clk`` cycles. Clears the queue, the pipelines, the
-                   written and pending state, the eviction, the AXI4 writer
-                   with its outstanding writes, the counters and the core
-                   copies of the settings. The core is idle until the next
-                   swap. The AXI4-Lite registers, and a pending swap request,
-                   keep their values.
-``s_axil_aresetn`` 4 ``clk_lite`` cycles (8 ``clk`` cycles). Clears the
-                   AXI4-Lite registers, the held low half of the map window
-                   and a pending swap request. The frame in flight is not
-                   touched, because the core works from the copies taken at
-                   the last swap.
-=================  =========================================================
+====================  =========================================================
+reset                 minimum length, and what a reset of that domain alone does
+====================  =========================================================
+``rst_n``             4 ``clk`` cycles. Clears the queue, the pipelines, the
+                      written and pending state, the eviction, the AXI4 writer
+                      with its outstanding writes, the counters and the core
+                      copies of the settings. The core is idle until the next
+                      swap. The AXI4-Lite registers, and a pending swap request,
+                      keep their values.
+``s_axil_aresetn``    4 ``clk_lite`` cycles (8 ``clk`` cycles). Clears the
+                      AXI4-Lite registers, the held low half of the map window
+                      and a pending swap request. The frame in flight is not
+                      touched, because the core works from the copies taken at
+                      the last swap.
+====================  =========================================================
 
 While the core domain is in reset, ``frag_ready``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_bready`` and every AXI4-Lite ready are low; an

@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone, by working
+concrete cases through it, and the later rows come from the bench runs. The
+table keeps each finding, its severity, what changed, and the bench run,
+assertion or layout stage that covers it. Bench runs are named by their
+``+test`` argument (``tb/tench_tb.sv``).
+
+Ordinary operation
+------------------
+
+====  ============================================  =========  ====================================================  ========================================
+id    failing case                                  severity   fix                                                   covered by
+====  ============================================  =========  ====================================================  ========================================
+O1    two quads to one word in consecutive cycles:  serious    forwarded data enters blend 1 as the destination; a   ``same_word``; tile store assertions
+      the second blended the stale bank value                  quad to the word just ahead holds one cycle at the    ``grant_to_write`` and
+                                                               grant                                                 ``no_same_word_behind``
+O2    the single-ported staging SRAM limited W to   serious    the SRAM is a stall buffer behind a two-beat bypass;  ``backpressure``
+      half a beat a cycle after one stall                      once W moves again it only reads
+O3    a bin end overtook its last write, and a      serious    the bin end waits at the grant until the previous     ``swap``
+      short bin merged its pending bits with a                 eviction has finished and the closing bin's writes
+      running eviction                                         are in the banks
+O4    a seam with a finer left or upper neighbor    serious    the finer region conforms its last column or row to   ``seams``
+      did not filter alike from both sides                     the coarser neighbor's grid
+O5    quarter-rate weights are not powers of two    minor      weights in sixteenths, one rounding at the end        ``seams``
+====  ============================================  =========  ====================================================  ========================================
+
+Limits, errors and mode changes
+-------------------------------
+
+====  ============================================  =========  ====================================================  ========================================
+id    failing case                                  severity   fix                                                   covered by
+====  ============================================  =========  ====================================================  ========================================
+L1    the divider's phase was not fixed after       serious    ``lite_phase`` realigns a free-running divider        every run (start phase from the seed)
+      reset or scan shift
+L2    a joint reset stopped ``clk_lite``, so the    serious    the divider has no reset and never stops              ``resets``, two of them from random
+      AXI4-Lite registers never reset                                                                                starts
+L3    the first quads of a new frame were looked    serious    the lookup changes maps when the frame end passes     ``swap``
+      up in the old map                                        it, the eviction when its last bin ends
+L4    settings copied at every frame start could    serious    settings are copied only at a swap; no quad before    ``registers``, ``resets``
+      be reset values or half written                          the first swap
+L5    no mux cell in the kit                        minor      gate-level clock bypass; AO22 in the spare cluster    placement
+L6    scan ports had no budget in ``func``          minor      the west budget applies to them                       early sign-off (sdc)
+====  ============================================  =========  ====================================================  ========================================
+
+Budgets
+-------
+
+====  ============================================  =========  ====================================================  ========================================
+id    failing case                                  severity   fix                                                   covered by
+====  ============================================  =========  ====================================================  ========================================
+B1    no room for the upscaler between the tile     serious    tile banks west of centre, upscaler east of them      placement
+      banks and the border rows                                under the border memories
+B2    east outputs against insertion delay          none       port budgets count from the mean clock arrival        early sign-off (sdc)
+B3    ``clk_lite`` could not meet 420 ps and 80 ps  serious    the divider's clock pin is tapped from the trunk and  clock tree stage and its clock check
+      of skew                                                  left out of the skew figure
+B4    staging bandwidth                             serious    as O2                                                 ``backpressure``
+B5    four tile banks cannot face one channel       minor      two mirrored pairs with the grant logic between       placement
+B6    no MUX2 in the kit                            minor      as L5                                                 placement
+====  ============================================  =========  ====================================================  ========================================
+
+Second review
+-------------
+
+====  ============================================  =========  ====================================================  ========================================
+id    failing case                                  severity   fix                                                   covered by
+====  ============================================  =========  ====================================================  ========================================
+S1    a divider forced high after the registered    serious    the divider is forced low; the bench clocks its       every run (AXI4-Lite outputs change only
+      ``lite_phase`` ran in antiphase to the                   AXI4-Lite master from the ``lite_phase`` definition   at the bench's own edges)
+      backend's ``clk_lite``
+S2    a write that commits while the next quad to   serious    the bank's last committed write is a forwarding       ``same_word`` (distances 1 to 6)
+      its word is in bank read was lost                        source into blend 1
+S3    a tile word released after its first          serious    a word stays pending until its last eviction read     ``swap``, ``random``
+      eviction read was overwritten before a later
+      block read it again
+S4    the swap's single settings copy could be      serious    the frame end latches a core-domain next set, which   ``swap``, ``resets``
+      taken too early or cleared by an AXI4-Lite               the eviction adopts after its last bin; a further
+      reset                                                    frame end waits
+S5    A0 could not hold the upscaler if B0 refused  serious    the eviction read has an accept signal that holds     unit benches of the tile store and the
+      an eviction read                                         the address, the pending-bit update and the data      upscaler, accept driven low at random   
+                                                               valid, kept through synthesis by a kept buffer        (not kept in the repository)
+S6    at the frame's left or top edge, repeating    serious    the position before a conformed edge's first sample   ``seams``
+      the region's own first sample broke seam                 takes the first value on the coarser grid at the
+      agreement with a coarser neighbor                        frame edges
+S7    from a random start the core took the         serious    the core takes a swap request only while the          ``resets`` (seed 40)
+      AXI4-Lite domain's unreset swap request and              AXI4-Lite domain is out of reset
+      came up active
+S8    a core reset dropped an offered AXI4-Lite     serious    an offered response stays offered through a core      ``resets``
+      response, which the master waits for                     reset
+====  ============================================  =========  ====================================================  ========================================
