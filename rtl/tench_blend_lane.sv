@@ -1,22 +1,39 @@
 // One sample of the premultiplied source-over blend, two register stages
 module tench_blend_lane (
   input  logic        clk,
+  input  logic [7:0]  next_alpha,
   input  logic [31:0] src,
   input  logic [31:0] dst,
   output logic [31:0] result
 );
 
   logic [7:0]  transmit;
+  logic [9:0]  transmit_triple;
   logic [63:0] biased;
   logic [31:0] src_held;
   logic [31:0] blended;
 
-  // Blend 1: destination times (255 - alpha), biased for rounding
-  assign transmit = ~src[31:24];
+  // Transmittance and its triple, one stage ahead
+  // Both come from the alpha of the bank-read stage, so that blend 1 can multiply two
+  // destination bits at a time with a four-way choice and half the partial products.
+  always_ff @(posedge clk) begin
+    transmit <= ~next_alpha;
+    transmit_triple <= {2'b00, ~next_alpha} + {1'b0, ~next_alpha, 1'b0};
+  end
 
+  // Blend 1: destination times (255 - alpha), biased for rounding
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      biased[16*c +: 16] <= dst[8*c +: 8] * transmit + 16'd128;
+      logic [9:0]  partial [4];
+      for (int i = 0; i < 4; i++) begin
+        case (dst[8*c + 2*i +: 2])
+          2'd0: partial[i] = 10'd0;
+          2'd1: partial[i] = {2'b00, transmit};
+          2'd2: partial[i] = {1'b0, transmit, 1'b0};
+          default: partial[i] = transmit_triple;
+        endcase
+      end
+      biased[16*c +: 16] <= {6'd0, partial[0]} + {4'd0, partial[1], 2'd0} + {2'd0, partial[2], 4'd0} + {partial[3], 6'd0} + 16'd128;
     end
     src_held <= src;
   end

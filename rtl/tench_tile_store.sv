@@ -345,10 +345,11 @@ module tench_tile_store (
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     tench_blend_lane u_lane (
-      .clk    (blend_clk),
-      .src    (b1_src[32*k +: 32]),
-      .dst    (b1_dst[32*k +: 32]),
-      .result (w_data[32*k +: 32])
+      .clk        (blend_clk),
+      .next_alpha (r_src[32*k + 24 +: 8]),
+      .src        (b1_src[32*k +: 32]),
+      .dst        (b1_dst[32*k +: 32]),
+      .result     (w_data[32*k +: 32])
     );
   end
 
