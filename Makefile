@@ -193,11 +193,19 @@ ci-targets:
 # layout/stages.txt; until those stages exist this target stops here.
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/tench_rop.gds
+# clock insertion and skew of the routed design
+check-clock: layout
+	DATABASE=$(LAYOUT_DIR)/final.odb SDC_FUNC=constraints/func.sdc REPORT=$(LAYOUT_DIR)/check_clock.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_clock.tcl > $(LAYOUT_DIR)/check_clock.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/check_clock.log; echo "clock insertion or skew misses its limit"; exit 1; }
+	cat $(LAYOUT_DIR)/check_clock.rpt
+.PHONY: check-clock
+
 signoff: layout check-placed eqcheck
 	@test -f $(FINAL_DEF) || { echo "no routed design: layout/stages.txt ends at '$(lastword $(STAGES))', which writes no $(FINAL_DEF)"; exit 1; }
 	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-clock
 	python3 scripts/check_vt.py $(FINAL_DEF)
 	python3 scripts/check_spares.py $(FINAL_DEF)
 

@@ -136,9 +136,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chain_lengths [llength $order]
 }
 
-# Repair of slew, capacitance and fanout
-# The scan enable and the chain wires get their buffers here.
+# Port buffers, then repair of slew, capacitance and fanout
+# Every port that switches needs a buffer of its own at the pin; the scan
+# enable and the chain wires get their buffers in the repair.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 
 # Detailed placement
