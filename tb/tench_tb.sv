@@ -1250,6 +1250,13 @@ module tench_tb;
     tench_scene clean;
     frag_t items[$];
     frag_t item;
+    logic [63:0] outside_words[int];
+    logic [15:0] outside_entries[int];
+    int region_x;
+    int region_y;
+    int rate;
+    int offset;
+    int region;
 
     scene = new(3, 2);
     scene.rate[0][0] = 0;
@@ -1266,7 +1273,36 @@ module tench_tb;
     scene.offset[1][1] = 38;
     scene.offset[1][2] = 40;
     power_on(5, 5);
-    program_scene(scene, 1);
+    program_scene(scene, 0);
+
+    // Regions outside the frame, right of it and below it, get entries that
+    // are good in every other respect and lie in one of the frame's bins.
+    // Their quads fail the first check only.
+    for (int k = 0; k < 12; k++) begin
+      if (k % 2 == 0) begin
+        region_x = random_range(scene.width, 31);
+        region_y = random_range(0, scene.height - 1);
+      end else begin
+        region_x = random_range(0, 31);
+        region_y = random_range(scene.height, 31);
+      end
+      rate = random_range(0, 2);
+      case (rate)
+        0: offset = 16 * (k % scene.bin_count);
+        1: offset = 16 * (k % scene.bin_count) + 4 * random_range(0, 3);
+        default: offset = 16 * (k % scene.bin_count) + random_range(0, 15);
+      endcase
+      region = 32 * region_y + region_x;
+      if (!outside_words.exists(region >> 2))
+        outside_words[region >> 2] = scene.map_word(region >> 2);
+      outside_words[region >> 2][16 * (region % 4) +: 16] = {14'(offset), 2'(rate)};
+      outside_entries[region] = {14'(offset), 2'(rate)};
+    end
+    foreach (outside_words[w]) begin
+      lite_write(MAP_WINDOW + 12'(8 * w), outside_words[w][31:0]);
+      lite_write(MAP_WINDOW + 12'(8 * w + 4), outside_words[w][63:32]);
+    end
+    request_swap();
 
     for (int b = 0; b < scene.bin_count; b++) begin
       items.delete();
@@ -1274,6 +1310,14 @@ module tench_tb;
         for (int x = 0; x < scene.width; x++)
           if (scene.offset[y][x] >> 4 == b)
             scene.region_quads(x, y, ORDER_RANDOM, 0, items);
+      foreach (outside_entries[outside])
+        if (outside_entries[outside][15:6] == 10'(b))
+          for (int n = 0; n < 3; n++) begin
+            rate = int'(outside_entries[outside][1:0]);
+            item = random_quad(outside % 32, outside / 32, random_range(0, (32 >> rate) - 1),
+                               random_range(0, (32 >> rate) - 1));
+            items.insert(random_range(0, items.size()), item);
+          end
       for (int n = 0; n < 40; n++) begin
         case (n % 8)
           0: item = random_quad(random_range(3, 31), random_range(0, 1), random_range(0, 31), random_range(0, 31));
