@@ -191,7 +191,13 @@ module tench_tile_store (
       if (rst) begin
         write_count[b] <= 2'd0;
       end else begin
-        write_count[b] <= write_count[b] + {1'b0, grant & bank_select[b]} - {1'b0, write_go[b]};
+        // A granted quad holds the port, so a grant and a commit never meet at one bank, and the
+        // late grant only picks between the counts formed from the register.
+        if (grant && bank_select[b]) begin
+          write_count[b] <= write_count[b] + 2'd1;
+        end else if (write_go[b]) begin
+          write_count[b] <= write_count[b] - 2'd1;
+        end
       end
     end
 
