@@ -42,3 +42,6 @@ netlist_run = DATABASE=$(1) NETLIST_OUT=$(2) $(PNR_TOOL) -exit -threads $(THREAD
 
 # four-state simulation
 sim4_run = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3)
+# Gate-level runs take the kit's cell models with their timing paths off;
+# the check scripts add the file list, top and plusargs.
+GATESIM = $(SIM_TOOL) sim -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS)
