@@ -201,11 +201,28 @@ check-clock: layout
 	cat $(LAYOUT_DIR)/check_clock.rpt
 .PHONY: check-clock
 
+# gate-level checks of the routed netlist, and the B0 design-in
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+CHECKS_DIR := $(BUILD)/checks
+check-scan: layout
+	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --placed-report $(LAYOUT_DIR)/5_placed.rpt \
+		--out $(CHECKS_DIR)/scan --simulator "$(GATESIM)"
+check-xprop: layout
+	python3 scripts/check_xprop.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/xprop --simulator "$(GATESIM)"
+check-b0: layout
+	mkdir -p $(CHECKS_DIR)/b0
+	rm -f $(CHECKS_DIR)/b0/b0_layout.rpt
+	DATABASE=$(LAYOUT_DIR)/final.odb SDC_FUNC=constraints/func.sdc REPORT=$(CHECKS_DIR)/b0/b0_layout.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_b0.tcl > $(CHECKS_DIR)/b0/b0_layout.log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/b0/b0_layout.log; echo "B0 layout figures not written"; exit 1; }
+	python3 scripts/check_b0.py --netlist $(FINAL_NETLIST) --layout-report $(CHECKS_DIR)/b0/b0_layout.rpt
+.PHONY: check-scan check-xprop check-b0
+
 signoff: layout check-placed eqcheck
 	@test -f $(FINAL_DEF) || { echo "no routed design: layout/stages.txt ends at '$(lastword $(STAGES))', which writes no $(FINAL_DEF)"; exit 1; }
 	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) check-floorplan check-clock
+	$(MAKE) check-floorplan check-clock check-scan check-xprop check-b0
 	python3 scripts/check_vt.py $(FINAL_DEF)
 	python3 scripts/check_spares.py $(FINAL_DEF)
 
