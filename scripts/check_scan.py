@@ -31,6 +31,8 @@ for chain in range(8):
     flops = 0
     inversions = 0
     while net != start:
+        if re.fullmatch(r"scan_in\[\d\]", net):
+            fail(f"chain {chain} starts at {net}, not {start}")
         if net not in driver:
             fail(f"chain {chain} breaks at net {net} after {flops} flops")
         name, pin = driver[net]
