@@ -84,6 +84,8 @@ else:
           f"{args.grant_slack_ps:.0f} ps needed: {slack.group(2)} to {slack.group(3)}")
     if value < args.grant_slack_ps:
         failures.append(f"(c) grant path slack {value:.1f} ps, below {args.grant_slack_ps:.0f} ps")
+    if not parasitics or parasitics.group(1) != "extracted":
+        failures.append("(c) the grant path was not timed on extracted wires: the design is not routed")
 
 # (d) STATUS[6] read path: the output register drives s_axil_rdata[6]
 net = "s_axil_rdata[6]"
