@@ -127,7 +127,7 @@ for {set index 0} {$index < $segments} {incr index} {
   $buffer setLocation [dbu [expr {$x - [um [$trunk_master getWidth]] / 2}]] [dbu $y]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driver_net
-  set driver_net [odb::dbNet_create $block clock_trunk_$index]
+  set driver_net [odb::dbNet_create $block clock_trunk_net_$index]
   $driver_net setSigType CLOCK
   [$buffer findITerm Y] connect $driver_net
   lappend trunk_buffers $buffer
