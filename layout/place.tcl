@@ -81,6 +81,21 @@ foreach inst $arbiter_cells {
 }
 puts "place: [llength $arbiter_cells] cells of the queue counter and bank arbiter in the guide region"
 
+# Kept buffers
+# Stepping B0 rewires the inputs of these buffers, which the RTL ties to a
+# constant; without dont_touch the timing-driven placer removes them.
+set kept_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match "*.u_buffer" [$inst getName]] && [string match "BUF*" [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend kept_buffers [$inst getName]
+  }
+}
+puts "place: [llength $kept_buffers] kept buffers set dont_touch"
+if {[llength $kept_buffers] == 0} {
+  error "place: no kept buffer (tench_keep_buffer) found in the netlist"
+}
+
 # Global placement
 # Timing-driven at the slow corner. The target density leaves the
 # channels and the gaps under the border rows room for their wiring.
