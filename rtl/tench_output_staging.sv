@@ -135,14 +135,26 @@ module tench_output_staging (
     end
   end
 
+  // WLAST has a reset, unlike the data beside it, so that no control output
+  // is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_wlast <= 1'b0;
+    end else if (!m_axi_wvalid || pop) begin
+      if (skid_valid) begin
+        m_axi_wlast <= skid_last;
+      end else if (arrive) begin
+        m_axi_wlast <= arrive_last;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!m_axi_wvalid || pop) begin
       if (skid_valid) begin
         m_axi_wdata <= skid_data;
-        m_axi_wlast <= skid_last;
       end else if (arrive) begin
         m_axi_wdata <= arrive_data;
-        m_axi_wlast <= arrive_last;
       end
     end
     // The skid register follows the arriving beat while it is empty, which
