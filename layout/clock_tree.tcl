@@ -186,7 +186,7 @@ foreach inst [$block getInsts] {
   if {[dict size $squares] > 1} {
     set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] [$inst getName]_test_enable]
     [$enable_buffer findITerm A] connect [[$inst findITerm SE] getNet]
-    set copy_enable [odb::dbNet_create $block [$inst getName]_test_enable]
+    set copy_enable [odb::dbNet_create $block [$inst getName]_test_enable_net]
     [$enable_buffer findITerm Y] connect $copy_enable
     [$inst findITerm SE] disconnect
     [$inst findITerm SE] connect $copy_enable
@@ -284,7 +284,7 @@ foreach output [$divider getITerms] {
   }
 }
 if {[llength $divider_loads] > 0} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $divider_loads -buffer_name divider_scan -net_name divider_scan
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $divider_loads -buffer_name divider_scan -net_name divider_scan_net
 }
 
 # Port budgets now count from the mean clock arrival of the built tree.
