@@ -908,6 +908,8 @@ module tench_tb;
 
   task automatic test_backpressure();
     tench_scene scene;
+    tench_scene quarter_scene;
+    frag_t items[$];
 
     scene = new(2, 2);
     scene.fill_rate(0);
@@ -939,6 +941,35 @@ module tench_tb;
     u_axi.long_stall_max = 200;
     u_frag.gap_percent = 20;
     send_scene(scene, ORDER_RANDOM, 0, 1);
+
+    // Short frames under heavy W back-pressure, each with its own bases. At
+    // each frame end the lanes drain while the frame's last block still
+    // waits for the compressor. The frames have only a few quads, so the
+    // next frame's first block enters the lanes while that block waits.
+    quarter_scene = new(1, 1);
+    quarter_scene.fill_rate(2);
+    quarter_scene.out_base = 40'h05_0000_3F00;
+    quarter_scene.meta_base = 40'h06_0000_0FE0;
+    quarter_scene.pack();
+    program_scene(quarter_scene, 1);
+    frame_end();
+    wait_quiet();
+    u_axi.w_ready_percent = 3;
+    u_axi.long_stall_percent = 0;
+    u_frag.gap_percent = 0;
+    for (int frame = 0; frame < 5; frame++) begin
+      if (frame > 0) begin
+        quarter_scene.out_base += 40'h1_0040;
+        quarter_scene.meta_base += 40'h2_0020;
+        program_scene(quarter_scene, 1);
+        frame_end();
+      end
+      items.delete();
+      for (int k = 0; k < 12; k++)
+        items.push_back(random_quad(0, 0, random_range(0, 7), random_range(0, 7)));
+      items.push_back(command(CMD_BIN_END));
+      u_frag.push_all(items);
+    end
     frame_end();
     end_checks();
     if (u_axi.drain_cycles > 0)
