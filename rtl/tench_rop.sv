@@ -497,4 +497,20 @@ module tench_rop #(
     .bresp_count        (bresp_count)
   );
 
+  // Checks
+
+  // Blend loop, front part. A quad taken at the fragment port into an empty
+  // queue, and held neither at the queue head nor at the grant on its way,
+  // stands at the grant stage four cycles after acceptance, unless the
+  // lookup drops it and counts it. With the four cycles from grant to bank
+  // write that the tile store checks, a quad is written eight cycles after
+  // acceptance, inside the nine that the blend loop allows.
+  accept_to_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(frag_valid && frag_ready && frag_cmd == 2'd0 && rst === 1'b0, 4)
+    && $past(queue_count == {3'd0, q_valid} && (!q_valid || q_ready) && (!g_valid || g_ready) && rst === 1'b0, 3)
+    && $past((!q_valid || q_ready) && (!g_valid || g_ready) && rst === 1'b0, 2)
+    && $past((!q_valid || q_ready) && (!g_valid || g_ready) && rst === 1'b0, 1)
+    |-> (g_valid ? (g_kind == 2'd0 && g_mask == $past(frag_mask, 4) && g_color == $past(frag_color, 4))
+                 : (count_drop || count_error)));
+
 endmodule
