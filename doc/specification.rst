@@ -120,9 +120,12 @@ result of all earlier quads to its word, whatever their distance.
 Pipeline
 ~~~~~~~~
 
-One stage per cycle: port register (the acceptance cycle), queue or bypass,
-map read, packed address, grant, bank read, blend 1, blend 2, bank write. An
-unstalled quad is written to its bank at most 9 cycles after acceptance.
+One stage per cycle: port register (the acceptance cycle), queue or bypass
+with the map read, packed address, grant, bank read, blend 1, blend 2, bank
+write. The queue's head register issues the map read, so an unstalled quad
+reaches the grant four cycles after acceptance and is written to its bank
+eight cycles after acceptance, inside the limit of 9. Assertions in the RTL
+hold both distances.
 
 The grant stage does the same-word compare and the bank grant in one cycle.
 A quad is held at the grant stage while any of these holds:
