@@ -41,8 +41,17 @@ proc extract {name} {
 extract 9_eco_before
 set worst [report_slack "on the routed database"]
 
-# A round only where an end still misses setup or hold
-if {$worst < 0} {
+# Slew of the scan enable tree
+# Both modes hold scan_en constant, so the timer skips its nets, while
+# sign-off judges their slew all the same. The case is lifted here so that
+# the slew is counted and repaired.
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over their slew limit with scan_en free"
+set_case_analysis 0 [get_ports scan_en]
+
+# A round only where an end still misses setup, hold or slew
+if {$worst < 0 || $slew_misses > 0} {
   # Cells and connections before the round
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -63,7 +72,9 @@ if {$worst < 0} {
   # Repair, with the logic and pin order kept
   remove_fillers
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 5
 
@@ -123,7 +134,10 @@ if {$worst < 0} {
   write_db $::env(BUILD_DIR)/9_eco.odb
   extract 9_eco
   report_slack "after the round"
+  unset_case_analysis [get_ports scan_en]
+  puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the round, scan_en free"
+  set_case_analysis 0 [get_ports scan_en]
 } else {
-  puts "eco: every end meets setup and hold, the database passes unchanged"
+  puts "eco: every end meets setup, hold and slew, the database passes unchanged"
   write_db $::env(BUILD_DIR)/9_eco.odb
 }

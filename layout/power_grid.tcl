@@ -14,7 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # keep the stacked vias apart as the rule deck asks (V6 45 nm, V8 57 nm).
 # The M8 straps keep the generator from stacking M6 up to M9 at about a
 # third of the crossings, so M5 also stacks up to M8: that took the drop at
-# placement from 1.6% to 1.2%.
+# placement from 1.6% to 1.2%. Across the full 1.6 um of an M8 or M9 strap
+# the stacks' landing pads broke the 640 nm limit on the width of M6 and M7
+# across their direction, so the M6 stack keeps two columns of cuts and the
+# M5 stack four rows.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,8 +28,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro supply pins
