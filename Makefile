@@ -161,7 +161,7 @@ eqcheck: $(STAMPS)/eqcheck.done
 # sign-off command
 SIGNOFF_CONFIG := signoff/tench_rop.toml
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff-mutants
 early: placed-design

@@ -515,3 +515,20 @@ south, ``scan_*``          380 ps       420 ps        520 / 480 ps
 
 The north budget is against the 1886 ps ``clk_lite`` period. In ``shift``
 every port has 3 ns each way at 10 ns.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that first routed and signed off every
+check but the open items in ``signoff/pending`` (see the README). From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test. The outline, derived by the floorplan stage from the frozen netlist,
+is frozen with it:
+
+=============  ==================  ==================
+outline        width x height      area
+=============  ==================  ==================
+die            262.656 x 164.160   43,118 um2
+core           255.744 x 159.840   40,878 um2
+=============  ==================  ==================
+

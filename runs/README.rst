@@ -1,0 +1,27 @@
+Runs
+====
+
+Every figure below names the commit whose files made it. Slack is at SS in
+``func`` with 5% derates and 30 ps of setup uncertainty unless the row says
+otherwise; placed figures have ideal clocks and no timing repair. Overflow
+is the global router's count of tracks over the adjusted capacity; no edge
+was short of tracks in any routed run. DRC is the router's own count, then
+the kit deck's where sign-off ran it.
+
+=======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
+commit   run             stage        WNS (ps)    TNS (ps)      hold (ps)   overflow       DRC         area (um2)   record
+=======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
+c87f8c9  trial, 4 lanes  synthesis    +1 (est.)                                                        10,497       ``synthesis_trial.rst``
+c87f8c9  trial, 2 lanes  synthesis    +4 (est.)                                                        9,493        ``synthesis_trial.rst``
+c87f8c9  trial, 6 lanes  synthesis    +9 (est.)                                                        11,956       ``synthesis_trial.rst``
+c87f8c9  4 lanes         placement    -96.5       -314                                                 12,325       ``synthesis_trial.rst``
+553995f  2 lanes         placement    -93.5       -5,671                                               22,987 [1]_  ``placement_timing.rst``
+eda62e4  RTL fixes       placement    -15.1       -47.8                                                             ``placement_timing.rst``
+67527b4  first pass      sign-off     +42.2       0             +7.1 (FF)   83 on 77 edges  235 deck    23,465 [1]_  ``first_signoff.rst``
+@LAST@
+=======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
+
+.. [1] cells and macros, as the layout tool reports its design area
+
+``signoff.csv`` holds the main figures of the last whole sign-off run, which
+the sign-off command compares each run against.
