@@ -72,8 +72,10 @@ if {$worst < 0 || $slew_misses > 0} {
   # Repair, with the logic and pin order kept
   remove_fillers
   global_route -start_incremental
+  # The margin covers the few percent by which sign-off's extraction reads
+  # the clock gates' test-enable nets slower than this tool's.
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 5
