@@ -18,7 +18,7 @@ c87f8c9  4 lanes         placement    -96.5       -314                          
 553995f  2 lanes         placement    -93.5       -5,671                                               22,987 [1]_  ``placement_timing.rst``
 eda62e4  RTL fixes       placement    -15.1       -47.8                                                             ``placement_timing.rst``
 67527b4  first pass      sign-off     +42.2       0             +7.1 (FF)   83 on 77 edges  235 deck    23,465 [1]_  ``first_signoff.rst``
-@LAST@
+8279c4d  recorded run    sign-off     +46.3       0             +10.6 (FF)  83 on 77 edges  0 deck      23,465 [1]_  ``first_signoff.rst``
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

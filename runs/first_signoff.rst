@@ -40,15 +40,22 @@ nets while sign-off judged them. The ECO stage lifts the case on
 after), and then restores it for timing repair.
 
 =========================  ============  ============
-figure                     67527b4       after fixes
+figure                     67527b4       8279c4d
 =========================  ============  ============
-setup, SS func             +42.2 ps      see README
-hold, FF func              +7.1 ps       see README
-static IR drop             1.07%         see README
-power (workload)           101.1 mW      see README
-DRC deck markers           235           see README
-slew misses                55            see README
+setup, SS func             +42.2 ps      +46.3 ps
+hold, FF func              +7.1 ps       +10.6 ps
+static IR drop             1.07%         1.43%
+power (workload)           101.1 mW      101.1 mW
+DRC deck markers           235           0
+slew misses                55            4
 =========================  ============  ============
+
+The recorded run at 8279c4d (``--record``, ``runs/signoff.csv``) failed only
+on four clock-gate test-enable pins, 326 ps against 320 ps. The layout tool
+read 318 ps there, under its limit, so the ECO round had left them. The ECO
+now repairs with 10 ps of margin (6fccc68); on a trial of that stage the pin
+came to 163 ps, but no sign-off run has read it yet. The IR drop rose with
+the smaller via stacks and stays under half the limit.
 
 Passed in that run: lock, design, bench, coverage, mutants, gatesim, size,
 equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
