@@ -17,11 +17,12 @@ c87f8c9  trial, 6 lanes  synthesis    +9 (est.)                                 
 c87f8c9  4 lanes         placement    -96.5       -314                                                 12,325       ``synthesis_trial.rst``
 553995f  2 lanes         placement    -93.5       -5,671                                               22,987 [1]_  ``placement_timing.rst``
 eda62e4  RTL fixes       placement    -15.1       -47.8                                                             ``placement_timing.rst``
-67527b4  first pass      sign-off     +42.2       0             +7.1 (FF)   83 on 77 edges  235 deck    23,465 [1]_  ``first_signoff.rst``
-8279c4d  recorded run    sign-off     +46.3       0             +10.6 (FF)  83 on 77 edges  0 deck      23,465 [1]_  ``first_signoff.rst``
+67527b4  first pass      sign-off     +42.2       0             +7.1 (FF)   83 (77 edges)  235 deck    23,294 [2]_  ``first_signoff.rst``
+8279c4d  recorded run    sign-off     +46.3       0             +10.6 (FF)  83 (77 edges)  0 deck      23,312 [2]_  ``first_signoff.rst``
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
+.. [2] sign-off's cell area (no fill, decap or tap) plus the macros
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, which
 the sign-off command compares each run against.
