@@ -5,6 +5,14 @@ PNR_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 SIM_TOOL := poppy
 
+# Every tool that the flow calls, and the open ones beside them
+FLOW_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) signoff openroad klayout verilator
+tools-present:
+	@missing=""; for command in $(FLOW_COMMANDS); do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
+	test -z "$$missing" || { echo "missing tools:$$missing"; exit 1; }
+	@echo "tools present: $(FLOW_COMMANDS)"
+.PHONY: tools-present
+
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
 
 # synthesis
@@ -33,8 +41,10 @@ EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,\
 EQUIV_BUDGET_S ?= 1200
 equiv_reference = $(SYNTH_TOOL) ref --top tench_rop $(addprefix --lib ,$(EQUIV_LIBS) $(SRAM_LIBS)) \
 	$(if $(UPSCALE_LANES),-G UPSCALE_LANES=$(UPSCALE_LANES)) --remove-port scan_out --findings $(1).findings -o $(1) $(SYNTH_SOURCES)
-equiv_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1
-equiv_job = python3 tools/eqcheck_job.py --folder $(1) --libs "$(EQUIV_LIBS) $(SRAM_LIBS)" \
+EQUIV_JOB_SCRIPT := tools/eqcheck_job.py
+EQUIV_LOG := eqcheck.log
+equiv_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(EQUIV_LOG) 2>&1
+equiv_job = python3 $(EQUIV_JOB_SCRIPT) --folder $(1) --libs "$(EQUIV_LIBS) $(SRAM_LIBS)" \
 	--threads $(THREADS) --budget $(EQUIV_BUDGET_S)
 
 # netlist of a placed database, without physical-only cells
