@@ -107,3 +107,9 @@ min = 1.0
 [[goal]]
 figure = "bench_evict_lane_rate"
 min = 1.0
+
+# outline frozen at RTL freeze: 52% starting utilization in a 1.6:1 rectangle,
+# die 262.656 x 164.160 um
+[[goal]]
+figure = "die_area_um2"
+max = 43118
