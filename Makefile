@@ -31,12 +31,12 @@ $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 $(shell mkdir -p $(STAMPS) $(BUILD)/synth $(BUILD)/layout $(BUILD)/lint $(BUILD)/sim)
 BUILD_REAL := $(realpath $(BUILD))
 
-.PHONY: all help rtl-lint sim synth floorplan place layout check-placed eqcheck early \
+.PHONY: all help rtl-lint sim synth floorplan place layout check-placed equivalence early \
 	signoff-bench signoff-mutants check-floorplan ci signoff FORCE
 all: synth
 
 help:
-	@echo "targets: rtl-lint sim synth floorplan place layout check-placed eqcheck early ci signoff"
+	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
 
 # content stamps
@@ -146,17 +146,17 @@ check-placed: placed-design
 	@echo "placed design: constraints, macros and supplies pass"
 
 # equivalence of the placed netlist with the RTL
-EQUIV_DIR := $(BUILD_REAL)/eqcheck
-$(eval $(call content_stamp,eqcheck,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py tools/tools.mk,$(TOOL_VERSIONS) budget=$(EQUIV_BUDGET_S)))
-$(STAMPS)/eqcheck.done: $(STAMPS)/eqcheck.sig
+EQUIV_DIR := $(BUILD_REAL)/equivalence
+$(eval $(call content_stamp,equivalence,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_JOB_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) budget=$(EQUIV_BUDGET_S)))
+$(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sig
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,$(EQUIV_DIR)/in/ref.v) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	$(call equiv_job,$(EQUIV_DIR)) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages
-	$(call equiv_run,$(EQUIV_DIR)) || { tail -30 $(EQUIV_DIR)/eqcheck.log; echo "placed netlist not proved equal to the RTL"; exit 1; }
-	tail -3 $(EQUIV_DIR)/eqcheck.log
+	$(call equiv_run,$(EQUIV_DIR)) || { tail -30 $(EQUIV_DIR)/$(EQUIV_LOG); echo "placed netlist not proved equal to the RTL"; exit 1; }
+	tail -3 $(EQUIV_DIR)/$(EQUIV_LOG)
 	touch $@
-eqcheck: $(STAMPS)/eqcheck.done
+equivalence: $(STAMPS)/equivalence.done
 
 # sign-off command
 SIGNOFF_CONFIG := signoff/tench_rop.toml
@@ -178,12 +178,20 @@ check-floorplan: placed-design
 	esac
 
 # continuous integration
-CI_TARGETS := rtl-lint signoff-bench synth place check-placed eqcheck early check-floorplan
+CI_TARGETS := tools-present rtl-lint signoff-bench synth place check-placed equivalence early check-floorplan
 ifeq ($(CI_MUTANTS),1)
 CI_TARGETS += signoff-mutants
 endif
-ci: $(CI_TARGETS)
-	@echo "ci: $(CI_TARGETS) passed"
+# Each target runs even when an earlier one fails, so that every check reports.
+ci:
+	@start=$$(date +%s); failed=""; \
+	for target in $(CI_TARGETS); do \
+		echo "=== $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; \
+	test -z "$$failed" || { echo "ci failed:$$failed"; exit 1; }; \
+	echo "ci: $(CI_TARGETS) passed"
 ci-targets:
 	@echo $(CI_TARGETS)
 .PHONY: ci-targets
@@ -218,7 +226,7 @@ check-b0: layout
 	python3 scripts/check_b0.py --netlist $(FINAL_NETLIST) --layout-report $(CHECKS_DIR)/b0/b0_layout.rpt
 .PHONY: check-scan check-xprop check-b0
 
-signoff: layout check-placed eqcheck
+signoff: layout check-placed equivalence
 	@test -f $(FINAL_DEF) || { echo "no routed design: layout/stages.txt ends at '$(lastword $(STAGES))', which writes no $(FINAL_DEF)"; exit 1; }
 	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
