@@ -83,7 +83,9 @@ module tench_tile_store (
   logic          evict_read;
 
   logic [3:0]    bank_write_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]    bank_write_waiting;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]    write_go;
   logic [3:0]    write_arrive;
   logic [7:0]    commit_index [4];
@@ -170,17 +172,20 @@ module tench_tile_store (
 
   // Bank ports
   // A write takes its bank only when neither an eviction read nor the quad at the grant
-  // wants it. bank_write_waiting is the write that an eviction read keeps out; it passes a
-  // kept buffer so that the net survives synthesis for the B0 arbiter change.
+  // wants it. bank_write_waiting is what the B0 arbiter change reads: a ready write on a bank
+  // that no quad at the grant addresses. It leaves out the grant's same-word compare and
+  // buffer room, which settle late in the cycle, because the refusal built on it must still
+  // reach the write buffers in the same cycle. It passes a kept buffer so that the net
+  // survives synthesis, and A0 does not read it.
   for (genvar b = 0; b < 4; b++) begin : g_bank_port
     assign write_arrive[b] = w_valid && w_word[9:8] == b;
 
     tench_keep_buffer u_write_waiting (
-      .in  (bank_write_ready[b] & !frag_want[b]),
+      .in  (bank_write_ready[b] & !(g_valid & bank_select[b])),
       .out (bank_write_waiting[b])
     );
 
-    assign write_go[b] = bank_write_waiting[b] & !evict_go[b];
+    assign write_go[b] = bank_write_ready[b] & !frag_want[b] & !evict_go[b];
 
     // Uncommitted writes granted to this bank, at most three
     // Two fit the buffer with every later cycle stolen by an eviction read; without
