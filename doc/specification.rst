@@ -444,10 +444,15 @@ cells. Two changes are designed in now.
 
 a. A0 gives eviction reads strict priority at every bank. B0 lets fragment
    writes win once the input queue holds six or more quads: an eviction read
-   that needs a bank on which a buffered or bank-write-stage write would take
-   the port in that cycle then waits a cycle. A write that cannot take the
-   port (a quad held at the grant keeps the bank) does not refuse the read,
-   because the held quad may itself wait for that read. A0 already carries the eviction's accept signal, which
+   that needs a bank on which a buffered or bank-write-stage write is ready
+   then waits a cycle, unless the quad at the grant addresses that bank. The
+   quad at the grant keeps a bank from the write, and it may itself wait for
+   the read, so a read is never refused for such a bank. Every refused read
+   therefore lets a write through, and the read goes the next cycle the
+   condition is gone. The term leaves out the grant's same-word compare and
+   buffer room on purpose: those settle late in the cycle, and with them the
+   refusal arrived 171 ps after the write buffers needed it when the change
+   was first trialled on a routed A0. A0 already carries the eviction's accept signal, which
    holds the read address, the pending-bit update and the data valid of a
    refused read; in A0 it is driven high by a kept buffer, and B0 drives it
    from at most 20 spare gates in the one-cycle grant.
@@ -478,7 +483,17 @@ each pair facing its own channel, with the grant logic between the pairs.
 The map banks are in the northwest corner, the border memories along the
 north edge over the upscaler, and the staging SRAM in the northeast corner
 with its pins toward the east edge. Macros sit flush with the core edges in
-R0, MY, MX or R180, and none lies within 30 um of the clock entry.
+R0, MY, MX or R180 (lifted by less than an M4 track where that puts their
+pins on the tracks), and none lies within 30 um of the clock entry.
+
+The tile banks stand upside down (R180 and MX). Each bank's read data pins
+fill the lower 37 um of its pin edge, and upright they sent the read data of
+all four banks along the south edge over the neighbouring banks, where M6 is
+the only free horizontal layer; global routing overflowed there. Turned, the
+read data leave at the top, next to the rows above the banks where the blend
+lanes' and the eviction's readers are. The address and enable pins then sit
+at the south end, so the bank arbiter's guide region runs up the gap between
+the pairs from the south edge.
 
 The macros add up to 11,750 um2:
 
@@ -522,8 +537,8 @@ RTL freeze
 The RTL is frozen from the commit that first routed and signed off every
 check but the open items in ``signoff/pending`` (see the README). From then
 on an RTL change needs a reason from a report, a review finding or a failing
-test. The outline, derived by the floorplan stage from the frozen netlist,
-is frozen with it:
+test. The outline, derived once from the netlist at freeze, is frozen with
+it and stands in the floorplan stage as numbers:
 
 =============  ==================  ==================
 outline        width x height      area
@@ -531,4 +546,12 @@ outline        width x height      area
 die            262.656 x 164.160   43,118 um2
 core           255.744 x 159.840   40,878 um2
 =============  ==================  ==================
+
+One change has been made since the freeze. The kept net that B0's
+arbitration reads (``bank_write_waiting`` in the tile store) now carries a
+ready write on a bank that no quad at the grant addresses, in place of the
+write that would take the port, because the B0 trial on the routed A0 missed
+setup by 171 ps through the grant's late same-word compare (see B0 respin).
+A0's own function is unchanged: its writes still take the port by the full
+term.
 

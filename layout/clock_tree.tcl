@@ -166,6 +166,45 @@ puts [format "clock_tree: trunk of %d buffers over %.1f um towards (%.1f, %.1f)"
 # insertion delay. Each gate is copied into every square of gate_span that
 # holds its registers, each copy stands at the centre of its registers, and
 # all are sized up to drive their tree's root.
+
+# Leaves of the scan enable tree, for the gates' test enables
+set enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_l0_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend enable_leaves [list [[$inst findITerm Y] getNet] [um $x] [um $y]]
+  }
+}
+if {[llength $enable_leaves] == 0} {
+  error "clock_tree: no scan enable tree"
+}
+proc enable_from_nearest_leaf {gate x y} {
+  set best ""
+  foreach leaf $::enable_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set enable [$gate findITerm SE]
+  set old [$enable getNet]
+  foreach net [list $old $best] {
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+  if {$old ne "NULL"} {
+    $enable disconnect
+  }
+  $enable connect $best
+  foreach net [list $old $best] {
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 set gate_span 60.0
 set gate_master [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
 set gate_copies 0
@@ -181,23 +220,13 @@ foreach inst [$block getInsts] {
       dict lappend squares [list [expr {int([um $x] / $gate_span)}] [expr {int([um $y] / $gate_span)}]] [list $iterm [um $x] [um $y]]
     }
   }
-  # The copies' test enables get a buffer of their own, because the scan
-  # enable is constant in both modes and repair leaves its nets alone.
-  if {[dict size $squares] > 1} {
-    set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] [$inst getName]_test_enable]
-    [$enable_buffer findITerm A] connect [[$inst findITerm SE] getNet]
-    set copy_enable [odb::dbNet_create $block [$inst getName]_test_enable_net]
-    [$enable_buffer findITerm Y] connect $copy_enable
-    [$inst findITerm SE] disconnect
-    [$inst findITerm SE] connect $copy_enable
-    $enable_buffer setLocation {*}[$inst getLocation]
-    $enable_buffer setPlacementStatus PLACED
-  }
+  # Each copy's test enable hangs on the nearest leaf of the scan enable
+  # tree, like the flops beside it.
   set gate $inst
   dict for {square members} $squares {
     if {$gate eq ""} {
       set gate [odb::dbInst_create $block $gate_master [$inst getName]_copy[incr gate_copies]]
-      foreach pin {CLK ENA SE} {
+      foreach pin {CLK ENA} {
         [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
       set copy_net [odb::dbNet_create $block [$gate getName]_clk]
@@ -213,6 +242,7 @@ foreach inst [$block getInsts] {
     lassign [off_macros $x $y] x y
     $gate setLocation [dbu $x] [dbu $y]
     $gate setPlacementStatus PLACED
+    enable_from_nearest_leaf $gate $x $y
     set gate ""
   }
 }
@@ -267,6 +297,56 @@ if {[llength $gated_nets] > 0} {
 }
 clock_tree_synthesis -clk_nets [list [$tap_net getName] [$lite_net getName]] -buf_list $tree_buffers \
   -root_buf $root_buffer -max_skew $max_skew -apply_ndr none
+
+# clk against clk_lite
+# clk_lite leaves wait for the divider's clock-to-output and the bypass gate
+# ahead of their tree, and the routed design of the last layout had them 63
+# ps after the mean clk leaf, which set the skew over both clocks. Buffers
+# on the trunk after the divider's tap delay every clk leaf alike until the
+# two means meet, at the cost of that much clk insertion.
+set_propagated_clock [all_clocks]
+proc mean_late_arrivals {} {
+  set sums [dict create clk {0.0 0} clk_lite {0.0 0}]
+  set index 0
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || ([incr index] % 7 != 0 && [get_name $clocks] eq "clk")} {
+      continue
+    }
+    set clock [get_name $clocks]
+    lassign [dict get $sums $clock] sum count
+    dict set sums $clock [list [expr {$sum + [get_property $pin arrival_max_rise]}] [incr count]]
+  }
+  return [dict map {clock entry} $sums {expr {[lindex $entry 0] / max(1, [lindex $entry 1])}}]
+}
+set delay_master [$db findMaster BUFx12f_ASAP7_75t_$clock_vt]
+set delay_buffers 0
+estimate_parasitics -placement
+set means [mean_late_arrivals]
+set gap [expr {[dict get $means clk_lite] - [dict get $means clk]}]
+puts [format "clock_tree: mean late arrival clk %.1f ps, clk_lite %.1f ps" [dict get $means clk] [dict get $means clk_lite]]
+# A buffer adds about 15 ps; one goes in while the gap is over half of that.
+set last_step 15.0
+while {$gap > $last_step / 2 && $delay_buffers < 8} {
+  set driver ""
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell [$delay_master getName] -net [$tap_net getName] \
+    -location [list [um $x] [um $y]] -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
+  incr delay_buffers
+  estimate_parasitics -placement
+  set means [mean_late_arrivals]
+  set new_gap [expr {[dict get $means clk_lite] - [dict get $means clk]}]
+  set last_step [expr {$gap - $new_gap}]
+  set gap $new_gap
+  puts [format "clock_tree: %d delay buffers, mean late arrival clk %.1f ps, clk_lite %.1f ps" \
+    $delay_buffers [dict get $means clk] [dict get $means clk_lite]]
+}
+detailed_placement
 
 # Divider's scan path
 # The divider's output also feeds the next flop of its scan chain. Its

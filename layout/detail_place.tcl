@@ -77,6 +77,7 @@ proc port_net {name} {
 }
 
 set chain_lengths {}
+set chain_ends [dict create]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $flop_count / $chain_count}]
@@ -134,7 +135,205 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   $out_port connect $previous
   lappend chain_lengths [llength $order]
+  dict set chain_ends $chain [list [lindex $order 0 1] [lindex $order end 1]]
 }
+
+# Scan ports at the foot of their chains
+# Each chain starts and ends at the south edge below its strip, so its
+# scan_in and scan_out pins move there, onto the nearest stretch of the edge
+# that no macro covers. Left at the floorplan's group east of the tile
+# banks, the wires of the western chains ran along the south edge over the
+# banks, where only M6 crosses and global routing overflowed.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] <= [$core yMin]} {
+      lappend macro_spans [list [expr {[um [$box xMin]] - 3.0}] [expr {[um [$box xMax]] + 3.0}]]
+    }
+  }
+}
+# The corner pins and the clock entry keep the first 12 um.
+lappend macro_spans [list [um [$die xMin]] [expr {[um [$core xMin]] + 12.0}]]
+lappend macro_spans [list [expr {[um [$core xMax]] - 3.0}] [um [$die xMax]]]
+proc free_edge_x {x} {
+  set best $x
+  foreach span $::macro_spans {
+    lassign $span left right
+    if {$x > $left && $x < $right} {
+      set best [expr {$x - $left < $right - $x ? $left : $right}]
+    }
+  }
+  foreach span $::macro_spans {
+    lassign $span left right
+    if {$best > $left && $best < $right} {
+      return [free_edge_x $best]
+    }
+  }
+  return $best
+}
+set pin_spacing 0.384
+set taken {}
+proc edge_free {x} {
+  foreach span $::macro_spans {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+      return 0
+    }
+  }
+  foreach other $::taken {
+    if {abs($other - $x) < $::pin_spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+proc south_pin {name x} {
+  set start [free_edge_x $x]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach candidate [list [expr {$start + $step * $::pin_spacing}] [expr {$start - $step * $::pin_spacing}]] {
+      if {[edge_free $candidate]} {
+        lappend ::taken $candidate
+        place_pin -pin_name $name -layer M5 -location [list $candidate 0.042] -pin_size {0.024 0.084} -force_to_die_boundary
+        return $candidate
+      }
+    }
+  }
+  error "detail_place: no room on the south edge for $name"
+}
+foreach name {scan_en scan_mode} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend taken [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set scan_pins {}
+foreach chain [lsort -integer [dict keys $chain_ends]] {
+  lassign [dict get $chain_ends $chain] first_x last_x
+  lappend scan_pins [format "%d %.1f %.1f" $chain [south_pin scan_in\[$chain\] $first_x] [south_pin scan_out\[$chain\] $last_x]]
+}
+puts "detail_place: scan pins (chain, in, out) [join $scan_pins {, }]"
+
+# Scan enable tree
+# scan_en reaches every scan flop and every clock gate's test enable. It
+# gets a buffer tree by location: leaf buffers (BUFx4f) drive at most 32
+# pins each, the flops of a few microns, and the upper levels (BUFx12f) at
+# most 12 buffers. At the slow corner that aims at about 60 ps of slew at
+# the pins and 100 ps inside the tree, against the 320 ps limit, so the
+# routed design meets it with room for detours. Both modes hold scan_en
+# constant, so the repairs do not see these nets; the tree is kept whole.
+set enable_port [$block findBTerm scan_en]
+set enable_net [$enable_port getNet]
+set leaf_fanout 32
+set upper_fanout 12
+set db [ord::get_db]
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set upper_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+proc off_macros {x y} {
+  set clearance 2.0
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} {
+      set moves [list [list [expr {$left - $clearance - $x}] 0] [list [expr {$right + $clearance - $x}] 0] \
+        [list 0 [expr {$bottom - $clearance - $y}]] [list 0 [expr {$top + $clearance - $y}]]]
+      set best [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
+      return [list [expr {$x + [lindex $best 1]}] [expr {$y + [lindex $best 2]}]]
+    }
+  }
+  return [list $x $y]
+}
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+# Buffers and inverter pairs that global placement's repair put on scan_en
+# give way to the tree.
+proc enable_loads {net inverted} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)x} $master -> kind] && ![$inst isDoNotTouch]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend found {*}[enable_loads $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      lappend ::old_buffers $inst
+      lappend ::old_nets $output
+    } elseif {$inverted} {
+      error "detail_place: [$inst getName] takes scan_en inverted"
+    } else {
+      lassign [$iterm getAvgXY] located x y
+      lappend found [list $iterm [um $x] [um $y]]
+    }
+  }
+  return $found
+}
+set old_buffers {}
+set old_nets {}
+set loads [enable_loads $enable_net 0]
+foreach item $loads {
+  [lindex $item 0] disconnect
+}
+foreach buffer $old_buffers {
+  odb::dbInst_destroy $buffer
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+puts "detail_place: [llength $loads] scan enable pins, [llength $old_buffers] earlier buffers removed"
+set level 0
+set tree_counts {}
+set tree_buffers {}
+while {[llength $loads] > 1} {
+  set limit [expr {$level == 0 ? $leaf_fanout : $upper_fanout}]
+  set master [expr {$level == 0 ? $leaf_master : $upper_master}]
+  set next {}
+  set index 0
+  foreach group [split_by_location $loads $limit] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    lassign [off_macros $x $y] x y
+    set name scan_enable_l${level}_[incr index]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    lappend tree_buffers $buffer
+    lappend next [list [$buffer findITerm A] $x $y]
+  }
+  lappend tree_counts [llength $next]
+  set loads $next
+  incr level
+}
+[lindex $loads 0 0] connect $enable_net
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+}
+puts "detail_place: scan enable tree of [llength $tree_buffers] buffers, by level from the leaves $tree_counts"
+global_connect
 
 # Port buffers, then repair of slew, capacitance and fanout
 # Every port that switches needs a buffer of its own at the pin; the scan

@@ -26,19 +26,18 @@ foreach inst [$block getInsts] {
 }
 
 # Core outline
-# Cells and macros fill 52% of a 1.6:1 core. The height is a multiple of
-# 2.16 um, which holds whole rows (0.27 um) and puts the M4 pins of a macro
-# flush with the north edge on the M4 tracks (0.048 um). The margins round
-# the core are in the same ratio, so that the die outline is 1.6:1 too.
-set target_utilization 0.52
-set aspect_ratio 1.6
+# Frozen at RTL freeze. The core was sized once, from the first synthesis at
+# freeze, for 52% of cells and macros in a 1.6:1 rectangle (the
+# specification's floorplan section gives the derivation): its height is a
+# multiple of 2.16 um, which holds whole rows (0.27 um) and puts the M4 pins
+# of a macro flush with the north edge on the M4 tracks, and the margins
+# round the core keep the die at 1.6:1 too. Later netlists only report the
+# utilization they reach in it.
 set site_width 0.054
-set height_step 2.16
-set margin_y 2.16
-set margin_x [expr {$aspect_ratio * $margin_y}]
-set core_area_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {$height_step * round(sqrt($core_area_target / $aspect_ratio) / $height_step)}]
-set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+set core_width 255.744
+set core_height 159.840
+set margin_x 3.456
+set margin_y 2.160
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$core_left + $core_width}]
@@ -84,25 +83,30 @@ proc on_sites {x} { return [expr {$::core_left + $::site_width * round(($x - $::
 
 # Placing a macro
 # The location is the lower left corner of the turned macro. R0 has the pins
-# on the west edge and MY on the east edge. Macros are fixed, so that no
-# later step moves them.
+# on the west edge and MY on the east edge. The placer moves it by less than
+# a track so that its pins lie on their layer's tracks, and it is fixed
+# there, so that no later step moves it.
 proc place_at {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [dbu $x] [dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
 # Tile banks on the south edge
-# Two pairs, T0 MY and T1 R0 about one channel and T2 MY and T3 R0 about the
-# other, so that each pair's pins face its own channel. The bank arbiter
+# Two pairs, T0 R180 and T1 MX about one channel and T2 R180 and T3 MX about
+# the other, so that each pair's pins face its own channel. The bank arbiter
 # sits in the gap between the pairs, and the blend lanes west of T0. The
 # first bank starts well clear of the clock entry at the southwest corner.
+# The banks stand upside down because their read data pins fill the lower
+# 37 um of the pin edge: upright, the read data of all four banks crossed
+# the other banks along the south edge, where only M6 runs over a macro,
+# and global routing overflowed there. Turned, the read data leave at the
+# top, beside the rows above the banks where the readers are.
 set tile_channel 20.0
 set pair_gap 12.0
 set clock_keepout 30.0
 set tile_width [width_of [lindex $tile_banks 0]]
 set x [on_sites [expr {$core_left + max($clock_keepout + 4.0, 0.16 * $core_width)}]]
-foreach inst $tile_banks orient {MY R0 MY R0} space [list $tile_channel $pair_gap $tile_channel 0] {
+foreach inst $tile_banks orient {R180 MX R180 MX} space [list $tile_channel $pair_gap $tile_channel 0] {
   place_at $inst $x $core_bottom $orient
   set x [on_sites [expr {$x + $tile_width + $space}]]
 }

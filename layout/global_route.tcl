@@ -35,9 +35,13 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Capacity adjustments
 # Set here rather than before placement, so the placer does not inflate
 # cells for them. M2 loses most to the pin access of the cells below it.
+# M6 and M7 reach no cell pin, and over the tile banks M6 is the only
+# horizontal layer, a fifth of which the grid's M6 straps already take
+# where a strap pair crosses a gcell, so these two keep a smaller reserve.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
 
 global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD_DIR)/7_congestion.rpt -verbose
 

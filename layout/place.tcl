@@ -70,8 +70,30 @@ set tile_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $t
 set arbiter_left [expr {[um [[lindex $tile_boxes 1] xMax]] + 1.5}]
 set arbiter_right [expr {[um [[lindex $tile_boxes 2] xMin]] - 1.5}]
 set tile_top [um [[lindex $tile_boxes 0] yMax]]
-set arbiter_bottom [expr {$tile_top - 30.0}]
-set arbiter_top [expr {$tile_top + 8.0}]
+set tile_bottom [um [[lindex $tile_boxes 0] yMin]]
+
+# The region runs 38 um along the gap from the end of the banks that holds
+# their address and enable pins, which the arbiter drives.
+set address_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    foreach iterm [$inst getITerms] {
+      if {[string match addr_in* [[$iterm getMTerm] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend address_y [um $y]
+      }
+    }
+  }
+}
+set address_y [expr {[tcl::mathop::+ {*}$address_y] / [llength $address_y]}]
+if {$address_y < ($tile_bottom + $tile_top) / 2} {
+  set arbiter_bottom $tile_bottom
+  set arbiter_top [expr {$tile_bottom + 38.0}]
+} else {
+  set arbiter_bottom [expr {$tile_top - 30.0}]
+  set arbiter_top [expr {$tile_top + 8.0}]
+}
+puts [format "place: arbiter region %.1f to %.1f um, bank address pins at %.1f um" $arbiter_bottom $arbiter_top $address_y]
 set arbiter_region [odb::dbRegion_create $block arbiter]
 $arbiter_region setRegionType INCLUSIVE
 odb::dbBox_create $arbiter_region [dbu $arbiter_left] [dbu $arbiter_bottom] [dbu $arbiter_right] [dbu $arbiter_top]
@@ -115,6 +137,27 @@ set scan_enable [$block findNet scan_en]
 set cluster_count 0
 set cluster_centers {}
 
+set core_left_dbu [$core xMin]
+set core_bottom_dbu [$core yMin]
+set site_dbu [dbu 0.054]
+set cluster_boxes {}
+set tap_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    lappend tap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc clear_of_taps {left bottom top width} {
+  foreach box $::tap_boxes {
+    lassign $box tap_left tap_bottom tap_right tap_top
+    if {$tap_bottom < $top && $tap_top > $bottom && $tap_left < $left + $width && $tap_right > $left} {
+      return [clear_of_taps [expr {$tap_right + $::site_dbu}] $bottom $top $width]
+    }
+  }
+  return $left
+}
+
 proc spare_cluster {x y vt} {
   global block db spare_types clock_net scan_enable cluster_count cluster_centers
   set name spare_[incr cluster_count]
@@ -139,23 +182,27 @@ proc spare_cluster {x y vt} {
     lappend members $inst
   }
 
-  # Two rows of about 2.3 um, centred on the grid point
+  # Two rows of about 2.3 um, centred on the grid point, on rows and sites
+  # and clear of the well taps, so that legalization leaves them in place
   set rows [list [lrange $members 0 6] [lrange $members 7 end]]
   set row_height [[[lindex $members 0] getMaster] getHeight]
-  set bottom [expr {[dbu $y] - $row_height}]
+  set bottom [expr {$::core_bottom_dbu + $row_height * round(([dbu $y] - $::core_bottom_dbu) / double($row_height) - 1)}]
+  set widths [lmap row $rows {tcl::mathop::+ {*}[lmap inst $row {[$inst getMaster] getWidth}]}]
+  set width [tcl::mathfunc::max {*}$widths]
+  set left [expr {$::core_left_dbu + $::site_dbu * round(([dbu $x] - $width / 2 - $::core_left_dbu) / double($::site_dbu))}]
+  set left [clear_of_taps $left $bottom [expr {$bottom + 2 * $row_height}] $width]
   foreach row $rows {
-    set width 0
+    set place $left
     foreach inst $row {
-      set width [expr {$width + [[$inst getMaster] getWidth]}]
-    }
-    set left [expr {[dbu $x] - $width / 2}]
-    foreach inst $row {
-      $inst setLocation $left $bottom
+      $inst setLocation $place $bottom
       $inst setPlacementStatus PLACED
-      set left [expr {$left + [[$inst getMaster] getWidth]}]
+      set place [expr {$place + [[$inst getMaster] getWidth]}]
     }
     set bottom [expr {$bottom + $row_height}]
   }
+  set x [um [expr {$left + $width / 2}]]
+  set y [um [expr {$bottom - $row_height}]]
+  lappend ::cluster_boxes [list $left [expr {$bottom - 2 * $row_height}] [expr {$left + $width}] $bottom]
   lappend cluster_centers [list $x $y]
   return $members
 }
@@ -227,15 +274,17 @@ set filled_clusters [expr {$cluster_count - $grid_clusters}]
 # B0 design-in clusters
 # Change (a) needs up to 20 gates in the one-cycle grant, so three clusters
 # of the faster threshold go into the arbiter region. Change (b) needs a
-# flop and up to 10 gates between the upscaler's rate registers and the
-# AXI4-Lite read-data mux, so two clusters go beside each.
+# flop and up to 10 gates by the upscaler's rate registers, so two
+# clusters go there; the flag reaches the AXI4-Lite read-data mux over a
+# wire to the kept buffer, which has a core period, while clusters by the
+# mux sat among the port's hold buffers on the north edge.
 set arbiter_spares {}
 set arbiter_x [expr {($arbiter_left + $arbiter_right) / 2}]
 foreach offset {-6.0 0.0 6.0} {
-  lappend arbiter_spares {*}[spare_cluster $arbiter_x [expr {$tile_top + $offset - 3.0}] L]
+  lappend arbiter_spares {*}[spare_cluster $arbiter_x [expr {$address_y + $offset}] L]
 }
 set design_in $arbiter_spares
-foreach patterns {{*u_upscaler*rate_*q*} {*u_axil_regs*rdata*}} {
+foreach patterns {{*u_upscaler*rate_*q*}} {
   set cells [matching $patterns]
   if {[llength $cells] == 0} {
     puts "place: no cells match $patterns, B0 clusters for them left out"
@@ -275,6 +324,56 @@ foreach net [$block getNets] {
   }
 }
 global_connect
+
+# Room round the spares
+# Clock-tree, repair and hold cells otherwise fill every free site beside
+# a cluster after placement, and a metal-only change then has no room to
+# reach the spare pins. A ring of hard placement blockage, two rows above
+# and below and 0.8 um at the sides, keeps about a third of a density
+# window clear round each cluster through every later stage.
+# Taps and end caps are fixed, so a piece of ring is cut round them.
+proc clear_of_fixed {piece} {
+  lassign $piece left bottom right top
+  set cuts {}
+  foreach box $::tap_boxes {
+    lassign $box tap_left tap_bottom tap_right tap_top
+    if {$tap_bottom < $top && $tap_top > $bottom && $tap_left < $right && $tap_right > $left} {
+      lappend cuts [list $tap_left $tap_right]
+    }
+  }
+  set parts {}
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_left cut_right
+    if {$cut_left - $left >= $::site_dbu * 2} {
+      lappend parts [list $left $bottom $cut_left $top]
+    }
+    set left [expr {max($left, $cut_right)}]
+  }
+  if {$right - $left >= $::site_dbu * 2} {
+    lappend parts [list $left $bottom $right $top]
+  }
+  return $parts
+}
+set ring_side [dbu 0.8]
+set ring_rows 2
+set ring_count 0
+foreach box $cluster_boxes {
+  lassign $box left bottom right top
+  set row_height [expr {($top - $bottom) / 2}]
+  set outer_bottom [expr {$bottom - $ring_rows * $row_height}]
+  set outer_top [expr {$top + $ring_rows * $row_height}]
+  foreach piece [list \
+      [list [expr {$left - $ring_side}] $outer_bottom [expr {$right + $ring_side}] $bottom] \
+      [list [expr {$left - $ring_side}] $top [expr {$right + $ring_side}] $outer_top] \
+      [list [expr {$left - $ring_side}] $bottom $left $top] \
+      [list $right $bottom [expr {$right + $ring_side}] $top]] {
+    foreach part [clear_of_fixed $piece] {
+      odb::dbBlockage_create $block {*}$part
+      incr ring_count
+    }
+  }
+}
+puts "place: $ring_count blockages round [llength $cluster_boxes] spare clusters"
 
 set report [open $::env(BUILD_DIR)/4_place.rpt w]
 puts $report [format "cell_area_um2 %.3f" $cell_area]

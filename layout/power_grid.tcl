@@ -17,13 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # placement from 1.6% to 1.2%. Across the full 1.6 um of an M8 or M9 strap
 # the stacks' landing pads broke the 640 nm limit on the width of M6 and M7
 # across their direction, so the M6 stack keeps two columns of cuts and the
-# M5 stack four rows.
+# M5 stack four rows. The lowest M8 strap stands 8 um up the core: at 4 um
+# it ran along the tile banks' address pins, and its stacks down to M5 took
+# most of M6 there, the only horizontal layer over a bank, just where the
+# arbiter's address nets cross the banks.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 8.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -68,7 +68,9 @@ for name, comp in macros.items():
     left, bottom, right, top = comp["box"]
     if comp["orient"] not in ("R0", "MY", "MX", "R180"):
         failures.append(f"macro {name} in {comp['orient']}")
-    if min(abs(left - core_left), abs(right - core_right), abs(bottom - core_bottom), abs(top - core_top)) > 0.001:
+    # The placer may lift a macro by less than an M4 track (48 nm) to put
+    # its pins on the tracks.
+    if min(abs(left - core_left), abs(right - core_right), abs(bottom - core_bottom), abs(top - core_top)) > 0.048:
         failures.append(f"macro {name} is flush with no core edge")
     for corner_x, corner_y, what in ((die_left, die_bottom, "southwest corner"),) + (
             ((clock["x"], clock["y"], "clk pin"),) if clock else ()):
