@@ -25,7 +25,7 @@ if {[info exists input_database]} {
 # the slow corner. The SRAMs have one typical view, used at every corner.
 proc corner_liberty {corner} {
   global lib_dir vt_flavors macro_masters
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   set files {}
   foreach vt $vt_flavors {
     set tag ${vt}VT
