@@ -9,6 +9,9 @@ MAKEFLAGS += --no-builtin-rules
 
 THREADS ?= 4
 
+# Python with the KLayout module, for the layout comparisons
+PYTHON_EXE ?= python3
+
 # The lane count comes from the RTL; set it here only for a trial.
 UPSCALE_LANES ?=
 
@@ -95,7 +98,7 @@ STAGE_TABLE := $(shell test -f layout/stages.txt && sed -e 's/\#.*//' layout/sta
 STAGES := $(foreach row,$(STAGE_TABLE),$(word 1,$(subst :, ,$(row))))
 stage_script = $(word 2,$(subst :, ,$(filter $(1):%,$(STAGE_TABLE))))
 stage_output = $(word 3,$(subst :, ,$(filter $(1):%,$(STAGE_TABLE))))
-LAYOUT_HELPERS := $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) layout/picture.tcl,$(wildcard layout/*.tcl))
+LAYOUT_HELPERS := $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) layout/picture.tcl layout/handoff.tcl,$(wildcard layout/*.tcl))
 CI_LAST_STAGE ?= detail_place
 CI_LAST_INDEX := $(shell echo $(STAGES) | tr ' ' '\n' | grep -n -x '$(CI_LAST_STAGE)' | cut -d: -f1)
 CI_STAGES := $(if $(CI_LAST_INDEX),$(wordlist 1,$(CI_LAST_INDEX),$(STAGES)))
@@ -226,6 +229,72 @@ check-b0: layout
 	python3 scripts/check_b0.py --netlist $(FINAL_NETLIST) --layout-report $(CHECKS_DIR)/b0/b0_layout.rpt
 .PHONY: check-scan check-xprop check-b0
 
+# Stepping B0
+# The RTL and testbench patches apply to a copy of the sources, and the ECO
+# rewires spare cells of A0's final database; rtl/, tb/ and A0's database
+# stay as they are.
+B0_DIR := $(BUILD)/b0
+B0_SOURCE := $(B0_DIR)/source
+B0_LAYOUT := $(B0_DIR)/layout
+B0_PATCHES := eco/apply.sh eco/b0_rtl.patch eco/b0_tb.patch
+$(eval $(call content_stamp,b0-source,$(B0_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json scripts/run_bench.py,))
+$(STAMPS)/b0-source.done: $(STAMPS)/b0-source.sig
+	bash eco/apply.sh $(B0_SOURCE)
+	touch $@
+b0-source: $(STAMPS)/b0-source.done
+
+# The patched RTL synthesized, as sign-off's reference netlist for B0
+B0_SYNTH := $(B0_DIR)/synth
+B0_SYNTH_SOURCES = $(addprefix $(B0_SOURCE)/,$(RTL_FILES))
+$(eval $(call content_stamp,b0-synth,$(STAMPS)/b0-source.sig constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
+$(B0_SYNTH)/tench_rop.v: $(STAMPS)/b0-synth.sig $(STAMPS)/b0-source.done
+	rm -rf $(B0_SYNTH)
+	mkdir -p $(B0_SYNTH)
+	$(call synth_run,$(B0_SYNTH),$(B0_SYNTH_SOURCES)) || { tail -30 $(B0_SYNTH)/synth.log; exit 1; }
+	python3 scripts/cell_report.py $@ > $(B0_SYNTH)/cells.txt
+b0-synth: $(B0_SYNTH)/tench_rop.v
+
+$(eval $(call content_stamp,b0-layout,eco/b0.tcl layout/platform.tcl constraints/func.sdc scripts/stream_gds.py $(STAMPS)/layout-final.sig,$(TOOL_VERSIONS)))
+$(STAMPS)/b0-layout.done: $(STAMPS)/b0-layout.sig $(STAMPS)/layout-final.done
+	rm -rf $(B0_LAYOUT)
+	mkdir -p $(B0_LAYOUT)
+	A0_DATABASE=$(LAYOUT_DIR)/final.odb OUT_DIR=$(B0_LAYOUT) SDC_FUNC=constraints/func.sdc \
+		$(PNR_TOOL) -exit -threads $(THREADS) eco/b0.tcl > $(B0_LAYOUT)/b0.log 2>&1 \
+		|| { tail -20 $(B0_LAYOUT)/b0.log; echo "B0 ECO failed"; exit 1; }
+	cat $(B0_LAYOUT)/b0_eco.rpt
+	touch $@
+b0-layout: $(STAMPS)/b0-layout.done
+
+# Slack of the paths that the two changes create
+b0-timing: b0-layout
+	DATABASE=$(B0_LAYOUT)/final.odb OUT_DIR=$(B0_LAYOUT) SDC_FUNC=constraints/func.sdc \
+		$(PNR_TOOL) -exit -threads $(THREADS) eco/b0_timing.tcl > $(B0_LAYOUT)/b0_timing.log 2>&1 \
+		|| { tail -30 $(B0_LAYOUT)/b0_timing.log; echo "B0 paths miss or are untimed"; exit 1; }
+	cat $(B0_LAYOUT)/b0_timing.rpt
+
+# Gates that each change uses, from the netlist difference, and the masks
+# through M1, which must not change
+b0-gates: b0-layout
+	python3 scripts/count_eco_gates.py $(LAYOUT_DIR)/final.v $(B0_LAYOUT)/final.v
+b0-xor: b0-layout
+	$(PYTHON_EXE) scripts/xor_gds.py $(FINAL_GDS) $(B0_LAYOUT)/tench_rop.gds --top tench_rop --report $(B0_LAYOUT)/xor.rpt
+
+# B0's netlist against the patched RTL
+B0_EQUIV_DIR := $(BUILD_REAL)/b0/equivalence
+b0-equivalence: b0-layout b0-synth
+	rm -rf $(B0_EQUIV_DIR)
+	mkdir -p $(B0_EQUIV_DIR)/in
+	$(call equiv_reference,$(B0_EQUIV_DIR)/in/ref.v,$(B0_SYNTH_SOURCES)) > $(B0_EQUIV_DIR)/reference.log 2>&1 \
+		|| { tail -20 $(B0_EQUIV_DIR)/reference.log; exit 1; }
+	$(call equiv_job,$(B0_EQUIV_DIR)) --netlist $(B0_LAYOUT)/final.v --stages $(B0_SYNTH)/stages
+	$(call equiv_run,$(B0_EQUIV_DIR)) || { tail -30 $(B0_EQUIV_DIR)/$(EQUIV_LOG); echo "B0 netlist not proved equal to the patched RTL"; exit 1; }
+	tail -3 $(B0_EQUIV_DIR)/$(EQUIV_LOG)
+
+# The bench on the patched sources
+b0-bench: b0-source
+	cd $(B0_SOURCE) && python3 scripts/run_bench.py --out $(BUILD_REAL)/b0/sim --threads $(THREADS)
+.PHONY: b0-source b0-synth b0-layout b0-timing b0-gates b0-xor b0-bench b0-equivalence
+
 signoff: layout check-placed equivalence
 	@test -f $(FINAL_DEF) || { echo "no routed design: layout/stages.txt ends at '$(lastword $(STAGES))', which writes no $(FINAL_DEF)"; exit 1; }
 	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
@@ -233,5 +302,7 @@ signoff: layout check-placed equivalence
 	$(MAKE) check-floorplan check-clock check-scan check-xprop check-b0
 	python3 scripts/check_vt.py $(FINAL_DEF)
 	python3 scripts/check_spares.py $(FINAL_DEF)
+
+include handoff.mk
 
 FORCE:
