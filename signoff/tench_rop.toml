@@ -5,3 +5,28 @@ design = "design.json"
 synth = "build/synth/tench_rop.v"
 def = "build/layout/final.def"
 gds = "build/layout/tench_rop.gds"
+
+# RTL-only check of the upscaler's clock gates, which reaches into the
+# design's hierarchy and so cannot run on a netlist
+[[extra_bench]]
+top = "tench_tb"
+files = [
+  "tb/macros/tench_sram_model.sv",
+  "tb/macros/fakeram_256x128.sv",
+  "tb/macros/fakeram_256x64.sv",
+  "tb/macros/fakeram7_128x64.sv",
+  "tb/macros/fakeram7_64x256.sv",
+  "tb/macros/BUFx2_ASAP7_75t_R.sv",
+  "tb/macros/ICGx1_ASAP7_75t_R.sv",
+  "tb/macros/INVx1_ASAP7_75t_R.sv",
+  "tb/macros/AO22x1_ASAP7_75t_R.sv",
+  "model/tench_model_pkg.sv",
+  "tb/tench_tb_pkg.sv",
+  "tb/tench_scoreboard_pkg.sv",
+  "tb/tench_frag_driver.sv",
+  "tb/tench_axil_master.sv",
+  "tb/tench_axi_slave.sv",
+  "tb/tench_tb.sv",
+  "tb/tench_upscaler_clock_check.sv"
+]
+plusargs = ["+test=errors +seed=14"]

@@ -774,7 +774,45 @@ module tench_tb;
     items.push_back(command(CMD_BIN_END));
     items.push_back(command(CMD_FRAME_END));
     u_frag.push_all(items);
+    write_buffer_fill();
     end_checks();
+  endtask
+
+  // ---------------------------------------------------------------
+  // both write-buffer entries of one bank
+
+  // The first bin after a frame end starts its reads only once the map
+  // setup of its first region is read again, so quads of the next bin pass
+  // the grant in between. Its first two reads take every bank in two
+  // consecutive cycles. Each frame here puts two quads of the next bin on
+  // bank 0 one lead quad later than the frame before, so that in one of
+  // them both writes arrive during those reads and wait in the buffer.
+  task automatic write_buffer_fill();
+    tench_scene scene;
+    frag_t items[$];
+
+    scene = new(2, 1);
+    scene.fill_rate(0);
+    scene.content = CONTENT_NOISE;
+    scene.content_seed = seed + 11;
+    scene.out_base = 40'h0C_0000_0000;
+    scene.meta_base = 40'h0D_0000_0000;
+    scene.pack();
+    program_scene(scene, 1);
+    frame_end();
+    for (int lead = 0; lead < 10; lead++) begin
+      items.delete();
+      items.push_back(random_quad(0, 0, 1, 31));
+      items.push_back(random_quad(0, 0, 2, 30));
+      items.push_back(command(CMD_BIN_END));
+      for (int k = 0; k < lead; k++)
+        items.push_back(random_quad(1, 0, 1 + k % 3 + 4 * (k / 3), 8));
+      items.push_back(random_quad(1, 0, 0, 0));
+      items.push_back(random_quad(1, 0, 4, 0));
+      items.push_back(command(CMD_BIN_END));
+      items.push_back(command(CMD_FRAME_END));
+      u_frag.push_all(items);
+    end
   endtask
 
   // ---------------------------------------------------------------
@@ -971,9 +1009,57 @@ module tench_tb;
       u_frag.push_all(items);
     end
     frame_end();
+    wait_quiet();
+    page_queue_fill();
     end_checks();
     if (u_axi.drain_cycles > 0)
       $display("FIGURE w_drain_beats_per_cycle %0.3f", real'(u_axi.drain_beats) / real'(u_axi.drain_cycles));
+  endtask
+
+  // ---------------------------------------------------------------
+  // four address pages waiting for AW
+
+  // The first frame's slots cross into a new 16 KiB page at the region's
+  // last block, and the second frame's at its second block. With AW held
+  // across the frame change, the writer's address queue holds the starts of
+  // four pages (last block, metadata, first and second block of the next
+  // frame) and stops taking blocks until AW moves again.
+  task automatic page_queue_fill();
+    tench_scene scene;
+    longint first_write;
+
+    u_axi.aw_ready_percent = 100;
+    u_axi.w_ready_percent = 100;
+    u_axi.b_delay_max = 0;
+    u_axi.b_valid_percent = 100;
+    u_axi.error_percent = 0;
+    u_axi.long_stall_percent = 0;
+    scene = new(1, 1);
+    scene.fill_rate(2);
+    scene.content = CONTENT_NOISE;
+    scene.content_seed = seed + 21;
+    scene.out_base = 40'h0A_0000_4040;
+    scene.meta_base = 40'h0B_0000_0000;
+    scene.pack();
+    program_scene(scene, 1);
+    frame_end();
+    first_write = u_axi.writes;
+    send_scene(scene, ORDER_RANDOM, 0);
+
+    scene.content_seed = seed + 22;
+    scene.out_base = 40'h0C_0000_3FC0;
+    scene.meta_base = 40'h0D_0000_0000;
+    program_scene(scene, 1);
+    frame_end();
+    send_scene(scene, ORDER_RANDOM, 0);
+    frame_end();
+
+    while (u_axi.writes < first_write + 248)
+      @(posedge clk);
+    u_axi.aw_ready_percent = 0;
+    clk_cycles(300);
+    u_axi.aw_ready_percent = 100;
+    wait_quiet();
   endtask
 
   // ---------------------------------------------------------------
