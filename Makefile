@@ -73,14 +73,25 @@ $(STAMPS)/sim.done: $(STAMPS)/sim.sig | rtl-present
 	touch $@
 sim: $(STAMPS)/sim.done
 
+# implementation constraints
+# Synthesis and layout read the functional constraints with the margins
+# kept for stepping B0; sign-off and the checks read constraints/func.sdc.
+# The stages' content stamps cover both sources, so the joined file is
+# only an order-only prerequisite.
+IMPL_SDC_FUNC := $(BUILD)/constraints/func_impl.sdc
+IMPL_SDC_SOURCES := constraints/func.sdc constraints/b0_reserve.sdc
+$(shell mkdir -p $(BUILD)/constraints)
+$(IMPL_SDC_FUNC): $(IMPL_SDC_SOURCES)
+	cat $(IMPL_SDC_SOURCES) > $@
+
 # synthesis
 # Synthesis reads a copy of the RTL, and the equivalence reference is made
 # from that copy, so an edit made while the flow runs cannot split the two.
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tench_rop.v
 SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
-$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
-$(SYNTH_NETLIST): $(STAMPS)/synth.sig | rtl-present
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(IMPL_SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
+$(SYNTH_NETLIST): $(STAMPS)/synth.sig | rtl-present $(IMPL_SDC_FUNC)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -108,8 +119,8 @@ PLACED_DEF := $(basename $(PLACED_DB)).def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 
 define layout_stage
-$(call content_stamp,layout-$(1),$(call stage_script,$(1)) $(LAYOUT_HELPERS) constraints/func.sdc constraints/shift.sdc $(if $(2),$(STAMPS)/layout-$(2).sig,$(SYNTH_NETLIST)),$(TOOL_VERSIONS))
-$(STAMPS)/layout-$(1).done: $(STAMPS)/layout-$(1).sig $(if $(2),$(STAMPS)/layout-$(2).done,$(SYNTH_NETLIST))
+$(call content_stamp,layout-$(1),$(call stage_script,$(1)) $(LAYOUT_HELPERS) $(IMPL_SDC_SOURCES) constraints/shift.sdc $(if $(2),$(STAMPS)/layout-$(2).sig,$(SYNTH_NETLIST)),$(TOOL_VERSIONS))
+$(STAMPS)/layout-$(1).done: $(STAMPS)/layout-$(1).sig $(if $(2),$(STAMPS)/layout-$(2).done,$(SYNTH_NETLIST)) | $(IMPL_SDC_FUNC)
 	$$(call pnr_run,$(call stage_script,$(1)),$(LAYOUT_DIR)/$(1).log) || { tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout stage $(1) failed"; exit 1; }
 	test -f $(LAYOUT_DIR)/$(call stage_output,$(1)) || { echo "layout stage $(1) wrote no $(call stage_output,$(1))"; exit 1; }
 	touch $$@

@@ -11,7 +11,7 @@ register map are in ``doc/interface.rst``.
 
 The block is one flat level, ``tench_rop``, in ASAP7, closed at 943 ps
 (1.06 GHz) at SS, 0.63 V, 100 C, with hold also met at FF. It holds about
-50,000 placed cells and 12 SRAM macros.
+75,000 placed cells and 12 SRAM macros (see Size).
 
 Screen, regions and the foveation map
 -------------------------------------
@@ -452,10 +452,21 @@ a. A0 gives eviction reads strict priority at every bank. B0 lets fragment
    condition is gone. The term leaves out the grant's same-word compare and
    buffer room on purpose: those settle late in the cycle, and with them the
    refusal arrived 171 ps after the write buffers needed it when the change
-   was first trialled on a routed A0. A0 already carries the eviction's accept signal, which
-   holds the read address, the pending-bit update and the data valid of a
-   refused read; in A0 it is driven high by a kept buffer, and B0 drives it
-   from at most 20 spare gates in the one-cycle grant.
+   was first trialled on a routed A0. A0 already carries the eviction's
+   accept signal, which holds the read address, the pending-bit update and
+   the data valid of a refused read. In A0 a kept buffer drives it from the
+   read's own valid, so that A0 accepts every read and the paths behind the
+   accept are still timed, and B0 drives it from at most 20 spare gates in
+   the one-cycle grant.
+
+   Synthesis and layout keep a margin for these gates on A0
+   (``constraints/b0_reserve.sdc``, which sign-off does not read): the
+   waiting term settles within 230 ps of its registers' clock pins, and
+   every path from the accept onwards keeps 160 ps, which is what the spare
+   gates and their wires take. The trials on routed A0 layouts before that
+   margin missed setup by 364 to 399 ps, because the accept leads into the
+   upscaler's request advance and the write buffers' commit, about 500 ps of
+   logic that A0 had never timed from it.
 b. A sticky status flag, read at ``STATUS[6]``, is set when the eviction
    handles a seam between regions two rates apart (full against quarter), and
    cleared by ``rst_n``. ``STATUS[6]`` reads 0 in A0. B0 builds the flag
@@ -547,11 +558,13 @@ die            262.656 x 164.160   43,118 um2
 core           255.744 x 159.840   40,878 um2
 =============  ==================  ==================
 
-One change has been made since the freeze. The kept net that B0's
-arbitration reads (``bank_write_waiting`` in the tile store) now carries a
-ready write on a bank that no quad at the grant addresses, in place of the
-write that would take the port, because the B0 trial on the routed A0 missed
-setup by 171 ps through the grant's late same-word compare (see B0 respin).
-A0's own function is unchanged: its writes still take the port by the full
-term.
+Two changes have been made since the freeze, both in the tile store and
+both for the B0 trials on routed A0 layouts (see B0 respin); A0's function
+is unchanged by either. The kept net that B0's arbitration reads
+(``bank_write_waiting``) carries a ready write on a bank that no quad at the
+grant addresses, in place of the write that would take the port, because
+the first trial missed setup by 171 ps through the grant's late same-word
+compare. A0's write term now reads that net, with the rest of the term
+beside it, and the kept accept buffer takes the read's valid in place of a
+constant, so that both halves of B0's path are timed in A0.
 

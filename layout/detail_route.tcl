@@ -26,7 +26,36 @@ detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_lay
 # Fill
 # Every gap in the rows gets a filler cell, so the wells and rails run
 # unbroken; fill has no pins, so the routed wires are not touched. Each
-# threshold flavour has its own fillers, which go beside its cells.
+# threshold flavour has its own fillers, which go beside its cells. The
+# rings of blockage round the spare clusters have kept logic away until
+# now and give way to fill: left empty, their gaps cut the n-wells off from
+# the taps.
+set block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set rings 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set over_macro 0
+  foreach macro $macro_boxes {
+    if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+      set over_macro 1
+      break
+    }
+  }
+  if {!$over_macro} {
+    odb::dbBlockage_destroy $blockage
+    incr rings
+  }
+}
+puts "detail_route: $rings blockages round the spares removed ahead of fill"
 filler_placement [concat {*}[lmap vt $vt_flavors {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose

@@ -83,9 +83,7 @@ module tench_tile_store (
   logic          evict_read;
 
   logic [3:0]    bank_write_ready;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]    bank_write_waiting;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]    write_go;
   logic [3:0]    write_arrive;
   logic [7:0]    commit_index [4];
@@ -117,9 +115,11 @@ module tench_tile_store (
   assign is_frame_end = g_kind == KIND_FRAME_END;
 
   // Eviction read port
-  // B0 replaces the constant behind this buffer with its refusal term.
+  // A0 accepts every valid read. The buffer takes the valid, not a constant, so
+  // that the paths that B0's refusal term will drive are timed in A0 too; B0
+  // replaces its input with the refusal term.
   tench_keep_buffer u_accept (
-    .in  (1'b1),
+    .in  (ev_rd_valid),
     .out (ev_rd_accept)
   );
 
@@ -176,7 +176,8 @@ module tench_tile_store (
   // that no quad at the grant addresses. It leaves out the grant's same-word compare and
   // buffer room, which settle late in the cycle, because the refusal built on it must still
   // reach the write buffers in the same cycle. It passes a kept buffer so that the net
-  // survives synthesis, and A0 does not read it.
+  // survives synthesis. A0 reads it in the write's own term, which it leaves unchanged, so
+  // that its paths are timed.
   for (genvar b = 0; b < 4; b++) begin : g_bank_port
     assign write_arrive[b] = w_valid && w_word[9:8] == b;
 
@@ -185,7 +186,7 @@ module tench_tile_store (
       .out (bank_write_waiting[b])
     );
 
-    assign write_go[b] = bank_write_ready[b] & !frag_want[b] & !evict_go[b];
+    assign write_go[b] = (bank_write_waiting[b] | (bank_write_ready[b] & g_valid & bank_select[b] & !frag_want[b])) & !evict_go[b];
 
     // Uncommitted writes granted to this bank, at most three
     // Two fit the buffer with every later cycle stolen by an eviction read; without
