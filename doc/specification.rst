@@ -472,6 +472,65 @@ b. A sticky status flag, read at ``STATUS[6]``, is set when the eviction
    cleared by ``rst_n``. ``STATUS[6]`` reads 0 in A0. B0 builds the flag
    from one spare flop and at most 10 gates.
 
+Size
+----
+
+The block was planned at about 50,000 placed cells, from unit estimates that
+add up to 51,200 cells at four upscale lanes before scan, spares, clock tree
+and repair. Trial synthesis came out above that at every lane count (run
+record *Trial synthesis*), so ``UPSCALE_LANES`` is 2, the smallest count
+allowed and the nearest to the plan.
+
+At two lanes the synthesized netlist of commit a030899 holds 61,969
+standard cells, 14,664 of them registers. The table compares them by
+top-level instance with the estimates, taking the upscaler at 3,500 cells a
+lane. Registers, clock gates and kept buffers carry their instance in their
+names. Every other cell is counted with the instance whose named cells it
+feeds, the nearest first, and a cell that feeds none of them with the
+instance that feeds it. Logic between two units is therefore counted with
+the receiving one. ``scripts/unit_cells.py`` prints the table from a
+synthesized netlist, and with ``--level 2`` the same count one level down.
+
+========================================  =================================  =======  ===========
+unit                                      instances                          planned  synthesized
+========================================  =================================  =======  ===========
+port registers and input queue            ``u_input_queue``                    4,000        3,375
+region lookup and map                     ``u_lookup``, ``u_map_store``        2,500        1,522
+tile store, arbiter and four blend lanes  ``u_tile_store``                    17,000       22,707
+upscaler                                  ``u_upscaler``                       7,000       18,324
+compressor and packer                     ``u_compressor``, ``u_packer``       9,000        8,311
+AXI4 writer and output staging            ``u_axi_writer``                     3,000        5,782
+AXI4-Lite registers and frame control     ``u_axil_regs``, ``u_frame_ctrl``    1,500        1,872
+clock and reset                           ``u_clock_reset``                      200           15
+ties of constant outputs                                                           0           61
+total                                                                         44,200       61,969
+========================================  =================================  =======  ===========
+
+Three units hold the growth.
+
+- The upscaler is 2.6 times its estimate. The plan priced it by the lane,
+  but the two lane instances hold only 3,544 cells. Most of the unit does not
+  scale with the lane count: the window stages, which resample the
+  neighbors' edges and conform the last column and row to a coarser
+  neighbor, take 4,865 cells, and the region walk, read requests, window
+  queue (two entries, 1,280 registers), lane feed and block assembly take
+  9,565, of which 2,324 are registers.
+- The tile store is 34% over. The written and pending bits of the 1,024
+  tile words are 2,048 registers and take 9,259 cells with their set, clear
+  and read logic. Each bank port with its two-entry write buffer and
+  forwarding takes about 1,000 cells.
+- The AXI4 writer is nearly twice its estimate. The two-beat bypass of the
+  W path holds 512 data registers and takes 3,391 cells with the staging
+  control, and the region's 256-bit metadata word is kept in registers.
+
+The queue, the lookup and the compressor with the packer are under their
+estimates, and the AXI4-Lite side is 25% over. Nothing was added or cut to
+meet the estimate.
+
+The layout adds 1,890 spare cells, about 800 clock tree buffers, 574 port
+buffers and about 9,000 buffers of setup and hold repair. The routed layout
+of commit 8279c4d held 75,076 standard cells from 62,786 synthesized.
+
 Floorplan
 ---------
 
@@ -568,3 +627,34 @@ compare. A0's write term now reads that net, with the rest of the term
 beside it, and the kept accept buffer takes the read's valid in place of a
 constant, so that both halves of B0's path are timed in A0.
 
+
+Mutants that survive
+--------------------
+
+The sign-off command's mutation campaign changes one line of the RTL at a
+time and runs the bench. Three kinds of change survive it, because no
+sequence at the ports can tell them apart from the design at two lanes.
+
+The writer's page queue holds the upper address bits of up to four page
+starts. A region's 256 block slots fill exactly one 16 KiB page, so the 17
+addresses that the writer can hold span at most one region boundary, and
+they hold at most three page starts within a frame and four across a frame
+change with a new ``OUT_BASE``. Raising the queue's full mark from four to
+five therefore changes no address, data or order. It only lets the packer
+run on while four pages wait, so W beats come earlier. The bench's case that
+fills the page queue saw the same 2,827 writes in the same order, 64 cycles
+sooner. The specification sets no bound on how far W may run ahead of AW,
+so this is not a fault.
+
+The upscaler's output tag is loaded when a block completes. Loading it at
+every lane clock instead matters only while a finished block waits for the
+compressor and the lanes still run, which needs an empty second lane stage.
+At two lanes the queue holds two windows, and the next block's read is
+issued as soon as a window leaves, so the lanes run dry only at the end of a
+bin or frame, where the reloaded tag is the block just finished. In B0 a
+refused eviction read can stall the read stage, so this argument must be
+made again for B0's bench.
+
+A rounding constant in the second upscale lane changes the result only when
+a lane reads a fractional edge value at half or quarter rate; no bench case
+is known to reach it yet, and it is listed as open.
