@@ -24,14 +24,14 @@ LEAK_PRICE ?= 0.15
 SYNTH_SETTINGS = vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) leak=$(LEAK_PRICE) lanes=$(UPSCALE_LANES)
 SYNTH_SCRIPT := tools/synth.tcl
 # $(1) is the output folder, $(2) the sources if not the A0 copy
-synth_run = RTL_FILES="$(if $(2),$(2),$(SYNTH_SOURCES))" SDC_FUNC=$(IMPL_SDC_FUNC) OUT_DIR=$(1) THREADS=$(THREADS) \
+synth_run = RTL_FILES="$(if $(2),$(2),$(SYNTH_SOURCES))" SDC_FUNC=$(IMPL_SDC_FUNC) OUT_DIR=$(1) THREADS=$(FLOW_THREADS) \
 	UPSCALE_LANES=$(UPSCALE_LANES) VT_LIST="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) \
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
 # layout
 # Each stage script reads the previous stage's database from BUILD_DIR.
 pnr_run = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(IMPL_SDC_FUNC) \
-	SDC_SHIFT=constraints/shift.sdc THREADS=$(THREADS) $(PNR_TOOL) -exit -threads $(THREADS) $(1) > $(2) 2>&1
+	SDC_SHIFT=constraints/shift.sdc THREADS=$(FLOW_THREADS) $(PNR_TOOL) -exit -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
 # equivalence
 # The checker refuses paths through links and inputs in its working folder,
