@@ -8,6 +8,9 @@ SHELL := bash
 MAKEFLAGS += --no-builtin-rules
 
 THREADS ?= 4
+# Synthesis and layout run on a fixed number of threads, whatever THREADS
+# says, so that a run repeats exactly.
+FLOW_THREADS := 8
 
 # Python with the KLayout module, for the layout comparisons
 PYTHON_EXE ?= python3

@@ -12,8 +12,6 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-proc um {value} { return [expr {double($value) / $::dbu}] }
 
 # The database keeps the brackets of a name escaped.
 proc db_name {name} {

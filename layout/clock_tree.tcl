@@ -7,18 +7,6 @@ read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-proc um {value} { return [expr {double($value) / $::dbu}] }
-proc dbu {value} { return [expr {round($value * $::dbu)}] }
-proc report_slack {title} {
-  puts "clock_tree: $title"
-  foreach scene [sta::scenes] {
-    set setup [sta::worst_slack_scene $scene max]
-    set hold [sta::worst_slack_scene $scene min]
-    puts [format "  %-10s setup %.1f ps, tns %.1f ps, hold %.1f ps" [$scene name] [expr {1e12 * $setup}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] [expr {1e12 * $hold}]]
-  }
-}
 
 # Clock wires are estimated on M5, where the trunk and the upper levels of
 # the tree run, not with the platform's far more resistive default.
@@ -95,26 +83,6 @@ set centre_y [um [expr {([$core yMin] + [$core yMax]) / 2}]]
 set length [expr {hypot($centre_x - $start_x, $centre_y - $start_y)}]
 set segments [expr {max(1, int(ceil($length / $trunk_pitch)))}]
 
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  }
-}
-proc off_macros {x y} {
-  set clearance 3.0
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} {
-      set moves [list [list [expr {$left - $clearance - $x}] 0] [list [expr {$right + $clearance - $x}] 0] \
-        [list 0 [expr {$bottom - $clearance - $y}]] [list 0 [expr {$top + $clearance - $y}]]]
-      set best [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
-      return [list [expr {$x + [lindex $best 1]}] [expr {$y + [lindex $best 2]}]]
-    }
-  }
-  return [list $x $y]
-}
 
 set trunk_nets [list $port_net]
 set trunk_buffers {}
@@ -122,7 +90,7 @@ set driver_net $port_net
 for {set index 0} {$index < $segments} {incr index} {
   set fraction [expr {double($index) / $segments}]
   lassign [off_macros [expr {$start_x + $fraction * ($centre_x - $start_x)}] \
-    [expr {$start_y + $fraction * ($centre_y - $start_y)}]] x y
+    [expr {$start_y + $fraction * ($centre_y - $start_y)}] 3.0] x y
   set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
   $buffer setLocation [dbu [expr {$x - [um [$trunk_master getWidth]] / 2}]] [dbu $y]
   $buffer setPlacementStatus PLACED
@@ -239,7 +207,7 @@ foreach inst [$block getInsts] {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    lassign [off_macros $x $y] x y
+    lassign [off_macros $x $y 3.0] x y
     $gate setLocation [dbu $x] [dbu $y]
     $gate setPlacementStatus PLACED
     enable_from_nearest_leaf $gate $x $y
@@ -367,26 +335,11 @@ if {[llength $divider_loads] > 0} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $divider_loads -buffer_name divider_scan -net_name divider_scan_net
 }
 
-# Port budgets now count from the mean clock arrival of the built tree.
 # The constraints are read again by mode, which replaces those read for the
-# tree, and the scan shift mode joins at both corners for hold repair.
-set clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-define_scene shift_slow -mode shift -liberty [corner_liberty slow]
-define_scene shift_fast -mode shift -liberty [corner_liberty fast]
-
-# Crossings between clk and clk_lite
-# Their clock paths part at the first trunk buffer. Sign-off's timer puts
-# the two trees up to 26 ps further apart than this tool's estimates, so
-# the repair keeps that much more in hand on the crossings, both ways.
-set_mode func
-foreach {from to} {clk clk_lite clk_lite clk} {
-  set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
-  set_clock_uncertainty -hold 38 -from [get_clocks $from] -to [get_clocks $to]
-}
+# tree.
+read_modes_after_tree
 estimate_parasitics -placement
-report_slack "after the tree"
+report_slack clock_tree "after the tree"
 
 # Timing and hold repair at both corners, hold in both modes
 # With both corners loaded, clk_lite takes the slow corner's latency up to
@@ -398,7 +351,7 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_slack "after repair"
+report_slack clock_tree "after repair"
 
 write_db $::env(BUILD_DIR)/6_clock_tree.odb
 

@@ -6,7 +6,6 @@ read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} { return [expr {double($value) / $::dbu}] }
 
 # Scan chains
 # Eight chains from scan_in[k] to scan_out[k]. The flops are cut into eight
@@ -228,26 +227,6 @@ set upper_fanout 12
 set db [ord::get_db]
 set leaf_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set upper_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  }
-}
-proc off_macros {x y} {
-  set clearance 2.0
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} {
-      set moves [list [list [expr {$left - $clearance - $x}] 0] [list [expr {$right + $clearance - $x}] 0] \
-        [list 0 [expr {$bottom - $clearance - $y}]] [list 0 [expr {$top + $clearance - $y}]]]
-      set best [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
-      return [list [expr {$x + [lindex $best 1]}] [expr {$y + [lindex $best 2]}]]
-    }
-  }
-  return [list $x $y]
-}
 proc split_by_location {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -309,7 +288,7 @@ while {[llength $loads] > 1} {
   foreach group [split_by_location $loads $limit] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-    lassign [off_macros $x $y] x y
+    lassign [off_macros $x $y 2.0] x y
     set name scan_enable_l${level}_[incr index]
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu)}]

@@ -3,21 +3,7 @@
 set input_database $::env(BUILD_DIR)/7_global_route.odb
 set library_corners {slow fast}
 source [file dirname [info script]]/platform.tcl
-set clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-define_scene shift_slow -mode shift -liberty [corner_liberty slow]
-define_scene shift_fast -mode shift -liberty [corner_liberty fast]
-
-proc report_slack {title} {
-  puts "detail_route: $title"
-  foreach scene [sta::scenes] {
-    set setup [sta::worst_slack_scene $scene max]
-    set hold [sta::worst_slack_scene $scene min]
-    puts [format "  %-10s setup %.1f ps, tns %.1f ps, hold %.1f ps" [$scene name] [expr {1e12 * $setup}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] [expr {1e12 * $hold}]]
-  }
-}
+read_modes_after_tree
 
 # Detailed route on the global route's guides
 set drc_report $::env(BUILD_DIR)/8_detail_route_drc.rpt
@@ -73,7 +59,7 @@ puts "detail_route: router violations $violations"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/8_detail_route.spef
 read_spef $::env(BUILD_DIR)/8_detail_route.spef
-report_slack "after detailed route"
+report_slack detail_route "after detailed route"
 
 set report_path $::env(BUILD_DIR)/8_detail_route
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${report_path}_paths.rpt

@@ -3,35 +3,9 @@
 set input_database $::env(BUILD_DIR)/8_detail_route.odb
 set library_corners {slow fast}
 source [file dirname [info script]]/platform.tcl
-set clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-define_scene shift_slow -mode shift -liberty [corner_liberty slow]
-define_scene shift_fast -mode shift -liberty [corner_liberty fast]
-
-# Crossings between clk and clk_lite
-# Their clock paths part at the first trunk buffer. Sign-off's timer puts
-# the two trees up to 26 ps further apart than this tool's estimates, so
-# the repair keeps that much more in hand on the crossings, both ways.
-set_mode func
-foreach {from to} {clk clk_lite clk_lite clk} {
-  set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
-  set_clock_uncertainty -hold 38 -from [get_clocks $from] -to [get_clocks $to]
-}
+read_modes_after_tree
 
 set block [ord::get_db_block]
-proc report_slack {title} {
-  puts "eco: $title"
-  set worst 1.0
-  foreach scene [sta::scenes] {
-    set setup [sta::worst_slack_scene $scene max]
-    set hold [sta::worst_slack_scene $scene min]
-    puts [format "  %-10s setup %.1f ps, tns %.1f ps, hold %.1f ps" [$scene name] [expr {1e12 * $setup}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] [expr {1e12 * $hold}]]
-    set worst [expr {min($worst, $setup, $hold)}]
-  }
-  return $worst
-}
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/$name.spef
@@ -39,7 +13,7 @@ proc extract {name} {
 }
 
 extract 9_eco_before
-set worst [report_slack "on the routed database"]
+set worst [report_slack eco "on the routed database"]
 
 # Slew of the scan enable tree
 # Both modes hold scan_en constant, so the timer skips its nets, while
@@ -135,7 +109,7 @@ if {$worst < 0 || $slew_misses > 0} {
 
   write_db $::env(BUILD_DIR)/9_eco.odb
   extract 9_eco
-  report_slack "after the round"
+  report_slack eco "after the round"
   unset_case_analysis [get_ports scan_en]
   puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the round, scan_en free"
   set_case_analysis 0 [get_ports scan_en]

@@ -6,9 +6,6 @@ link_design tench_rop
 read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-proc um {value} { return [expr {double($value) / $::dbu}] }
-proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # Netlist area
 set cell_area 0.0

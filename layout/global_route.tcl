@@ -3,31 +3,8 @@
 set input_database $::env(BUILD_DIR)/6_clock_tree.odb
 set library_corners {slow fast}
 source [file dirname [info script]]/platform.tcl
-set clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-define_scene shift_slow -mode shift -liberty [corner_liberty slow]
-define_scene shift_fast -mode shift -liberty [corner_liberty fast]
+read_modes_after_tree
 
-# Crossings between clk and clk_lite
-# Their clock paths part at the first trunk buffer. Sign-off's timer puts
-# the two trees up to 26 ps further apart than this tool's estimates, so
-# the repair keeps that much more in hand on the crossings, both ways.
-set_mode func
-foreach {from to} {clk clk_lite clk_lite clk} {
-  set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
-  set_clock_uncertainty -hold 38 -from [get_clocks $from] -to [get_clocks $to]
-}
-
-proc report_slack {title} {
-  puts "global_route: $title"
-  foreach scene [sta::scenes] {
-    set setup [sta::worst_slack_scene $scene max]
-    set hold [sta::worst_slack_scene $scene min]
-    puts [format "  %-10s setup %.1f ps, tns %.1f ps, hold %.1f ps" [$scene name] [expr {1e12 * $setup}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] [expr {1e12 * $hold}]]
-  }
-}
 
 # Routing layers
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -46,7 +23,7 @@ set_global_routing_layer_adjustment M6-M7 0.10
 global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD_DIR)/7_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-report_slack "after global route"
+report_slack global_route "after global route"
 
 # Repair on the routed estimates
 # Only the touched nets are routed again when the session ends.
@@ -57,7 +34,7 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/7_congestion_repair.rpt
 estimate_parasitics -global_routing
-report_slack "after repair"
+report_slack global_route "after repair"
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so the check is kept to

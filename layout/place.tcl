@@ -6,9 +6,6 @@ read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-proc um {value} { return [expr {double($value) / $::dbu}] }
-proc dbu {value} { return [expr {round($value * $::dbu)}] }
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]

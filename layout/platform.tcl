@@ -72,3 +72,62 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
+
+# Microns and database units of the loaded block
+proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# Modes after the clock tree
+# Port budgets count from the mean clock arrival of the built tree. Both
+# modes are read by name, and the scan shift mode joins at both corners for
+# hold repair. Paths between clk and clk_lite part at the first trunk
+# buffer; sign-off's timer puts the two trees up to 26 ps further apart than
+# this tool's estimates, so the repairs keep that much more in hand on those
+# crossings, both ways.
+proc read_modes_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  define_scene shift_slow -mode shift -liberty [corner_liberty slow]
+  define_scene shift_fast -mode shift -liberty [corner_liberty fast]
+  set_mode func
+  foreach {from to} {clk clk_lite clk_lite clk} {
+    set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 38 -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
+# Worst setup and hold by scene, printed under the stage's name; returns
+# the worst of them in seconds
+proc report_slack {stage title} {
+  puts "$stage: $title"
+  set worst 1.0
+  foreach scene [sta::scenes] {
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    puts [format "  %-10s setup %.1f ps, tns %.1f ps, hold %.1f ps" [$scene name] [expr {1e12 * $setup}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] [expr {1e12 * $hold}]]
+    set worst [expr {min($worst, $setup, $hold)}]
+  }
+  return $worst
+}
+
+# A point moved off the macros by clearance (um), to their nearer edge
+proc off_macros {x y clearance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] left bottom right top
+    if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - $clearance && $y < $top + $clearance} {
+      set moves [list [list [expr {$left - $clearance - $x}] 0] [list [expr {$right + $clearance - $x}] 0] \
+        [list 0 [expr {$bottom - $clearance - $y}]] [list 0 [expr {$top + $clearance - $y}]]]
+      set best [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
+      return [list [expr {$x + [lindex $best 1]}] [expr {$y + [lindex $best 2]}]]
+    }
+  }
+  return [list $x $y]
+}
