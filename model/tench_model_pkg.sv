@@ -12,6 +12,13 @@ package tench_model_pkg;
   // value that the upscaler forms is an exact multiple of 1/16.
   typedef logic [3:0][31:0] value16_t;
 
+  // Stepping B0 adds the seam flag at STATUS[6]. Its arbiter change moves
+  // only the cycle timing, which this model leaves out.
+  typedef enum int {
+    REVISION_A0,
+    REVISION_B0
+  } revision_t;
+
   typedef struct {
     int          map_select;
     int          width;
@@ -46,6 +53,9 @@ package tench_model_pkg;
     logic [15:0] frame_count;
     logic [15:0] bresp_count;
 
+    // B0 seam flag, cleared by the core reset only
+    bit          seam_flag;
+
     // tile store, one quad a word
     logic [127:0] tile[1024];
     bit           written[1024];
@@ -71,6 +81,9 @@ package tench_model_pkg;
     // defaults are the readings the model was written to.
     bit count_first_swap = 0;
     bit strict = 1;
+
+    // stepping, A0 unless the testbench selects B0
+    revision_t revision = REVISION_A0;
 
     // seam self-check: both sides of every seam evaluated and compared
     bit       check_seams = 0;
@@ -111,6 +124,7 @@ package tench_model_pkg;
       error_count = '0;
       frame_count = '0;
       bresp_count = '0;
+      seam_flag = 0;
       foreach (written[w])
         written[w] = 0;
       open_bin = '0;
@@ -189,6 +203,7 @@ package tench_model_pkg;
       status[2] = lookup_set.map_select[0];
       status[3] = evict_set.map_select[0];
       status[5] = window_open();
+      status[6] = seam_flag;
 
       case ({addr[11:2], 2'b00})
         12'h000: return {31'b0, swap_pending};
@@ -419,6 +434,12 @@ package tench_model_pkg;
       scale_above = ry > 0 ? region_scale(evict_set.map_select, region - 32) : 0;
       scale_right = rx < evict_set.width - 1 ? region_scale(evict_set.map_select, region + 1) : 0;
       scale_below = ry < evict_set.height - 1 ? region_scale(evict_set.map_select, region + 32) : 0;
+
+      // A full-rate region beside a quarter-rate one in the frame sets the
+      // seam flag. Every such seam has its full-rate side evicted.
+      if (revision == REVISION_B0 && scale == 1
+          && (scale_left == 4 || scale_above == 4 || scale_right == 4 || scale_below == 4))
+        seam_flag = 1;
 
       edge_left = border_column;
       edge_above = border_row[rx];

@@ -747,6 +747,105 @@ module tench_model_selftest;
             && model.lite_read(12'h02C) == 0, "counters cleared by the core reset");
     endfunction
 
+    // ---------------------------------------------------------------------
+    // Stepping B0 seam flag
+
+    function bit seam_flag_read();
+      logic [31:0] status;
+      status = model.lite_read(12'h004);
+      return status[6];
+    endfunction
+
+    // A two-region frame at B0, with the flag read after each bin end
+    function void seam_pair(int width, int height, int first_rate, int second_rate, bit first_want, bit second_want,
+                            string what);
+      rates[0][0] = first_rate;
+      if (width == 2)
+        rates[0][1] = second_rate;
+      else
+        rates[1][0] = second_rate;
+      start_frame(width, height);
+      model.revision = REVISION_B0;
+      fill_random(width, height);
+      check(!seam_flag_read(), {what, ": clear after the first swap"});
+      for (int b = 0; b < bin_count; b++) begin
+        for (int ry = 0; ry < height; ry++)
+          for (int rx = 0; rx < width; rx++)
+            if (offsets[ry][rx] >> 4 == b)
+              send_region(rx, ry);
+        send_command(2'd1);
+        check(seam_flag_read() == (b == 0 ? first_want : second_want),
+              $sformatf("%s: flag after bin %0d", what, b));
+      end
+      send_command(2'd2);
+    endfunction
+
+    function void test_seam_flag();
+      int select;
+
+      // A0 leaves STATUS[6] at 0
+      rates[0][0] = 0;
+      rates[0][1] = 2;
+      start_frame(2, 1);
+      send_frame(2, 1);
+      check(!seam_flag_read(), "A0 reads 0 after a full-quarter seam");
+
+      // One seam per side of the full-rate region. The quarter-rate side
+      // alone never sets the flag, so it rises with the full-rate region.
+      seam_pair(2, 1, 2, 0, 0, 1, "quarter left of full");
+      seam_pair(2, 1, 0, 2, 1, 1, "quarter right of full");
+      seam_pair(1, 2, 2, 0, 0, 1, "quarter above full");
+      seam_pair(1, 2, 0, 2, 1, 1, "quarter below full");
+      seam_pair(2, 1, 0, 3, 1, 1, "rate code 3 right of full");
+
+      // single rate steps
+      seam_pair(2, 1, 0, 1, 0, 0, "half right of full");
+      seam_pair(1, 2, 1, 0, 0, 0, "half above full");
+      seam_pair(2, 1, 1, 2, 0, 0, "quarter right of half");
+      seam_pair(1, 2, 2, 1, 0, 0, "quarter above half");
+
+      // Full centre, half-rate sides and quarter-rate corners: a corner
+      // touches the centre only diagonally.
+      for (int ry = 0; ry < 3; ry++)
+        for (int rx = 0; rx < 3; rx++)
+          rates[ry][rx] = (rx == 1 && ry == 1) ? 0 : (rx == 1 || ry == 1) ? 1 : 2;
+      start_frame(3, 3);
+      model.revision = REVISION_B0;
+      fill_random(3, 3);
+      send_frame(3, 3);
+      check(!seam_flag_read(), "full centre with half sides and quarter corners");
+
+      // Quarter-rate entries just outside a lone full-rate region, where the
+      // eviction's neighbor fetch reads at the frame edges
+      rates[0][0] = 0;
+      start_frame(1, 1);
+      model.revision = REVISION_B0;
+      select = model.evict_set.map_select;
+      model.maps[select][0][31:16] = {14'd16, 2'd2};
+      model.maps[select][7][63:48] = {14'd16, 2'd2};
+      model.maps[select][8][15:0] = {14'd16, 2'd2};
+      model.maps[select][248][15:0] = {14'd16, 2'd2};
+      send_frame(1, 1);
+      check(!seam_flag_read(), "quarter-rate entries outside the frame");
+
+      // sticky through frames and the AXI4-Lite reset, cleared by the core reset
+      seam_pair(2, 1, 0, 2, 1, 1, "sticky set");
+      rates[0][0] = 0;
+      rates[0][1] = 0;
+      place_regions(2, 1);
+      model.lite_write(12'h800, {14'(offsets[0][1]), 2'd0, 14'(offsets[0][0]), 2'd0}, 4'hF);
+      model.lite_write(12'h804, 32'h0, 4'hF);
+      model.lite_write(12'h000, 32'h1, 4'hF);
+      send_command(2'd2);
+      send_frame(2, 1);
+      check(model.lite_read(12'h028) == 32'd3 && model.expected.size() == 4 * 257 && seam_flag_read(),
+            "flag kept through a frame without such a seam");
+      model.lite_reset();
+      check(seam_flag_read(), "flag kept through the AXI4-Lite reset");
+      model.core_reset();
+      check(!seam_flag_read(), "flag cleared by the core reset");
+    endfunction
+
     function void run();
       test_blend();
       test_code_block();
@@ -761,6 +860,7 @@ module tench_model_selftest;
       test_tile_store();
       test_registers();
       test_counters();
+      test_seam_flag();
       $display("%0d checks, %0d seam points compared", checks, seam_points);
       if (failures == 0)
         $display("MODEL SELFTEST PASS");
