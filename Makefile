@@ -42,7 +42,8 @@ BUILD_REAL := $(realpath $(BUILD))
 all: synth
 
 help:
-	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff"
+	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff"
+	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-xor b0-equivalence b0-bench"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
 
 # content stamps
@@ -218,30 +219,43 @@ ci-targets:
 # layout/stages.txt; until those stages exist this target stops here.
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/tench_rop.gds
-# clock insertion and skew of the routed design
-check-clock: layout
-	DATABASE=$(LAYOUT_DIR)/final.odb SDC_FUNC=constraints/func.sdc REPORT=$(LAYOUT_DIR)/check_clock.rpt \
-		$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_clock.tcl > $(LAYOUT_DIR)/check_clock.log 2>&1 \
-		|| { tail -20 $(LAYOUT_DIR)/check_clock.log; echo "clock insertion or skew misses its limit"; exit 1; }
-	cat $(LAYOUT_DIR)/check_clock.rpt
-.PHONY: check-clock
+# The project's own checks of a routed revision
+# CHECK_REV=a0 (the default) or b0 picks the layout they read.
+CHECK_REV ?= a0
+CHECK_LAYOUT = $(if $(filter b0,$(CHECK_REV)),$(B0_LAYOUT),$(LAYOUT_DIR))
+CHECK_NEEDS = $(if $(filter b0,$(CHECK_REV)),b0-layout,layout)
+CHECKS_DIR = $(BUILD)/checks/$(CHECK_REV)
 
-# gate-level checks of the routed netlist, and the B0 design-in
-FINAL_NETLIST := $(LAYOUT_DIR)/final.v
-CHECKS_DIR := $(BUILD)/checks
-check-scan: layout
-	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --placed-report $(LAYOUT_DIR)/5_placed.rpt \
+# clock insertion and skew
+check-clock: $(CHECK_NEEDS)
+	mkdir -p $(CHECKS_DIR)
+	DATABASE=$(CHECK_LAYOUT)/final.odb SDC_FUNC=constraints/func.sdc REPORT=$(CHECKS_DIR)/check_clock.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_clock.tcl > $(CHECKS_DIR)/check_clock.log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/check_clock.log; echo "clock insertion or skew misses its limit"; exit 1; }
+	cat $(CHECKS_DIR)/check_clock.rpt
+
+# scan shift through every chain and the four-state reset, on the netlist
+check-scan: $(CHECK_NEEDS)
+	python3 scripts/check_scan.py --netlist $(CHECK_LAYOUT)/final.v --placed-report $(LAYOUT_DIR)/5_placed.rpt \
 		--out $(CHECKS_DIR)/scan --simulator "$(GATESIM)"
-check-xprop: layout
-	python3 scripts/check_xprop.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/xprop --simulator "$(GATESIM)"
+check-xprop: $(CHECK_NEEDS)
+	python3 scripts/check_xprop.py --netlist $(CHECK_LAYOUT)/final.v --out $(CHECKS_DIR)/xprop --simulator "$(GATESIM)"
+
+# SLVT share and the spares left
+check-vt: $(CHECK_NEEDS)
+	python3 scripts/check_vt.py $(CHECK_LAYOUT)/final.def
+check-spares: $(CHECK_NEEDS)
+	python3 scripts/check_spares.py $(CHECK_LAYOUT)/final.def
+
+# the B0 design-in of A0
 check-b0: layout
-	mkdir -p $(CHECKS_DIR)/b0
-	rm -f $(CHECKS_DIR)/b0/b0_layout.rpt
-	DATABASE=$(LAYOUT_DIR)/final.odb SDC_FUNC=constraints/func.sdc REPORT=$(CHECKS_DIR)/b0/b0_layout.rpt \
-		$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_b0.tcl > $(CHECKS_DIR)/b0/b0_layout.log 2>&1 \
-		|| { tail -20 $(CHECKS_DIR)/b0/b0_layout.log; echo "B0 layout figures not written"; exit 1; }
-	python3 scripts/check_b0.py --netlist $(FINAL_NETLIST) --layout-report $(CHECKS_DIR)/b0/b0_layout.rpt
-.PHONY: check-scan check-xprop check-b0
+	mkdir -p $(BUILD)/checks/a0/b0
+	rm -f $(BUILD)/checks/a0/b0/b0_layout.rpt
+	DATABASE=$(LAYOUT_DIR)/final.odb SDC_FUNC=constraints/func.sdc REPORT=$(BUILD)/checks/a0/b0/b0_layout.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_b0.tcl > $(BUILD)/checks/a0/b0/b0_layout.log 2>&1 \
+		|| { tail -20 $(BUILD)/checks/a0/b0/b0_layout.log; echo "B0 layout figures not written"; exit 1; }
+	python3 scripts/check_b0.py --netlist $(LAYOUT_DIR)/final.v --layout-report $(BUILD)/checks/a0/b0/b0_layout.rpt
+.PHONY: check-clock check-scan check-xprop check-vt check-spares check-b0
 
 # Stepping B0
 # The RTL and testbench patches apply to a copy of the sources, and the ECO
@@ -251,9 +265,10 @@ B0_DIR := $(BUILD)/b0
 B0_SOURCE := $(B0_DIR)/source
 B0_LAYOUT := $(B0_DIR)/layout
 B0_PATCHES := eco/apply.sh eco/b0_rtl.patch eco/b0_tb.patch
-$(eval $(call content_stamp,b0-source,$(B0_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json scripts/run_bench.py,))
+$(eval $(call content_stamp,b0-source,$(B0_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json scripts/run_bench.py scripts/rebase_design.py,))
 $(STAMPS)/b0-source.done: $(STAMPS)/b0-source.sig
 	bash eco/apply.sh $(B0_SOURCE)
+	python3 scripts/rebase_design.py $(B0_SOURCE)/design.json $(B0_SOURCE) $(B0_SOURCE)/design_signoff.json
 	touch $@
 b0-source: $(STAMPS)/b0-source.done
 
@@ -273,7 +288,7 @@ $(STAMPS)/b0-layout.done: $(STAMPS)/b0-layout.sig $(STAMPS)/layout-final.done
 	rm -rf $(B0_LAYOUT)
 	mkdir -p $(B0_LAYOUT)
 	A0_DATABASE=$(LAYOUT_DIR)/final.odb OUT_DIR=$(B0_LAYOUT) SDC_FUNC=constraints/func.sdc \
-		$(PNR_TOOL) -exit -threads $(THREADS) eco/b0.tcl > $(B0_LAYOUT)/b0.log 2>&1 \
+		$(PNR_TOOL) -exit -threads $(FLOW_THREADS) eco/b0.tcl > $(B0_LAYOUT)/b0.log 2>&1 \
 		|| { tail -20 $(B0_LAYOUT)/b0.log; echo "B0 ECO failed"; exit 1; }
 	cat $(B0_LAYOUT)/b0_eco.rpt
 	touch $@
@@ -294,13 +309,14 @@ b0-xor: b0-layout
 	$(PYTHON_EXE) scripts/xor_gds.py $(FINAL_GDS) $(B0_LAYOUT)/tench_rop.gds --top tench_rop --report $(B0_LAYOUT)/xor.rpt
 
 # B0's netlist against the patched RTL
+# The netlist is A0's with spares rewired, so A0's synthesis gives the hints.
 B0_EQUIV_DIR := $(BUILD_REAL)/b0/equivalence
 b0-equivalence: b0-layout b0-synth
 	rm -rf $(B0_EQUIV_DIR)
 	mkdir -p $(B0_EQUIV_DIR)/in
 	$(call equiv_reference,$(B0_EQUIV_DIR)/in/ref.v,$(B0_SYNTH_SOURCES)) > $(B0_EQUIV_DIR)/reference.log 2>&1 \
 		|| { tail -20 $(B0_EQUIV_DIR)/reference.log; exit 1; }
-	$(call equiv_job,$(B0_EQUIV_DIR)) --netlist $(B0_LAYOUT)/final.v --stages $(B0_SYNTH)/stages
+	$(call equiv_job,$(B0_EQUIV_DIR)) --netlist $(B0_LAYOUT)/final.v --stages $(SYNTH_DIR)/stages
 	$(call equiv_run,$(B0_EQUIV_DIR)) || { tail -30 $(B0_EQUIV_DIR)/$(EQUIV_LOG); echo "B0 netlist not proved equal to the patched RTL"; exit 1; }
 	tail -3 $(B0_EQUIV_DIR)/$(EQUIV_LOG)
 
@@ -309,13 +325,38 @@ b0-bench: b0-source
 	cd $(B0_SOURCE) && python3 scripts/run_bench.py --out $(BUILD_REAL)/b0/sim --threads $(THREADS)
 .PHONY: b0-source b0-synth b0-layout b0-timing b0-gates b0-xor b0-bench b0-equivalence
 
-signoff: layout check-placed equivalence
+# Whole sign-off of both revisions and the project's own checks
+# Every step runs even when an earlier one fails, and the target fails at
+# the end if any did. SIGNOFF_FLAGS passes --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := a0-signoff a0-checks b0-signoff b0-checks
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }; \
+	echo "signoff: $(SIGNOFF_STEPS) passed"
+a0-signoff: layout check-placed equivalence
 	@test -f $(FINAL_DEF) || { echo "no routed design: layout/stages.txt ends at '$(lastword $(STAGES))', which writes no $(FINAL_DEF)"; exit 1; }
 	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) check-floorplan check-clock check-scan check-xprop check-b0
-	python3 scripts/check_vt.py $(FINAL_DEF)
-	python3 scripts/check_spares.py $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+a0-checks: layout
+	@failed=""; \
+	for check in check-floorplan check-clock check-scan check-xprop check-vt check-spares check-b0; do \
+		$(MAKE) --no-print-directory $$check CHECK_REV=a0 || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "A0 checks failed:$$failed"; exit 1; }
+b0-signoff: b0-layout b0-synth b0-source
+	signoff run signoff/tench_rop_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+b0-checks: b0-layout
+	@failed=""; \
+	for check in b0-equivalence b0-timing b0-gates b0-xor b0-bench check-clock check-scan check-xprop check-vt check-spares; do \
+		$(MAKE) --no-print-directory $$check CHECK_REV=b0 || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "B0 checks failed:$$failed"; exit 1; }
+.PHONY: a0-signoff a0-checks b0-signoff b0-checks
 
 include handoff.mk
 
