@@ -16,6 +16,61 @@ gds = "build/b0/layout/tench_rop.gds"
 start = "build/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
+# The nets that eco/b0.tcl routes again (its nets_rerouted.txt) and whose
+# pin connections changed on M1 (two of its 49 kept their cuts): each new
+# connection to a spare's or a kept buffer's pin needs a V1 cut, whose M1
+# enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
+# which the XOR of every layer through M1 shows (make b0-xor).
+except = [
+  "_009061_",
+  "_009062_",
+  "_009063_",
+  "_009064_",
+  "_012214_",
+  "_018934_",
+  "_019227_",
+  "_019229_",
+  "_019231_",
+  "_019414_",
+  "_019415_",
+  "_019416_",
+  "_065175_",
+  "b0_accept",
+  "b0_enable_0",
+  "b0_enable_1",
+  "b0_enable_2",
+  "b0_enable_3",
+  "b0_queue_high",
+  "b0_seam_flag",
+  "b0_seam_flag_next",
+  "b0_seam_full_rate",
+  "b0_seam_left_up",
+  "b0_seam_no_side",
+  "b0_seam_none",
+  "b0_seam_right_down",
+  "b0_seam_side_active",
+  "b0_write_conflict_01",
+  "b0_write_conflict_23",
+  "net4708",
+  "net6284",
+  "net6294",
+  "net6295",
+  "net6296",
+  "net7103",
+  "net950",
+  "spare_111_low",
+  "spare_111_sdfhx1_scan",
+  "spare_112_low",
+  "spare_158_low",
+  "spare_189_low",
+  "spare_190_low",
+  "spare_191_low",
+  "spare_91_low",
+  "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
+]
+reason = "V1 cuts of the rewired connections, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and B0 layouts is empty on every layer through M1"
 
 [[goal]]
 figure = "cells_added"
