@@ -4,8 +4,10 @@ Runs
 Every figure below names the commit whose files made it. Slack is at SS in
 ``func`` with 5% derates and 30 ps of setup uncertainty unless the row says
 otherwise; placed figures have ideal clocks and no timing repair. Overflow
-is the global router's count of tracks over the adjusted capacity; no edge
-was short of tracks in any routed run. DRC is the router's own count, then
+is the global router's count of tracks over the adjusted capacity, after
+the repair on the routed estimates, with the first route's count in
+brackets where both are known; no edge was short of tracks in any routed
+run. DRC is the router's own count, then
 the kit deck's where sign-off ran it.
 
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
@@ -19,6 +21,8 @@ c87f8c9  4 lanes         placement    -96.5       -314                          
 eda62e4  RTL fixes       placement    -15.1       -47.8                                                             ``placement_timing.rst``
 67527b4  first pass      sign-off     +42.2       0             +7.1 (FF)   83 (77 edges)  235 deck    23,294 [2]_  ``first_signoff.rst``
 8279c4d  recorded run    sign-off     +46.3       0             +10.6 (FF)  83 (77 edges)  0 deck      23,312 [2]_  ``first_signoff.rst``
+c763ffd  G               routed       +32.8       0             +8.4 (FF)   4 (3)          0 router                 ``closure.rst``
+a030899  I               sign-off     +33.6       0             +8.1 (FF)   3 (1)          0 deck      23,407 [2]_  ``closure.rst``
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
