@@ -30,6 +30,7 @@ define handoff_views
 	ls -l $(2)
 endef
 
-handoff: layout
+handoff: layout b0-layout
 	$(call handoff_views,$(LAYOUT_DIR),$(HANDOFF_DIR)/A0)
+	$(call handoff_views,$(B0_LAYOUT),$(HANDOFF_DIR)/B0)
 .PHONY: handoff
