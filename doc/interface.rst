@@ -136,7 +136,10 @@ bit    name               meaning
 3      ``EVICT_MAP``      map bank used by the eviction
 4      ``EVICT_BUSY``     an eviction is running or waiting to start
 5      ``WINDOW_OPEN``    map-window writes are accepted now
-6      ``SEAM_FLAG``      reserved for stepping B0; reads 0 in A0
+6      ``SEAM_FLAG``      reads 0 in A0. In B0 it is set once the eviction
+                          takes a full-rate region with a quarter-rate
+                          neighbour inside the frame, and only ``rst_n``
+                          clears it
 =====  =================  =====================================================
 
 The map window covers 0x800 to 0xFFF. Map word ``w`` (regions ``4w`` to

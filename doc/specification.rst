@@ -472,6 +472,34 @@ b. A sticky status flag, read at ``STATUS[6]``, is set when the eviction
    cleared by ``rst_n``. ``STATUS[6]`` reads 0 in A0. B0 builds the flag
    from one spare flop and at most 10 gates.
 
+B0 as built
+~~~~~~~~~~~
+
+The patches in ``eco/`` hold B0's RTL and bench, and ``eco/b0.tcl`` wires
+the same logic from spare cells of A0's final database. While the input
+queue holds six or more quads, an eviction read is refused for a cycle if
+any bank it needs has a ready write that the quad at the grant does not
+address; the upscaler then holds the read's address, its pending-bit update
+and its data valid and offers it again. The refusal is eight gates: an
+inverter on each read enable, two AO22 for the four banks' conflicts, an
+OAI21 for the queue at six or more and an OAI21 that forms the accept. With
+quads taking the banks in turn, no fragment stalls under an eviction (A0:
+11.9% of the cycles with a fragment offered); in raster order 5.5% still
+stall, because at row ends the only waiting write is on the grant's bank.
+The price is that the eviction waits while the stream keeps the queue at six
+(about 920 cycles longer for a 900-quad stream in the bench's case), which
+is why the change waits for the performance approval.
+
+The seam flag is a core-domain register in the upscaler, set when the
+eviction takes a full-rate region whose left, upper, right or lower
+neighbour inside the frame is quarter rate (rate code 3 counts as quarter),
+so every full-against-quarter seam of an evicted frame sets it. Only
+``rst_n`` clears it. On the spares it is one flop and eight gates: two AO22
+for the four sides, three NOR2, a NAND2 and an AOI21 for the next state, and
+an inverter from the flop's inverted output to the kept buffer in front of
+``STATUS[6]``. The reference model takes both changes behind its revision
+switch.
+
 Size
 ----
 
