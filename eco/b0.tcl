@@ -270,6 +270,15 @@ puts $report "nets_touched [dict size $touched]"
 close $report
 puts "b0: [llength $used] spare cells wired, [dict size $touched] nets touched"
 
+# The logic alone
+# On a placed database (B0_LOGIC_ONLY set) the script stops after the
+# wiring and writes the netlist, which the equivalence checker compares
+# with the patched RTL as it does A0's placed netlist.
+if {[info exists ::env(B0_LOGIC_ONLY)]} {
+  write_verilog -remove_cells [list $tap_master FILLER*] $::env(OUT_DIR)/logic.v
+  exit 0
+}
+
 # Routing of the touched nets alone
 global_route -start_incremental
 dict for {name net} $touched {
