@@ -151,3 +151,22 @@ No instance was added, removed, moved or resized, the spare flop stayed on
 its clock leaf and scan chain, detailed routing of the 49 nets ended with 0
 violations, and the XOR of the two GDS files is empty on all 41 layers
 through M1.
+
+Open after closure
+------------------
+
+* Global routing ends 3 tracks over its adjusted capacity (1 after the
+  first route), not 0; see above.
+* Two spare windows stay over the 0.85 bar (``signoff/pending``).
+* ``scan_out[2]`` and ``scan_out[3]`` sit on the south edge below tile banks
+  1 and 2 (x 90.7 and 123.0 um): the scan stage's test for a macro on the
+  south edge takes only macros at the core edge itself, and the turned banks
+  stand 24 nm above it. Their M5 stubs run in the 2.16 um margin below the
+  banks and routed clean, but the pins should move to the channels at the
+  next layout.
+* The equivalence checker did not decide B0's netlist against the patched
+  RTL within its budget, neither on the routed netlist nor on B0's logic
+  wired into the placed database (INCONCLUSIVE, no relation found for about
+  8,000 registers, after 950 to 1,160 s). Sign-off's own equivalence check
+  compares B0's routed netlist with the patched RTL as synthesized, and the
+  synthesis proves its own result against the RTL it reads.
