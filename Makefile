@@ -265,7 +265,7 @@ B0_DIR := $(BUILD)/b0
 B0_SOURCE := $(B0_DIR)/source
 B0_LAYOUT := $(B0_DIR)/layout
 B0_PATCHES := eco/apply.sh eco/b0_rtl.patch eco/b0_tb.patch
-$(eval $(call content_stamp,b0-source,$(B0_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json scripts/run_bench.py scripts/rebase_design.py,))
+$(eval $(call content_stamp,b0-source,$(B0_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv tb/*.svh) design.json scripts/run_bench.py scripts/rebase_design.py,))
 $(STAMPS)/b0-source.done: $(STAMPS)/b0-source.sig
 	bash eco/apply.sh $(B0_SOURCE)
 	python3 scripts/rebase_design.py $(B0_SOURCE)/design.json $(B0_SOURCE) $(B0_SOURCE)/design_signoff.json

@@ -660,8 +660,16 @@ Mutants that survive
 --------------------
 
 The sign-off command's mutation campaign changes one line of the RTL at a
-time and runs the bench. Three kinds of change survive it, because no
-sequence at the ports can tell them apart from the design at two lanes.
+time and runs the bench on a netlist of the mutated RTL. Three kinds of
+change survive it because no sequence at the ports can tell them apart from
+the design at two lanes, and a fourth because only a test mode shows it.
+
+A clock gate's test enable inverted leaves every gate open in ``func``,
+which costs power and changes no result. The bench's RTL-only checks, which
+fail when a gated clock runs while its enables are low, cannot see the
+campaign's netlist. The scan shift simulation catches it: on the routed
+netlist with the upscaler's front gate and its copies given a test enable
+that is low during shift, four of the eight chains do not shift.
 
 The writer's page queue holds the upper address bits of up to four page
 starts. A region's 256 block slots fill exactly one 16 KiB page, so the 17

@@ -170,3 +170,10 @@ Open after closure
   8,000 registers, after 950 to 1,160 s). Sign-off's own equivalence check
   compares B0's routed netlist with the patched RTL as synthesized, and the
   synthesis proves its own result against the RTL it reads.
+* Mutants 12, 22 and 102 of the campaign survive (93.3% and 95.0% by the
+  design's own bench). 12 and 102 are argued in the specification (Mutants
+  that survive); 22, a clock gate's test enable inverted, is caught by the
+  scan shift simulation (``scripts/check_scan.py`` on the routed netlist with
+  the upscaler's front gate's test enable held low in shift: ``SCAN FAIL: 4
+  chains do not shift``), not by the campaign, whose netlist the RTL-only
+  clock checks cannot reach. Mutant 11 is caught since this closure.

@@ -6,8 +6,8 @@ synth = "build/synth/tench_rop.v"
 def = "build/layout/final.def"
 gds = "build/layout/tench_rop.gds"
 
-# RTL-only check of the upscaler's clock gates, which reaches into the
-# design's hierarchy and so cannot run on a netlist
+# RTL-only checks of the clock gates, which reach into the design's
+# hierarchy and so cannot run on a netlist
 [[extra_bench]]
 top = "tench_tb"
 files = [
@@ -27,6 +27,7 @@ files = [
   "tb/tench_axil_master.sv",
   "tb/tench_axi_slave.sv",
   "tb/tench_tb.sv",
-  "tb/tench_upscaler_clock_check.sv"
+  "tb/tench_upscaler_clock_check.sv",
+  "tb/tench_clock_gate_check.sv"
 ]
 plusargs = ["+test=errors +seed=14"]

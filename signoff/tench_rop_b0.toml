@@ -88,8 +88,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# RTL-only check of the upscaler's clock gates, which reaches into the
-# design's hierarchy and so cannot run on a netlist
+# RTL-only checks of the clock gates, which reach into the design's
+# hierarchy and so cannot run on a netlist
 [[extra_bench]]
 top = "tench_tb"
 files = [
@@ -109,7 +109,8 @@ files = [
   "build/b0/source/tb/tench_axil_master.sv",
   "build/b0/source/tb/tench_axi_slave.sv",
   "build/b0/source/tb/tench_tb.sv",
-  "build/b0/source/tb/tench_upscaler_clock_check.sv"
+  "build/b0/source/tb/tench_upscaler_clock_check.sv",
+  "build/b0/source/tb/tench_clock_gate_check.sv"
 ]
 inc = ["build/b0/source/tb"]
 plusargs = ["+test=errors +seed=14"]
