@@ -11,16 +11,16 @@ that the fix had emptied, and gives the figures of the table in
 
 Margins by mode and corner, sign-off on run I against the recorded run:
 
-======  ======  ==============  ==============
-mode    corner  setup (ps)      hold (ps)
-======  ======  ==============  ==============
-func    SS      +33.6 (+46.3)   +29.4 (+23.0)
-func    TT      +183.1 (+157.6) +18.0 (+19.0)
-func    FF      +231.1 (+210.9) +9.3 (+10.6)
-shift   SS      +775.9 (+794.9) +29.4
-shift   TT      +829.6          +18.0
-shift   FF      +858.4          +8.1 (+10.6)
-======  ======  ==============  ==============
+=====  ======  ===============  =============
+mode   corner  setup (ps)       hold (ps)
+=====  ======  ===============  =============
+func   SS      +33.6 (+46.3)    +29.4 (+23.0)
+func   TT      +183.1 (+157.6)  +18.0 (+19.0)
+func   FF      +231.1 (+210.9)  +9.3 (+10.6)
+shift  SS      +775.9 (+794.9)  +29.4
+shift  TT      +829.6           +18.0
+shift  FF      +858.4           +8.1 (+10.6)
+=====  ======  ===============  =============
 
 Setup at SS and hold at FF came out 12.7 ps and 2.5 ps below the recorded
 run. The B0 margins that synthesis and layout now hold take part of the
@@ -35,18 +35,17 @@ router's count of tracks over its adjusted capacity after the repair on the
 routed estimates, with the first route's count in brackets; no edge was
 short of real tracks in any of them.
 
-=====  ========  =============================================  ==============  ========  ==========  ===========
-run    commit    change                                         overflow        skew      B0 (a)      spare
-                                                                                (ps)      setup (ps)  windows
-=====  ========  =============================================  ==============  ========  ==========  ===========
-rec.   8279c4d   recorded run                                   83 (77 edges)   77.0                  4
-A      e0fdb90+  scan pins by their chains, rings round spares  63              40.3                  2
-B      e0fdb90+  A with the tile banks turned                   8 (11)
-D      e0fdb90+  B with a 10% reserve on M6 and M7              2 (2)
-F2     121b99e+  D, arbiter by the address pins, early B0 term  5 (4)                    -399.5
-G      c763ffd   F2 with the lowest M8 strap raised             4 (3)           36.3      -364.2      1
-I      a030899   G with the B0 margins in synthesis and layout  3 (1)           25.0      +109.7      2
-=====  ========  =============================================  ==============  ========  ==========  ===========
+====  ========  =============================================  =============  =========  =================  =============
+run   commit    change                                         overflow       skew (ps)  B0 (a) setup (ps)  spare windows
+====  ========  =============================================  =============  =========  =================  =============
+rec.  8279c4d   recorded run                                   83 (77 edges)  77.0                          4
+A     e0fdb90+  scan pins by their chains, rings round spares  63             40.3                          2
+B     e0fdb90+  A with the tile banks turned                   8 (11)
+D     e0fdb90+  B with a 10% reserve on M6 and M7              2 (2)
+F2    121b99e+  D, arbiter by the address pins, early B0 term  5 (4)                     -399.5
+G     c763ffd   F2 with the lowest M8 strap raised             4 (3)          36.3       -364.2             1
+I     a030899   G with the B0 margins in synthesis and layout  3 (1)          25.0       +109.7             2
+====  ========  =============================================  =============  =========  =================  =============
 
 Runs A to D placed the netlist of the first session's RTL; a ``+`` marks
 scripts changed beyond that commit. A run of the scripts of e0fdb90 on the
@@ -150,7 +149,16 @@ change      gates                                  setup SS (ps)  hold FF (ps)
 No instance was added, removed, moved or resized, the spare flop stayed on
 its clock leaf and scan chain, detailed routing of the 49 nets ended with 0
 violations, and the XOR of the two GDS files is empty on all 41 layers
-through M1.
+through M1. The whole sign-off of B0 (``signoff/tench_rop_b0.toml``) from a
+clean clone of 704bf53 ended SIGNOFF PASS on 29 checks. Its frozen table
+first failed on M1::
+
+    fail layer/M1: 47 changes: _009061_ (VIA12 new at 102.789 12.645), ...
+
+Each is the V1 cut of a new connection to a spare's or a kept buffer's pin;
+its M1 enclosure lies inside the cell's pin, so the M1 mask is unchanged,
+as the XOR shows. The 47 nets are listed under the table's ``except`` with
+that reason.
 
 Open after closure
 ------------------
