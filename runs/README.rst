@@ -24,6 +24,7 @@ eda62e4  RTL fixes       placement    -15.1       -47.8                         
 c763ffd  G               routed       +32.8       0             +8.4 (FF)   4 (3)          0 router                 ``closure.rst``
 a030899  I               sign-off     +33.6       0             +8.1 (FF)   3 (1)          0 deck      23,407 [2]_  ``closure.rst``
 704bf53  recorded run    sign-off     +33.6       0             +8.1 (FF)   3 (1)          0 deck      23,407 [2]_  ``closure.rst``, PASS
+dbd0a83  A0 release      sign-off     +33.6       0             +8.1 (FF)   3 (1)          0 deck      23,407 [2]_  ``closure.rst``, PASS
 704bf53  B0 recorded     sign-off     +33.6       0             +8.3 (FF)                  0 deck                   ``closure.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
