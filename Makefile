@@ -309,14 +309,30 @@ b0-xor: b0-layout
 	$(PYTHON_EXE) scripts/xor_gds.py $(FINAL_GDS) $(B0_LAYOUT)/tench_rop.gds --top tench_rop --report $(B0_LAYOUT)/xor.rpt
 
 # B0's netlist against the patched RTL
-# The netlist is A0's with spares rewired, so A0's synthesis gives the hints.
+# As for A0, the checker compares a placed netlist: eco/b0.tcl wires the same
+# spares into A0's placed database and stops before routing. Both runs of the
+# script must pick the same spare for each role. The patched RTL's synthesis
+# gives the hints, and the spare flop takes the name of the register that it
+# holds (eco/b0_registers.txt). The routed netlist rests on sign-off's equiv.
+B0_LOGIC := $(B0_DIR)/logic
+$(eval $(call content_stamp,b0-logic,eco/b0.tcl layout/platform.tcl constraints/func.sdc $(STAMPS)/layout-$(CI_LAST_STAGE).sig,$(TOOL_VERSIONS)))
+$(STAMPS)/b0-logic.done: $(STAMPS)/b0-logic.sig $(STAMPS)/layout-$(CI_LAST_STAGE).done
+	rm -rf $(B0_LOGIC)
+	mkdir -p $(B0_LOGIC)
+	A0_DATABASE=$(PLACED_DB) OUT_DIR=$(B0_LOGIC) SDC_FUNC=constraints/func.sdc B0_LOGIC_ONLY=1 \
+		$(PNR_TOOL) -exit -threads $(FLOW_THREADS) eco/b0.tcl > $(B0_LOGIC)/b0.log 2>&1 \
+		|| { tail -20 $(B0_LOGIC)/b0.log; echo "B0 wiring of the placed database failed"; exit 1; }
+	touch $@
 B0_EQUIV_DIR := $(BUILD_REAL)/b0/equivalence
-b0-equivalence: b0-layout b0-synth
+b0-equivalence: $(STAMPS)/b0-logic.done b0-layout b0-synth
+	diff <(awk 'NF == 4' $(B0_LOGIC)/b0_eco.rpt) <(awk 'NF == 4' $(B0_LAYOUT)/b0_eco.rpt) \
+		|| { echo "the placed and the routed B0 wiring use different spares"; exit 1; }
 	rm -rf $(B0_EQUIV_DIR)
 	mkdir -p $(B0_EQUIV_DIR)/in
 	$(call equiv_reference,$(B0_EQUIV_DIR)/in/ref.v,$(B0_SYNTH_SOURCES)) > $(B0_EQUIV_DIR)/reference.log 2>&1 \
 		|| { tail -20 $(B0_EQUIV_DIR)/reference.log; exit 1; }
-	$(call equiv_job,$(B0_EQUIV_DIR)) --netlist $(B0_LAYOUT)/final.v --stages $(SYNTH_DIR)/stages
+	$(call equiv_job,$(B0_EQUIV_DIR)) --netlist $(B0_LOGIC)/logic.v --stages $(B0_SYNTH)/stages \
+		--eco-report $(B0_LOGIC)/b0_eco.rpt --eco-registers eco/b0_registers.txt
 	$(call equiv_run,$(B0_EQUIV_DIR)) || { tail -30 $(B0_EQUIV_DIR)/$(EQUIV_LOG); echo "B0 netlist not proved equal to the patched RTL"; exit 1; }
 	tail -3 $(B0_EQUIV_DIR)/$(EQUIV_LOG)
 
