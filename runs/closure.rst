@@ -172,12 +172,12 @@ Open after closure
   stand 24 nm above it. Their M5 stubs run in the 2.16 um margin below the
   banks and routed clean, but the pins should move to the channels at the
   next layout.
-* The equivalence checker did not decide B0's netlist against the patched
-  RTL within its budget, neither on the routed netlist nor on B0's logic
-  wired into the placed database (INCONCLUSIVE, no relation found for about
-  8,000 registers, after 950 to 1,160 s). Sign-off's own equivalence check
-  compares B0's routed netlist with the patched RTL as synthesized, and the
-  synthesis proves its own result against the RTL it reads.
+* The equivalence checker decides no routed netlist, of A0 or of B0
+  (INCONCLUSIVE, about 8,000 registers without partner, after 950 to
+  1,160 s). Both revisions are proved on the placed netlist: A0's as placed,
+  B0's as its wiring on A0's placed database (``make b0-equivalence``,
+  EQUIVALENT in about 40 s on this layout, ``tools/README.rst``). The routed
+  netlists rest on sign-off's equiv check, which passes on both.
 * Mutants 12, 22 and 102 of the campaign survive (93.3% and 95.0% by the
   design's own bench). 12 and 102 are argued in the specification (Mutants
   that survive); 22, a clock gate's test enable inverted, is caught by the
