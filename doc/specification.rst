@@ -691,6 +691,22 @@ bin or frame, where the reloaded tag is the block just finished. In B0 a
 refused eviction read can stall the read stage, so this argument must be
 made again for B0's bench.
 
-A rounding constant in the second upscale lane changes the result only when
-a lane reads a fractional edge value at half or quarter rate; no bench case
-is known to reach it yet, and it is listed as open.
+One change in the second upscale lane survived a single earlier campaign
+run, on a netlist from before the closing layout: bit 2 of the default arm
+of the weight table (``times_weight``, which gives 0 for weight 0) inverted
+in one term of ``row_1``. Every campaign run on the closing layout (the
+recorded run of 704bf53 and the release run of dbd0a83) proves it
+equivalent. The term that reads weight_x0 = scale - frac_x never takes the
+default, since that weight runs from 1 to 4; the term that reads weight_x1 =
+frac_x does, in lane 1, where frac_x is 0 at half and quarter rate. A copy
+of the tree of ea36025 with that reachable form (lane 1, channel 0, weight 0
+giving 4) fails 5 of the bench's 12 runs (workload, swap, registers, resets
+with seed 7, random with seed 11).
+
+Probes of the lane's rounding constants on copies of the same tree, changed
+in every lane, ran the whole bench: 8 raised to 10 fails 10 of 12 runs,
+while 8 to 9, 32 to 33 and 32 to 34 pass all 12. These three cannot change a
+pixel. At quarter rate every value that a lane reads is a sample or an edge
+taken at a neighbour's sample position, so each is four times a whole sample
+and every sum is a multiple of 4. At half rate an edge from a quarter-rate
+neighbour may be a midpoint, so values are even and so is every sum.
