@@ -82,7 +82,8 @@ cycles = 2 * max(lengths) + 64
 plusargs = [f"+cycles={cycles}", f"+period_ps={round(1000 * args.period_ns)}"]
 plusargs += [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
 plusargs += [f"+invert{chain}={parity}" for chain, parity in enumerate(parities)]
-files = [os.path.join(REPOSITORY, "tests", "scan", "tench_scan_tb.sv"), os.path.abspath(args.netlist), library]
+files = [os.path.join(REPOSITORY, "tests", "scan", "tench_scan_tb.sv"),
+         os.path.join(REPOSITORY, "tests", "common", "tench_netlist_dut.sv"), os.path.abspath(args.netlist), library]
 files += MACRO_MODELS
 started = time.time()
 code, output = simulate(args.simulator, files, "tench_scan_tb", plusargs, args.out, args.timeout)

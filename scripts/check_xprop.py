@@ -22,7 +22,8 @@ if not os.path.isfile(args.netlist):
 
 library = os.path.join(os.path.abspath(args.out), "asap7_cells.v")
 write_cell_library(library)
-files = [os.path.join(REPOSITORY, "tests", "xprop", "tench_xprop_tb.sv"), os.path.abspath(args.netlist), library]
+files = [os.path.join(REPOSITORY, "tests", "xprop", "tench_xprop_tb.sv"),
+         os.path.join(REPOSITORY, "tests", "common", "tench_netlist_dut.sv"), os.path.abspath(args.netlist), library]
 files += MACRO_MODELS
 plusargs = [f"+cycles={args.cycles}", f"+period_ps={args.period_ps}"]
 started = time.time()

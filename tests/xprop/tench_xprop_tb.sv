@@ -7,28 +7,10 @@ module tench_xprop_tb;
   logic           rst_n = 1'b0;
   logic           s_axil_aresetn = 1'b0;
   logic [7:0]     scan_out;
-  logic           frag_ready;
-  logic           m_axi_awvalid;
-  logic [39:0]    m_axi_awaddr;
-  logic [7:0]     m_axi_awlen;
-  logic [2:0]     m_axi_awsize;
-  logic [1:0]     m_axi_awburst;
-  logic           m_axi_wvalid;
-  logic [255:0]   m_axi_wdata;
-  logic [31:0]    m_axi_wstrb;
-  logic           m_axi_wlast;
-  logic           m_axi_bready;
-  logic           s_axil_awready;
-  logic           s_axil_wready;
-  logic           s_axil_bvalid;
-  logic [1:0]     s_axil_bresp;
-  logic           s_axil_arready;
-  logic           s_axil_rvalid;
-  logic [31:0]    s_axil_rdata;
-  logic [1:0]     s_axil_rresp;
+  logic [9:0]     controls;
 
   // Functional mode, inputs idle
-  tench_rop dut (
+  tench_netlist_dut dut (
     .clk            (clk),
     .lite_phase     (lite_phase),
     .rst_n          (rst_n),
@@ -36,47 +18,9 @@ module tench_xprop_tb;
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
     .scan_in        (8'd0),
+    .axi_ready      (1'b1),
     .scan_out       (scan_out),
-    .frag_valid     (1'b0),
-    .frag_ready     (frag_ready),
-    .frag_cmd       (2'd0),
-    .frag_region_x  (5'd0),
-    .frag_region_y  (5'd0),
-    .frag_quad_x    (5'd0),
-    .frag_quad_y    (5'd0),
-    .frag_mask      (4'd0),
-    .frag_color     (128'd0),
-    .m_axi_awvalid  (m_axi_awvalid),
-    .m_axi_awready  (1'b1),
-    .m_axi_awaddr   (m_axi_awaddr),
-    .m_axi_awlen    (m_axi_awlen),
-    .m_axi_awsize   (m_axi_awsize),
-    .m_axi_awburst  (m_axi_awburst),
-    .m_axi_wvalid   (m_axi_wvalid),
-    .m_axi_wready   (1'b1),
-    .m_axi_wdata    (m_axi_wdata),
-    .m_axi_wstrb    (m_axi_wstrb),
-    .m_axi_wlast    (m_axi_wlast),
-    .m_axi_bvalid   (1'b0),
-    .m_axi_bready   (m_axi_bready),
-    .m_axi_bresp    (2'd0),
-    .s_axil_awvalid (1'b0),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_awaddr  (12'd0),
-    .s_axil_wvalid  (1'b0),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_wdata   (32'd0),
-    .s_axil_wstrb   (4'd0),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (1'b1),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (1'b0),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_araddr  (12'd0),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (1'b1),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp)
+    .controls       (controls)
   );
 
   localparam int RstCycles = 4;
@@ -84,15 +28,11 @@ module tench_xprop_tb;
 
   int unsigned cycles;
   int unsigned period_ps;
-  logic [9:0]  controls;
   string       names [10] = '{"frag_ready", "m_axi_awvalid", "m_axi_wvalid", "m_axi_wlast", "m_axi_bready",
                               "s_axil_awready", "s_axil_wready", "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid"};
   int unsigned unknown [10];
   int unsigned checks;
   int unsigned failed;
-
-  assign controls = {s_axil_rvalid, s_axil_arready, s_axil_bvalid, s_axil_wready, s_axil_awready,
-                     m_axi_bready, m_axi_wlast, m_axi_wvalid, m_axi_awvalid, frag_ready};
 
   // Every control output against X and Z, once the later reset has ended
   task automatic judge(int cycle, string edge_name);
