@@ -26,6 +26,8 @@ a030899  I               sign-off     +33.6       0             +8.1 (FF)   3 (1
 704bf53  recorded run    sign-off     +33.6       0             +8.1 (FF)   3 (1)          0 deck      23,407 [2]_  ``closure.rst``, PASS
 dbd0a83  A0 release      sign-off     +33.6       0             +8.1 (FF)   3 (1)          0 deck      23,407 [2]_  ``closure.rst``, PASS
 704bf53  B0 recorded     sign-off     +33.6       0             +8.3 (FF)                  0 deck                   ``closure.rst``, PASS
+ea36025  A0 release 1.0  sign-off     +33.6       0             +8.1 (FF)   3 (1)          0 deck      23,407 [2]_  ``release.rst``, PASS
+ea36025  B0 release 1.0  sign-off     +33.6       0             +8.3 (FF)                  0 deck                   ``release.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
