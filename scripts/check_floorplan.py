@@ -81,6 +81,26 @@ for name, comp in macros.items():
     if any(value % 1 for value in comp["raw"]):
         failures.append(f"macro {name} off the manufacturing grid")
 
+# Pins clear of the macros
+# A pin belongs on a stretch of its edge that no macro covers: a macro
+# covers the stretch of an edge that it spans when it stands within a row
+# (0.27 um) of the core's side there, since its wiring then has no room
+# but the margin outside the core. The placer may lift a macro by less
+# than a track, so the test is not for the core edge itself.
+edge_reach = 0.27
+for name, pin in layout.pins.items():
+    if name.split("[")[0] in ("VDD", "VSS"):
+        continue
+    x, y = pin["x"], pin["y"]
+    for macro_name, comp in macros.items():
+        left, bottom, right, top = comp["box"]
+        covers = ((abs(y - die_bottom) < 0.5 and bottom - core_bottom < edge_reach and left <= x <= right)
+                  or (abs(y - die_top) < 0.5 and core_top - top < edge_reach and left <= x <= right)
+                  or (abs(x - die_left) < 0.5 and left - core_left < edge_reach and bottom <= y <= top)
+                  or (abs(x - die_right) < 0.5 and core_right - right < edge_reach and bottom <= y <= top))
+        if covers:
+            failures.append(f"pin {name} at ({x:.3f}, {y:.3f}) lies under macro {macro_name}")
+
 # Routing layers
 if report.get("routing_layers_signal") != "M2 M7":
     failures.append(f"routing layers {report.get('routing_layers_signal')}, not M2 to M7")
