@@ -152,6 +152,10 @@ print("farthest spare of each type: " + ", ".join(f"{kind} {worst[kind][0]:.1f}"
 print(f"windows {side_x:.2f} x {side_y:.2f} um, average density {average:.3f}, peak {peak:.3f} "
       f"(scaled {peak / average:.2f}), spread measure s {spread_measure:.4f}, "
       f"windows with spares {len(spare_windows)}, densest {max(spare_windows, default=0):.3f}")
+densest = sorted((key for key in densities if holds_spare[key[0]][key[1]]), key=lambda key: -densities[key])[:5]
+print("densest windows with spares (lower left corner, um): " + ", ".join(
+    f"{densities[(row, column)]:.3f} at ({core_left + column * side_x:.1f}, {core_bottom + row * side_y:.1f})"
+    for row, column in densest))
 for failure in failures:
     print(f"FAIL {failure}")
 if failures:
