@@ -49,6 +49,69 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Stacks off the macros
+# Each M5-to-M8 stack leaves a 0.4 um M6 pad on every M5 strap that an M8
+# strap crosses. Over a macro M6 is the only horizontal layer, and there
+# the pads took two of the four M6 tracks of a gcell row: the last layout's
+# three edges over capacity all lay under M8 straps over tile banks 1 and
+# 2. No cell stands on a macro, so the stacks there are taken out; the M5
+# straps keep their vias to the M6 straps, and M6 its stacks to M9. A
+# stack is found by its M5-M6 and M7-M8 cuts at one point.
+set block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc via_layers {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+}
+set removed_stacks 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set points [dict create]
+    foreach sbox [$swire getWires] {
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {![on_macro $x $y]} {
+        continue
+      }
+      set kind [expr {[$sbox isVia] ? [via_layers $sbox] : [[$sbox getTechLayer] getName]}]
+      dict lappend points [list $x $y] [list $kind $sbox]
+    }
+    dict for {point parts} $points {
+      set kinds [lmap part $parts {lindex $part 0}]
+      if {[lsearch -exact $kinds M5-M6] < 0 || [lsearch -exact $kinds M7-M8] < 0} {
+        continue
+      }
+      foreach part $parts {
+        if {[lindex $part 0] in {M5-M6 M6 M6-M7 M7 M7-M8}} {
+          odb::dbSBox_destroy [lindex $part 1]
+        }
+      }
+      incr removed_stacks
+    }
+  }
+}
+puts "power_grid: $removed_stacks M5-to-M8 stacks on macros removed"
+if {$removed_stacks == 0} {
+  error "power_grid: no M5-to-M8 stack found on a macro"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
