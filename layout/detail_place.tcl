@@ -142,14 +142,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # scan_in and scan_out pins move there, onto the nearest stretch of the edge
 # that no macro covers. Left at the floorplan's group east of the tile
 # banks, the wires of the western chains ran along the south edge over the
-# banks, where only M6 crosses and global routing overflowed.
+# banks, where only M6 crosses and global routing overflowed. A macro
+# covers the edge when it stands within a row of the core's foot: the
+# placer lifts the turned tile banks 24 nm to put their pins on the tracks,
+# and a test for macros at the core edge itself let two pins under them.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set macro_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    if {[$box yMin] <= [$core yMin]} {
+    if {[$box yMin] - [$core yMin] < [dbu 0.27]} {
       lappend macro_spans [list [expr {[um [$box xMin]] - 3.0}] [expr {[um [$box xMax]] + 3.0}]]
     }
   }
