@@ -226,6 +226,53 @@ foreach cell [concat [list $bypass] [lrange $lite_path 0 end-1]] {
   regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] {} function
   $cell swapMaster [$db findMaster ${function}x[expr {$cell eq $bypass ? 2 : 3}]_ASAP7_75t_$clock_vt]
 }
+
+# clk_lite in scan mode
+# In shift the bypass gate passes the trunk's clock straight to the
+# clk_lite tree and skips the divider, whose clock-to-output the clk
+# trunk's delay buffers below are matched against in func. The last layout
+# had the clk_lite leaves 75 ps (FF) ahead of the clk leaves in shift, and
+# hold repair put about nine buffers on every path from an AXI4-Lite
+# register into the clk domain: 1,132 on the map banks' write data alone,
+# which filled the channel between the banks. Buffers on the gate's
+# scan-mode clock input take the divider's place, until the two inputs of
+# the gate see the clock within half a buffer of each other.
+set_propagated_clock [all_clocks]
+set divided_net [[lindex [lmap iterm [[lindex $lite_path 0] getITerms] {
+  expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+foreach iterm [$bypass getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] eq $divider_tap} {
+    set scan_clock_pin $iterm
+  } elseif {[$iterm isInputSignal] && [$iterm getNet] eq $divided_net} {
+    set divided_pin $iterm
+  }
+}
+if {![info exists scan_clock_pin] || ![info exists divided_pin]} {
+  error "clock_tree: the clk_lite gate [$bypass getName] has no input on the trunk tap or on the divider"
+}
+proc clock_gap {} {
+  estimate_parasitics -placement
+  set scan [get_property [sta::db_to_sta_pin $::scan_clock_pin] arrival_max_rise]
+  set divided [get_property [sta::db_to_sta_pin $::divided_pin] arrival_max_rise]
+  return [list [expr {$divided - $scan}] $scan $divided]
+}
+set scan_delay_master BUFx2_ASAP7_75t_$clock_vt
+lassign [$bypass getLocation] bypass_x bypass_y
+set scan_delays 0
+lassign [clock_gap] gap scan divided
+puts [format "clock_tree: clk_lite gate inputs, scan clock %.1f ps, divided clock %.1f ps" $scan $divided]
+set last_step 20.0
+while {$gap > $last_step / 2 && $scan_delays < 12} {
+  insert_buffer -buffer_cell $scan_delay_master -load_pins [list [sta::db_to_sta_pin $scan_clock_pin]] \
+    -location [list [um $bypass_x] [um $bypass_y]] -buffer_name scan_clock_delay_$scan_delays \
+    -net_name scan_clock_delay_net_$scan_delays
+  incr scan_delays
+  lassign [clock_gap] new_gap scan divided
+  set last_step [expr {$gap - $new_gap}]
+  set gap $new_gap
+}
+puts [format "clock_tree: %d scan clock delay buffers, scan clock %.1f ps, divided clock %.1f ps" \
+  $scan_delays $scan $divided]
 detailed_placement
 
 # Gated clock nets, found from the outputs that carry a clock
@@ -271,7 +318,13 @@ clock_tree_synthesis -clk_nets [list [$tap_net getName] [$lite_net getName]] -bu
 # ahead of their tree, and the routed design of the last layout had them 63
 # ps after the mean clk leaf, which set the skew over both clocks. Buffers
 # on the trunk after the divider's tap delay every clk leaf alike until the
-# two means meet, at the cost of that much clk insertion.
+# two means meet, at the cost of that much clk insertion. They stop with
+# the clk_lite leaves lite_lead behind, by these estimates at SS: the
+# divider's clock-to-output shrinks more than a buffer's from SS to FF, so
+# means that meet at SS leave the clk_lite leaves ahead at FF, and every
+# path from an AXI4-Lite register into the clk domain then needs hold
+# delay at FF (release 1.0: 1,439 of its 3,943 hold buffers started at a
+# clk_lite register, most of them on the map banks' write data).
 set_propagated_clock [all_clocks]
 proc mean_late_arrivals {} {
   set sums [dict create clk {0.0 0} clk_lite {0.0 0}]
@@ -295,7 +348,8 @@ set gap [expr {[dict get $means clk_lite] - [dict get $means clk]}]
 puts [format "clock_tree: mean late arrival clk %.1f ps, clk_lite %.1f ps" [dict get $means clk] [dict get $means clk_lite]]
 # A buffer adds about 15 ps; one goes in while the gap is over half of that.
 set last_step 15.0
-while {$gap > $last_step / 2 && $delay_buffers < 8} {
+set lite_lead 20.0
+while {$gap > $lite_lead + $last_step / 2 && $delay_buffers < 8} {
   set driver ""
   foreach iterm [$tap_net getITerms] {
     if {[$iterm isOutputSignal]} {
