@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [$inst getBBox]
   }
 }
+# The rings' boxes are kept for the timing ECO, whose new cells must keep
+# off them too.
+set ring_file [open $::env(BUILD_DIR)/8_spare_rings.txt w]
 set rings 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -37,10 +40,12 @@ foreach blockage [$block getBlockages] {
     }
   }
   if {!$over_macro} {
+    puts $ring_file "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     odb::dbBlockage_destroy $blockage
     incr rings
   }
 }
+close $ring_file
 puts "detail_route: $rings blockages round the spares removed ahead of fill"
 filler_placement [concat {*}[lmap vt $vt_flavors {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect

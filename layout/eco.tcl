@@ -24,8 +24,26 @@ set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses pins over their slew limit with scan_en free"
 set_case_analysis 0 [get_ports scan_en]
 
-# A round only where an end still misses setup, hold or slew
-if {$worst < 0 || $slew_misses > 0} {
+# Margins on the routed database
+# Sign-off's timer put setup at SS 5.5 ps above this tool's extracted
+# figure on the layout of release 1.0, hold at FF level with it in func and
+# 1.2 ps below it in shift. The layout keeps setup at SS in func at 30 ps
+# and hold at 10 ps in every scene, so that sign-off sees at least the
+# +33.6 and +8.1 ps of that release. A round runs only where an end misses
+# these margins, or slew.
+set setup_margin 30.0
+set hold_margin 10.0
+set worst_setup 1e9
+set worst_hold 1e9
+foreach scene [sta::scenes] {
+  if {[$scene name] eq "slow"} {
+    set worst_setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+  }
+  set worst_hold [expr {min($worst_hold, 1e12 * [sta::worst_slack_scene $scene min])}]
+}
+puts [format "eco: setup at SS in func %.1f ps against %.1f, hold %.1f ps against %.1f" \
+  $worst_setup $setup_margin $worst_hold $hold_margin]
+if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_misses > 0} {
   # Cells and connections before the round
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -51,10 +69,22 @@ if {$worst < 0 || $slew_misses > 0} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin 5
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
 
-  # Only new and resized cells move in legalization
+  # Only new and resized cells move in legalization, and they keep off the
+  # rings round the spare clusters, which fill took over after routing:
+  # without them the round's hold cells filled the room that B0 needs
+  # round the spares (one window of spares over the 0.85 bar in trial).
+  set rings {}
+  set ring_file [open $::env(BUILD_DIR)/8_spare_rings.txt]
+  foreach line [split [string trim [read $ring_file]] "\n"] {
+    lappend rings [odb::dbBlockage_create $block {*}$line]
+  }
+  close $ring_file
+  if {[llength $rings] == 0} {
+    error "eco: no ring round the spare clusters in 8_spare_rings.txt"
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -67,6 +97,9 @@ if {$worst < 0 || $slew_misses > 0} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach ring $rings {
+    odb::dbBlockage_destroy $ring
   }
 
   # Nets whose pins changed or moved lose their wires
@@ -114,6 +147,6 @@ if {$worst < 0 || $slew_misses > 0} {
   puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the round, scan_en free"
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  puts "eco: every end meets setup, hold and slew, the database passes unchanged"
+  puts "eco: every end meets the margins and slew, the database passes unchanged"
   write_db $::env(BUILD_DIR)/9_eco.odb
 }

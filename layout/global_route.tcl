@@ -20,19 +20,37 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.10
 
-global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD_DIR)/7_congestion.rpt -verbose
+# The router writes a congestion report only where some edge stays over
+# capacity, so the reports of an earlier run are removed first and an
+# empty one says that none did.
+set congestion_reports [list $::env(BUILD_DIR)/7_congestion.rpt $::env(BUILD_DIR)/7_congestion_repair.rpt]
+file delete {*}$congestion_reports
+proc congestion_report_written {file} {
+  if {![file exists $file]} {
+    set report [open $file w]
+    puts $report "no gcell edge over capacity"
+    close $report
+  }
+}
+global_route -congestion_iterations 100 -congestion_report_file [lindex $congestion_reports 0] -verbose
+congestion_report_written [lindex $congestion_reports 0]
 
 estimate_parasitics -global_routing
 report_slack global_route "after global route"
 
 # Repair on the routed estimates
 # Only the touched nets are routed again when the session ends.
+# The margins are those that the timing ECO keeps on the routed design
+# (eco.tcl). Repaired here, the cells still keep off the rings round the
+# spare clusters; an ECO round that put in 1,179 cells after routing
+# filled one window of spares over the 0.85 bar in trial.
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/7_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
+congestion_report_written [lindex $congestion_reports 1]
 estimate_parasitics -global_routing
 report_slack global_route "after repair"
 
