@@ -28,9 +28,10 @@ except = [
   "_009064_",
   "_012214_",
   "_018934_",
-  "_019227_",
+  "_018939_",
   "_019229_",
   "_019231_",
+  "_019413_",
   "_019414_",
   "_019415_",
   "_019416_",
@@ -51,26 +52,26 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
+  "net4259",
   "net4708",
-  "net6284",
   "net6294",
   "net6295",
   "net6296",
   "net7103",
-  "net950",
+  "net949",
   "spare_111_low",
   "spare_111_sdfhx1_scan",
   "spare_112_low",
-  "spare_158_low",
+  "spare_127_low",
   "spare_189_low",
   "spare_190_low",
   "spare_191_low",
-  "spare_91_low",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
-  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
 ]
-reason = "V1 cuts of the rewired connections, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and B0 layouts is empty on every layer through M1"
+reason = "V1 cuts added or removed on the rewired connections, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and B0 layouts is empty on every layer through M1"
 
 [[goal]]
 figure = "cells_added"
