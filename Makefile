@@ -42,7 +42,7 @@ BUILD_REAL := $(realpath $(BUILD))
 all: synth
 
 help:
-	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff"
+	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report"
 	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-xor b0-equivalence b0-bench"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
 
@@ -247,6 +247,14 @@ check-vt: $(CHECK_NEEDS)
 check-spares: $(CHECK_NEEDS)
 	python3 scripts/check_spares.py $(CHECK_LAYOUT)/final.def
 
+# hold buffers on each SRAM's inputs (a report, not a check)
+hold-report: $(CHECK_NEEDS)
+	mkdir -p $(CHECKS_DIR)
+	DATABASE=$(CHECK_LAYOUT)/final.odb REPORT=$(CHECKS_DIR)/macro_hold_buffers.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/macro_hold_buffers.tcl > $(CHECKS_DIR)/macro_hold_buffers.log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/macro_hold_buffers.log; echo "hold buffer report not written"; exit 1; }
+	cat $(CHECKS_DIR)/macro_hold_buffers.rpt
+
 # the B0 design-in of A0
 check-b0: layout
 	mkdir -p $(BUILD)/checks/a0/b0
@@ -255,7 +263,7 @@ check-b0: layout
 		$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_b0.tcl > $(BUILD)/checks/a0/b0/b0_layout.log 2>&1 \
 		|| { tail -20 $(BUILD)/checks/a0/b0/b0_layout.log; echo "B0 layout figures not written"; exit 1; }
 	python3 scripts/check_b0.py --netlist $(LAYOUT_DIR)/final.v --layout-report $(BUILD)/checks/a0/b0/b0_layout.rpt
-.PHONY: check-clock check-scan check-xprop check-vt check-spares check-b0
+.PHONY: check-clock check-scan check-xprop check-vt check-spares check-b0 hold-report
 
 # Stepping B0
 # The RTL and testbench patches apply to a copy of the sources, and the ECO

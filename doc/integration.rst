@@ -9,16 +9,11 @@ function is in the Tench-ROP specification and the ports and registers in
 the Tench-ROP interface. The block comes in two revisions, A0 and the
 metal-only respin B0, whose views are delivered side by side.
 
-A0 is not signed off yet. Its sign-off run on the layout of commit a030899
-passed every check but electrical, which failed only because the list of
-open items still held the scan-enable slew rows that this layout had fixed.
-Those rows are gone, and ``make signoff`` gives the verdict on both
-revisions (README, Targets and results).
+Release 1.1 is the layout of commit 149f31b, and later commits leave that
+layout byte-identical. Figures name the run that made them:
 
-Figures name the run that made them. All runs are on the layout of commit
-a030899, and later commits leave that layout byte-identical:
-
-- the sign-off run on the layout of a030899 (README, Targets and results);
+- the sign-off runs of both revisions on that layout (README, Targets and
+  results);
 - ``make check-clock`` on that layout;
 - ``make b0-layout b0-timing b0-gates b0-xor``, which build and check B0 on
   that layout;
@@ -37,28 +32,27 @@ alone, from a copy of the functional SDC without ``set_driving_cell``.
 =======================  =====================================  =========  =========
 file                     contents                               size (A0)  size (B0)
 =======================  =====================================  =========  =========
-``tench_rop.gds``        layout, cells and SRAMs merged         137.4 MB   137.5 MB
+``tench_rop.gds``        layout, cells and SRAMs merged         137.3 MB   137.3 MB
 ``tench_rop.lef``        abstract: outline, pins, obstructions  105.7 kB   105.7 kB
 ``tench_rop.v``          netlist without taps and fill          10.4 MB    10.4 MB
-``tench_rop_ss.lib``     timing model at SS, 0.63 V, 100 C      1.64 MB    1.64 MB
-``tench_rop_tt.lib``     timing model at TT, 0.70 V, 25 C       1.60 MB    1.60 MB
-``tench_rop_ff.lib``     timing model at FF, 0.77 V, 0 C        1.57 MB    1.57 MB
-``tench_rop_ss.spef``    parasitics for SS                      104.8 MB   104.8 MB
-``tench_rop_tt.spef``    parasitics for TT                      104.8 MB   104.8 MB
-``tench_rop_ff.spef``    parasitics for FF                      104.8 MB   104.8 MB
+``tench_rop_ss.lib``     timing model at SS, 0.63 V, 100 C      1.59 MB    1.59 MB
+``tench_rop_tt.lib``     timing model at TT, 0.70 V, 25 C       1.58 MB    1.58 MB
+``tench_rop_ff.lib``     timing model at FF, 0.77 V, 0 C        1.59 MB    1.59 MB
+``tench_rop_ss.spef``    parasitics for SS                      104.2 MB   104.3 MB
+``tench_rop_tt.spef``    parasitics for TT                      104.2 MB   104.3 MB
+``tench_rop_ff.spef``    parasitics for FF                      104.2 MB   104.3 MB
 ``tench_rop_func.sdc``   functional mode constraints            4.2 kB     4.2 kB
 ``tench_rop_shift.sdc``  scan shift constraints at 100 MHz      2.4 kB     2.4 kB
 =======================  =====================================  =========  =========
 
-In the hand-off run the views of both revisions were checked as follows.
-The LEF has all 636 pins of the DEF, with the DEF's shapes. Each model has
-all 634 signal pins, and every delay in it (clock-to-output, output slew,
-clock tree paths, minimum period and pulse width) is smaller at FF than at
-TT and at TT than at SS, at every index point of the SS tables. Each SPEF
-has every net that has a load. A0's has 76,822 of its 76,886 nets, the other
-64 being unused carry outputs with a single pin. B0's has 76,836 of 76,902.
-It leaves out the same 64 and the outputs of the tie cell and the buffer
-that drive two kept buffers in A0, which spare gates drive in B0.
+In the hand-off run the views of both revisions were counted. The LEF has
+all 636 pins of the DEF, each model all 634 signal pins, and A0's SPEF
+77,087 of its 77,151 nets, the other 64 being unused carry outputs with a
+single pin. B0's has 77,101 of 77,167, and leaves out the same 64 and the
+outputs of the tie cell and the buffer that drive two kept buffers in A0,
+which spare gates drive in B0. The order of delays across the corners
+(every delay smaller at FF than at TT and at TT than at SS) was checked on
+the views of release 1.0 and not again on these.
 
 Outline and pins
 ----------------
@@ -89,18 +83,19 @@ The fragment stream faces the ROP crossbar on the west and the AXI4 write
 master faces the L2 fabric on the east. The four tile banks stand on the
 south edge, west of centre. Each scan chain runs from its ``scan_in`` pin up
 the west half of its own strip of the die and back down the east half, so
-both of its pins stand on the south edge below the ends of the chain:
+both of its pins stand on the south edge below the ends of the chain, on
+stretches that no tile bank covers:
 
 =====  ======================  =======================
 chain  ``scan_in[k]``, x (um)  ``scan_out[k]``, x (um)
 =====  ======================  =======================
-0      15.468                  19.404
-1      31.020                  63.996
-2      64.572                  90.684
-3      100.044                 123.036
-4      140.220                 166.044
-5      180.780                 191.724
-6      209.148                 230.748
+0      15.468                  20.220
+1      31.212                  64.092
+2      64.620                  100.812
+3      101.196                 129.564
+4      140.604                 166.284
+5      180.876                 191.724
+6      209.148                 218.316
 7      231.900                 253.404
 =====  ======================  =======================
 
@@ -133,8 +128,10 @@ delay.
 
 The divider and the scan bypass of ``clk_lite`` take ``clk`` from the first
 trunk buffer beside the entry. Further along, the ``clk`` trunk carries
-delay buffers until the leaves of both clocks arrive together, which is why
-``clk`` has the larger insertion of the two. The four copies have the same
+delay buffers until the ``clk_lite`` leaves arrive about 20 ps after the
+``clk`` leaves at SS, which is why the two insertions differ. The lag keeps
+the ``clk_lite`` leaves from running ahead at FF, where the divider's
+clock-to-output shrinks more than a buffer's. The four copies have the same
 tree. The chip's tree brings ``clk`` to the four ``clk`` pins with its own
 skew, and it must clock the chip's registers that talk to a slice at about
 that slice's insertion, because the port budgets below count from the
@@ -142,30 +139,29 @@ clock's arrival at the block's port registers. For the AXI4-Lite master
 that is the ``clk_lite`` insertion.
 
 =======================================  ========  ===========================================
-figure                                   value     run, on the layout of a030899
+figure                                   value     run, on the layout of 149f31b
 =======================================  ========  ===========================================
-``clk`` insertion, SS                    293.5 ps  ``make check-clock`` (limit 350 ps)
-``clk_lite`` insertion, SS               287.3 ps  ``make check-clock`` (limit 420 ps)
-skew over both clocks, SS                25.0 ps   ``make check-clock`` (limit 80 ps)
-``clk`` port registers, mean arrival     282.0 ps  sign-off run, SS; 508 registers, all
-                                                   within 12.1 ps of the mean
-``clk_lite`` port registers, mean        288.8 ps  sign-off run, SS; 96 registers, all
-arrival                                            within 4.9 ps of the mean
-port registers' spread in shift          100.4 ps  sign-off run, SS; farthest from the mean
-model's clock tree path, latest          285.4 ps  hand-off run, SS; 222.6 at TT, 191.7 at FF
-model's clock tree path, earliest        19.7 ps   hand-off run, SS; the divider's clock pin
+``clk`` insertion, SS                    259.4 ps  ``make check-clock`` (limit 350 ps)
+``clk_lite`` insertion, SS               285.8 ps  ``make check-clock`` (limit 420 ps)
+skew over both clocks, SS                60.5 ps   ``make check-clock`` (limit 80 ps)
+``clk`` port registers, mean arrival     251.0 ps  sign-off run, SS; 509 registers, all
+                                                   within 6.7 ps of the mean
+``clk_lite`` port registers, mean        287.3 ps  sign-off run, SS; 96 registers, all
+arrival                                            within 2.6 ps of the mean
+port registers' spread in shift          50.0 ps   sign-off run, SS; farthest from the mean
+model's clock tree path, latest          278.7 ps  hand-off run, SS; 205.0 at TT, 169.9 at FF
+model's clock tree path, earliest        19.9 ps   hand-off run, SS; the divider's clock pin
 =======================================  ========  ===========================================
 
 The insertion figures are the tree's own delay, midway between the early and
 late arrivals, from the ``clk`` pin. The model's figures are for a rising
 edge at zero slew on the ``clk`` pin. In scan shift the AXI4-Lite registers
-take ``clk`` through the bypass from the early tap, ahead of the trunk's
-delay buffers, so they clock about 100 ps before the others. At the 10 ns
-shift period that does no harm. The model's earliest clock tree path is the
-divider's clock pin and not a register, so a parent tree that balances on
-the model's minimum will be misled by it. Timed with the hand-off run's SS
-parasitics and constraints, the earliest register clock pin is reached at
-about 254 ps.
+take ``clk`` through the bypass gate, whose scan-mode input carries eight
+delay buffers in place of the divider, so in shift they clock with the
+others. The model's earliest clock tree path is the divider's clock pin and
+not a register, so a parent tree that balances on the model's minimum will
+be misled by it. The earliest leaf that ``make check-clock`` finds is map
+bank 1's clock pin at 225.3 ps.
 
 Port budgets
 ------------
@@ -188,9 +184,9 @@ south, ``scan_*``          380 ps       420 ps        3 fF        ``clk``
 =========================  ===========  ============  ==========  ===========
 
 In scan shift every port has 3 ns each way at 10 ns. In the sign-off run on
-the layout of a030899 the worst setup slack at SS was +33.6 ps in ``func``,
-and the worst hold slack at FF was +9.3 ps in ``func`` and +8.1 ps in
-``shift``, port paths included.
+the layout of 149f31b the worst setup slack at SS was +47.0 ps in ``func``,
+and the worst hold slack at FF was +11.8 ps in both modes, port paths
+included.
 
 Resets
 ------
@@ -234,14 +230,15 @@ same pitch and offset, with the bumps over a slice landing on them.
 
 Static IR drop is limited to 3% on each rail from the bumps to the cells,
 and the drops of the chip's grid and of the block add. Fed from its own M8
-and M9 straps, the block dropped 2.02% (14.2 mV at 0.70 V) on ``VDD`` and
-1.67% (11.7 mV) on ``VSS`` in the sign-off run on the layout of a030899. We
-take 2.1% of the 3% for the block, which leaves 0.9% for the chip's grid,
-bumps and package down to the block's straps. The block drew 101.5 mW on the
-bench's workload in the same run, 76.9 mW of it in the SRAMs, so about 145
-mA per slice at 0.70 V. Both figures rest on the SRAMs' stated powers (4 mW
-for each 256x128 and 64x256 macro, 3 mW for the others), so they are
-estimates.
+and M9 straps, the block dropped 2.10% (14.7 mV at 0.70 V) on ``VDD`` and
+2.22% (15.5 mV) on ``VSS`` in the sign-off run on the layout of 149f31b,
+worst at the border column. We take 2.3% of the 3% for the block, which
+leaves 0.7% for the chip's grid, bumps and package down to the block's
+straps. The block drew 101.4 mW on the bench's workload in the same run, so
+about 145 mA per slice at 0.70 V. Sign-off puts 76.9 mW of that in the
+SRAMs, from their Liberty views, while the specification states 41 mW
+for them (4 mW for each 256x128 and 64x256 macro, 3 mW for the others) for
+the drop analysis. Both figures are estimates.
 
 Timing models
 -------------
@@ -251,7 +248,7 @@ the setup and hold checks of the inputs and into the minimum period. In the
 hand-off run at TT, a model written from the SDC without its derates had the
 same clock-to-output arcs and clock tree paths, so the parent applies its
 own derates to them. The 30 ps setup uncertainty enters only the model's
-minimum period (914.9 ps at SS).
+minimum period (901.9 ps at SS).
 
 Each output has two clock-to-output arcs. The early times stand in the one
 with an ``sdf_cond``, the late times in the other. Clock-to-output in the
@@ -262,24 +259,25 @@ earliest early time at FF:
 =================  ========  ========  ========  ============
 outputs            SS        TT        FF        earliest, FF
 =================  ========  ========  ========  ============
-``frag_*``         562.1 ps  402.0 ps  313.8 ps  296.6 ps
-``m_axi_aw*``      586.8 ps  419.6 ps  330.5 ps  279.6 ps
-``m_axi_bready``   452.8 ps  329.7 ps  263.7 ps  250.8 ps
-``m_axi_w*``       509.3 ps  367.8 ps  290.0 ps  246.0 ps
-``s_axil_*``       744.4 ps  505.1 ps  376.0 ps  304.2 ps
+``frag_*``         520.5 ps  372.3 ps  289.3 ps  272.6 ps
+``m_axi_aw*``      528.3 ps  380.6 ps  300.0 ps  236.5 ps
+``m_axi_bready``   420.4 ps  304.7 ps  242.2 ps  229.4 ps
+``m_axi_w*``       477.2 ps  342.5 ps  268.8 ps  227.8 ps
+``s_axil_*``       531.4 ps  371.4 ps  282.6 ps  223.0 ps
 =================  ========  ========  ========  ============
 
 These figures count from the ``clk`` pin and so include the block's clock
 tree. For the same reason the inputs' hold checks at FF are large: up to
-162.3 ps on ``frag_*``, 150.0 ps on ``m_axi_wready`` and 146.8 ps on
-``s_axil_*`` (largest table entries, hand-off run). A parent whose launching
-registers are clocked at about the block's insertion meets them. The
-``s_axil_*`` outputs are the slowest because hold repair put buffers between
-their registers and the pins (eight before ``s_axil_rdata[18]``), and they
-are timed against the 1886 ps ``clk_lite`` period.
+136.3 ps on ``frag_*``, 128.2 ps on ``m_axi_aw*``, 126.4 ps on
+``m_axi_w*`` and 106.6 ps on ``s_axil_*`` (largest table entries, hand-off
+run). A parent whose launching registers are clocked at about the block's
+insertion meets them. The ``s_axil_*`` outputs are timed against the 1886
+ps ``clk_lite`` period.
 
-The two revisions' models differ by at most 0.11 ps (the minimum period at
-TT), so every figure in this section holds for both.
+The two revisions' models differ by at most 2.0 ps, on the latest
+``s_axil_*`` outputs (B0: 529.4, 370.3 and 281.9 ps at SS, TT and FF),
+which B0's change (b) reaches through the status read. The other figures
+of this section agree to 0.1 ps.
 
 Note these limits of the models:
 
@@ -320,19 +318,19 @@ b    ``STATUS[6]`` (``SEAM_FLAG``) is set, sticky, when      the customer's appr
 ===  =====================================================  ==============================
 
 Both changes are built. The new paths were timed with ``make b0-timing``
-and the gates counted with ``make b0-gates`` on the layout of a030899:
+and the gates counted with ``make b0-gates`` on the layout of 149f31b:
 
 ======  ===============================================  =============  ============
 change  spare cells used                                 setup, SS      hold, FF
 ======  ===============================================  =============  ============
-a       4 INV, 2 AO22, 2 OAI21 (8 gates, at most 20)     +109.7 ps      +91.3 ps
-b       2 AO22, 3 NOR2, NAND2, AOI21, INV (8 gates, at   +475.8 ps      +43.5 ps
+a       4 INV, 2 AO22, 2 OAI21 (8 gates, at most 20)     +99.0 ps       +109.8 ps
+b       2 AO22, 3 NOR2, NAND2, AOI21, INV (8 gates, at   +486.8 ps      +41.0 ps
         most 10) and one flop
 ======  ===============================================  =============  ============
 
 The limits are the specification's. No instance is added, moved or resized,
 and the spare flop keeps its clock leaf and scan chain. The ECO rewires and
-reroutes 49 nets, so the outline, the pins and the supply straps stay as
+reroutes 49 nets (sign-off's frozen table counts 50), so the outline, the pins and the supply straps stay as
 they are. ``make b0-xor`` found the two GDS files equal on all 41 layers
 through M1.
 
