@@ -31,6 +31,8 @@ ea36025  B0 release 1.0  sign-off     +33.6       0             +8.3 (FF)       
 149f31b  run 4           routed       +39.3       0             +12.2 (FF)  0 (0)          0 router                 ``closure_1_1.rst``
 48d1f39  A0 recorded     sign-off     +47.0       0             +11.8 (FF)  0 (0)          0 deck      23,405 [2]_  ``closure_1_1.rst``, PASS
 48d1f39  B0 recorded     sign-off     +47.3       0             +11.8 (FF)                 0 deck                   ``closure_1_1.rst``, PASS
+be95320  A0 release 1.1  sign-off     +47.0       0             +11.8 (FF)  0 (0)          0 deck      23,405 [2]_  ``release.rst``, PASS
+be95320  B0 release 1.1  sign-off     +47.3       0             +11.8 (FF)                 0 deck                   ``release.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

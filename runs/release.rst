@@ -1,13 +1,15 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is commit ea36025. ``make signoff SIGNOFF_FLAGS=--release
+Release 1.1 is commit be95320. ``make signoff SIGNOFF_FLAGS=--release
 THREADS=6`` ran from a clean clone of that commit with an empty build
-folder: it synthesized A0 and laid it out to GDS, ran A0's sign-off with
-``--release``, A0's own checks, then applied the B0 patches, wired B0 into
-A0's final database, ran B0's sign-off with ``--release`` and B0's own
-checks. Wall time 74 min 42 s (user 337 min) on 15 cores. The excerpts below
-are copied from that run's log; nothing else was run for this record.
+folder. It synthesized A0 and laid it out to GDS, ran A0's sign-off with
+``--release`` and A0's own checks, then applied the B0 patches, wired B0
+into A0's final database, and ran B0's sign-off with ``--release`` and B0's
+own checks. The target exited 0 after 100 min 59 s (user 458 min) of wall time on 15 cores.
+Both final DEFs are byte-identical to those of the recorded runs of 48d1f39
+(md5 1ef0866f... for A0, 7daa0697... for B0). The excerpts below are copied
+from that run's log and reports.
 
 Verdicts
 --------
@@ -17,38 +19,35 @@ Verdicts
     SIGNOFF PASS tench_rop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tench_rop-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both compare their figures with ``runs/signoff.csv`` (record: 21 of 21 items
-for A0, 24 of 24 for B0) and list nothing as open.
+Both compare their figures with ``runs/signoff.csv`` (record: 21 of 21
+items for A0, 24 of 24 for B0), and ``signoff/pending`` is empty.
 
-Slack from the two reports (``report.json``), in ps:
+Slack from the two reports (``report.json``), in ps, with release 1.0 in
+brackets:
 
-=========  ==========  ==========  ==========  ==========  ==========  ==========
-revision   setup SS    setup TT    setup FF    hold FF     hold SS     hold TT
-=========  ==========  ==========  ==========  ==========  ==========  ==========
-A0 func    +33.6       +183.1      +231.1      +9.3        +29.4       +18.0
-A0 shift   +775.9      +829.6      +858.4      +8.1        +29.4       +18.0
-B0 func    +33.6       +183.1      +230.8      +9.3        +29.4       +18.0
-B0 shift   +775.9      +829.6      +858.4      +8.3        +29.4       +18.0
-=========  ==========  ==========  ==========  ==========  ==========  ==========
+========  ===============  ===============  ===============  ============  =============  =============
+revision  setup SS         setup TT         setup FF         hold FF       hold SS        hold TT
+========  ===============  ===============  ===============  ============  =============  =============
+A0 func   +47.0 (+33.6)    +163.8 (+183.1)  +220.9 (+231.1)  +11.8 (+9.3)  +35.8 (+29.4)  +21.6 (+18.0)
+A0 shift  +782.7 (+775.9)  +834.7 (+829.6)  +862.6 (+858.4)  +11.8 (+8.1)  +35.8 (+29.4)  +21.9 (+18.0)
+B0 func   +47.3 (+33.6)    +163.9 (+183.1)  +221.0 (+230.8)  +11.8 (+9.3)  +35.8 (+29.4)  +21.7 (+18.0)
+B0 shift  +782.7 (+775.9)  +834.7 (+829.6)  +862.6 (+858.4)  +11.8 (+8.3)  +35.8 (+29.4)  +21.9 (+18.0)
+========  ===============  ===============  ===============  ============  =============  =============
 
-Power 101.5 mW in both (an estimate on the SRAMs' stated powers), IR drop
-2.02% (14.2 mV), mutants 93.3% and control 95.0%.
+Power 101.4 mW in A0, 76.9 mW of it in the SRAMs by their Liberty views
+(the specification states 41 mW for them, for the drop analysis). IR drop
+2.22% (15.5 mV, ``VSS``), mutants 93.3% and control 95.0%.
 
 Own checks
 ----------
 
-``make signoff`` itself ends with ``signoff failed: a0-checks b0-checks``:
-in both revisions every own check passes except ``check-spares``, the
-project's spare-window density bar that ``signoff/pending`` lists
-(``spares_window_density``). The release goes on with that item open.
-
-A0 (lines of ``a0-checks``)::
+Every own check passed in both revisions. A0 (lines of ``a0-checks``)::
 
     PASS check_floorplan
     PASS check_scan
     PASS check_xprop
     PASS check_vt
-    FAIL 2 windows with spares are over 0.85 dense
+    PASS check_spares
     PASS check_b0
 
 B0 (lines of ``b0-checks``)::
@@ -59,42 +58,46 @@ B0 (lines of ``b0-checks``)::
     PASS check_scan
     PASS check_xprop
     PASS check_vt
-    FAIL 2 windows with spares are over 0.85 dense
+    PASS check_spares
 
 Clock insertion and skew, the same in both revisions (``check-clock``)::
 
-    clock clk leaves 14597 insertion_ps 293.5 limit 350 pass earliest_ps 268.4 latest u_upscaler.l2_tag_q[6]$_DFF_P_/CLK late_derated_ps 316.2
-    clock clk_lite leaves 283 insertion_ps 287.3 limit 420 pass earliest_ps 279.8 latest u_axil_regs.window_data[57]$_DFFE_PP_/CLK late_derated_ps 310.8
-    skew_ps 25.0 limit 80 pass earliest spare_153_sdfhx1/CLK latest u_upscaler.l2_tag_q[6]$_DFF_P_/CLK
+    clock clk leaves 14597 insertion_ps 259.4 limit 350 pass earliest_ps 225.3 latest u_upscaler.u_window.top_q[75]$_DFF_P_/CLK late_derated_ps 279.9
+    clock clk_lite leaves 283 insertion_ps 285.8 limit 420 pass earliest_ps 279.6 latest u_axil_regs.write_data[14]$_DFFE_PP_/CLK late_derated_ps 309.3
+    skew_ps 60.5 limit 80 pass earliest u_map_store.g_bank[1].u_map.u_macro/clk latest u_axil_regs.write_data[14]$_DFFE_PP_/CLK
+
+Spares (``check-spares``) and threshold shares (``check-vt``)::
+
+    densest windows with spares (lower left corner, um): 0.847 at (55.4, 154.0), 0.704 at (75.4, 142.0), 0.702 at (75.4, 6.2), 0.676 at (99.4, 42.1), 0.675 at (255.2, 118.0)
+    cells 74858: RVT 64797, LVT 6215, SLVT 3846 (5.1%)
 
 ``make equivalence`` (A0's placed netlist against the RTL) and ``make
 b0-equivalence`` (B0's wiring on A0's placed database against the patched
-RTL) both ended EQUIVALENT in this run; the line ``12 passed, 0 failed`` is
-the B0 bench on the patched sources.
+RTL) both ended EQUIVALENT in this run.
 
 B0's new paths (``make b0-timing``)
 -----------------------------------
 
 ::
 
-    a b0_enable_0                  setup_ss_ps   191.1 hold_ff_ps   109.6
-    a b0_enable_1                  setup_ss_ps   173.1 hold_ff_ps   115.9
-    a b0_enable_2                  setup_ss_ps   165.2 hold_ff_ps   121.8
-    a b0_enable_3                  setup_ss_ps   175.9 hold_ff_ps   113.0
-    a b0_write_conflict_01         setup_ss_ps   109.7 hold_ff_ps   109.6
-    a b0_write_conflict_23         setup_ss_ps   115.1 hold_ff_ps   113.0
-    a b0_queue_high                setup_ss_ps   197.7 hold_ff_ps    91.3
-    a b0_accept                    setup_ss_ps   109.7 hold_ff_ps    91.3
-    a ev_rd_accept                 setup_ss_ps   109.7 hold_ff_ps    91.3
-    b b0_seam_left_up              setup_ss_ps   475.8 hold_ff_ps   106.0
-    b b0_seam_right_down           setup_ss_ps   491.7 hold_ff_ps   107.0
-    b b0_seam_no_side              setup_ss_ps   475.8 hold_ff_ps   106.0
-    b b0_seam_side_active          setup_ss_ps   475.8 hold_ff_ps    80.4
-    b b0_seam_full_rate            setup_ss_ps   625.0 hold_ff_ps    78.8
-    b b0_seam_none                 setup_ss_ps   475.8 hold_ff_ps    78.8
-    b b0_seam_flag_next            setup_ss_ps   475.8 hold_ff_ps    43.5
-    b b0_seam_flag                 setup_ss_ps   477.4 hold_ff_ps   110.2
-    b u_axil_regs.seam_flag        setup_ss_ps   477.4 hold_ff_ps   110.2
+    a b0_enable_0                  setup_ss_ps   190.5 hold_ff_ps   134.1
+    a b0_enable_1                  setup_ss_ps   178.0 hold_ff_ps   140.3
+    a b0_enable_2                  setup_ss_ps   173.4 hold_ff_ps   142.5
+    a b0_enable_3                  setup_ss_ps   178.5 hold_ff_ps   137.7
+    a b0_write_conflict_01         setup_ss_ps    99.0 hold_ff_ps   134.1
+    a b0_write_conflict_23         setup_ss_ps   116.1 hold_ff_ps   137.7
+    a b0_queue_high                setup_ss_ps   183.0 hold_ff_ps   109.8
+    a b0_accept                    setup_ss_ps    99.0 hold_ff_ps   109.8
+    a ev_rd_accept                 setup_ss_ps    99.0 hold_ff_ps   109.8
+    b b0_seam_left_up              setup_ss_ps   486.8 hold_ff_ps   102.2
+    b b0_seam_right_down           setup_ss_ps   504.9 hold_ff_ps   103.6
+    b b0_seam_no_side              setup_ss_ps   486.8 hold_ff_ps   102.2
+    b b0_seam_side_active          setup_ss_ps   486.8 hold_ff_ps    71.1
+    b b0_seam_full_rate            setup_ss_ps   616.3 hold_ff_ps    69.0
+    b b0_seam_none                 setup_ss_ps   486.8 hold_ff_ps    69.0
+    b b0_seam_flag_next            setup_ss_ps   486.8 hold_ff_ps    41.0
+    b b0_seam_flag                 setup_ss_ps   505.5 hold_ff_ps    92.5
+    b u_axil_regs.seam_flag        setup_ss_ps   505.5 hold_ff_ps    92.5
 
 Gate counts (``make b0-gates``)
 -------------------------------
@@ -107,63 +110,26 @@ Gate counts (``make b0-gates``)
 XOR through M1 (``make b0-xor``)
 --------------------------------
 
-::
+All 41 compared layers are equal, and the run ends ``PASS 41 layers through
+M1 equal``. The lines of the layers that the ECO could touch::
 
-    XOR of build/layout/tench_rop.gds and build/b0/layout/tench_rop.gds, top cell tench_rop, flattened, layers through M1
-    
-       layer  name                   A0 shapes   B0 shapes       XOR  result
-       1/0    well drawing              607728      607728         0  equal
-       1/251  well pin                       0           0         0  equal
-       2/0    fin drawing              6079620     6079620         0  equal
-       3/251  P_SUB pin                      0           0         0  equal
-       7/0    Gate drawing             1854985     1854985         0  equal
-       7/2    Gate label                     0           0         0  equal
-       7/3    Gate net                       0           0         0  equal
-       7/251  Gate pin                       0           0         0  equal
-       8/0    Dummy drawing                  0           0         0  equal
-      10/0    GCut drawing             1927577     1927577         0  equal
-      11/0    Active drawing            304709      304709         0  equal
-      12/0    Nselect drawing           607962      607962         0  equal
-      13/0    Pselect drawing           607962      607962         0  equal
-      16/0    LIG drawing              1737767     1737767         0  equal
-      16/2    LIG label                      0           0         0  equal
-      16/3    LIG net                        0           0         0  equal
-      16/4    LIG blockage                   0           0         0  equal
-      16/251  LIG pin                        0           0         0  equal
-      17/0    LISD drawing             1200665     1200665         0  equal
-      17/2    LISD label                     0           0         0  equal
-      17/3    LISD net                       0           0         0  equal
-      17/4    LISD blockage                  0           0         0  equal
-      17/251  LISD pin                       0           0         0  equal
-      18/0    V0 drawing               3845288     3845288         0  equal
-      18/4    V0 blockage                    0           0         0  equal
-      18/251  V0 PIN                         0           0         0  equal
-      19/0    M1 drawing               2219892     2219903         0  equal
-      19/2    M1 label                       0           0         0  equal
+       1/0    well drawing              607719      607719         0  equal
+       7/0    Gate drawing             1854909     1854909         0  equal
+      16/0    LIG drawing              1737202     1737202         0  equal
+      17/0    LISD drawing             1200143     1200143         0  equal
+      18/0    V0 drawing               3844205     3844205         0  equal
+      19/0    M1 drawing               2221033     2221046         0  equal
       19/3    M1 net                         0           0         0  equal
-      19/4    M1 blockage                    0           0         0  equal
-      19/251  M1 pin                         0           0         0  equal
-      88/0    SDT drawing              1265323     1265323         0  equal
-      88/4    SDT blockage                   0           0         0  equal
-      97/0    SLVT drawing               27810       27810         0  equal
-      98/0    LVT drawing                41418       41418         0  equal
-      99/0    SRAMDRC drawing                0           0         0  equal
-     100/0    BOUNDARY drawing          607728      607728         0  equal
-     101/0    TEXT drawing                   0           0         0  equal
-     110/0    SRAMVT drawing                 0           0         0  equal
-     235/0    Die Area /0                    1           1         0  equal
-     235/5    Die Area                       0           0         0  equal
-    PASS 41 layers through M1 equal
 
-M1 counts 11 more shapes in B0 (the V1 enclosures of the 47 rewired nets),
-which lie inside the cells' pins, so the XOR of M1 is empty.
+M1 counts 13 more shapes in B0 (V1 enclosures on the rewired nets), which
+lie inside the cells' pins, so the XOR of M1 is empty.
 
-Hand-off views
---------------
+Release 1.0
+-----------
 
-``make handoff THREADS=6`` in the same build folder, after the run above,
-wrote for A0 and B0: GDS, LEF abstract, netlist, the SDC of each mode, and
-Liberty and SPEF at SS, TT and FF, in 45 s. Each corner's Liberty comes from
-a session with that corner alone; the clock-to-output of ``m_axi_awvalid``
-at the smallest load in A0's views is 458.9 ps (SS), 335.3 ps (TT) and
-266.8 ps (FF), so the fast view does not carry slow delays.
+Release 1.0 was commit ea36025. Its release run gave SIGNOFF PASS for A0 (29
+checks) and B0 (30 checks) in 74 min 42 s, but ``make signoff`` exited with
+a failure on the spare-window check (2 of 411 windows at 0.892 and 1.000 in
+the map-bank channel). Release 1.1 is laid out again from the same netlist
+to close that, the global-route overflow and the two scan pins under tile
+banks (``closure_1_1.rst``).
