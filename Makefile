@@ -42,7 +42,7 @@ BUILD_REAL := $(realpath $(BUILD))
 all: synth
 
 help:
-	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report"
+	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report clock-correlation"
 	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-xor b0-equivalence b0-bench"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
 
@@ -247,13 +247,30 @@ check-vt: $(CHECK_NEEDS)
 check-spares: $(CHECK_NEEDS)
 	python3 scripts/check_spares.py $(CHECK_LAYOUT)/final.def
 
-# hold buffers on each SRAM's inputs (a report, not a check)
+# hold buffers on each SRAM's inputs, and the hold slack at FF of the pins
+# that hold buffers drive (reports, not checks)
 hold-report: $(CHECK_NEEDS)
 	mkdir -p $(CHECKS_DIR)
 	DATABASE=$(CHECK_LAYOUT)/final.odb REPORT=$(CHECKS_DIR)/macro_hold_buffers.rpt \
 		$(PNR_TOOL) -exit -threads $(THREADS) scripts/macro_hold_buffers.tcl > $(CHECKS_DIR)/macro_hold_buffers.log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/macro_hold_buffers.log; echo "hold buffer report not written"; exit 1; }
 	cat $(CHECKS_DIR)/macro_hold_buffers.rpt
+	DATABASE=$(CHECK_LAYOUT)/final.odb SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc \
+		REPORT=$(CHECKS_DIR)/hold_slack_histogram.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/hold_slack_histogram.tcl > $(CHECKS_DIR)/hold_slack_histogram.log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/hold_slack_histogram.log; echo "hold slack histogram not written"; exit 1; }
+	cat $(CHECKS_DIR)/hold_slack_histogram.rpt
+
+# clock arrivals at FF that the hold repairs estimated, against extraction
+# (a check: every compared pin within 10 ps at the last repair stage)
+clock-correlation: layout
+	mkdir -p $(BUILD)/checks/a0
+	DATABASE=$(LAYOUT_DIR)/final.odb SDC_FUNC=constraints/func.sdc \
+		ESTIMATES="placement:$(LAYOUT_DIR)/6_clock_arrivals.txt global_route:$(LAYOUT_DIR)/7_clock_arrivals.txt" \
+		REPORT=$(BUILD)/checks/a0/clock_correlation.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/clock_correlation.tcl > $(BUILD)/checks/a0/clock_correlation.log 2>&1 \
+		|| { tail -20 $(BUILD)/checks/a0/clock_correlation.log; echo "clock estimates off extraction, or not compared"; exit 1; }
+	cat $(BUILD)/checks/a0/clock_correlation.rpt
 
 # the B0 design-in of A0
 check-b0: layout
@@ -263,7 +280,7 @@ check-b0: layout
 		$(PNR_TOOL) -exit -threads $(THREADS) scripts/check_b0.tcl > $(BUILD)/checks/a0/b0/b0_layout.log 2>&1 \
 		|| { tail -20 $(BUILD)/checks/a0/b0/b0_layout.log; echo "B0 layout figures not written"; exit 1; }
 	python3 scripts/check_b0.py --netlist $(LAYOUT_DIR)/final.v --layout-report $(BUILD)/checks/a0/b0/b0_layout.rpt
-.PHONY: check-clock check-scan check-xprop check-vt check-spares check-b0 hold-report
+.PHONY: check-clock check-scan check-xprop check-vt check-spares check-b0 hold-report clock-correlation
 
 # Stepping B0
 # The RTL and testbench patches apply to a copy of the sources, and the ECO
@@ -368,7 +385,7 @@ a0-signoff: layout check-placed equivalence
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 a0-checks: layout
 	@failed=""; \
-	for check in check-floorplan check-clock check-scan check-xprop check-vt check-spares check-b0; do \
+	for check in check-floorplan check-clock clock-correlation check-scan check-xprop check-vt check-spares check-b0; do \
 		$(MAKE) --no-print-directory $$check CHECK_REV=a0 || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "A0 checks failed:$$failed"; exit 1; }

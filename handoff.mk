@@ -12,7 +12,9 @@ HANDOFF_VIEWS := $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v \
 # Views of one revision
 # $(1) holds final.odb and the GDS, $(2) receives the views. The folder is
 # emptied first, so that a view left from an earlier run cannot pass the
-# check. Each corner has a session of its own.
+# check. Each corner has a session of its own. No delay of the timing
+# models may be larger at FF than at TT, or at TT than at SS
+# (scripts/check_corner_order.py).
 define handoff_views
 	rm -rf $(2) $(2).work
 	mkdir -p $(2) $(2).work
@@ -28,6 +30,7 @@ define handoff_views
 	done; \
 	test -z "$$missing" || { echo "hand-off views missing or empty in $(2):$$missing"; exit 1; }
 	ls -l $(2)
+	python3 scripts/check_corner_order.py $(2) --top $(HANDOFF_TOP)
 endef
 
 handoff: layout b0-layout
