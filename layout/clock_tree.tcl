@@ -2,15 +2,12 @@
 
 set input_database $::env(BUILD_DIR)/5_placed.odb
 set library_corners {slow fast}
+set estimates_from_rules 1
 source [file dirname [info script]]/platform.tcl
 read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# Clock wires are estimated on M5, where the trunk and the upper levels of
-# the tree run, not with the platform's far more resistive default.
-set_wire_rc -clock -layer M5
 
 # Clock sources by query
 # clk_lite is defined on the bypass gate; the divider is the register
@@ -71,7 +68,16 @@ puts "clock_tree: divider [$divider getName], clk_lite gate [$bypass getName]"
 # beside the entry, and its net is the tap of the divider and of the bypass
 # gate's scan-mode input, ahead of balancing. The divider is a clock
 # source, so its clock pin is left out of the skew figure.
+#
+# The trunk, the trees, the clock gates and the clk_lite source are SLVT.
+# LVT buffers take about a tenth less energy a switch in the kit's TT
+# tables (BUFx12f: 1.03 to 1.14 fJ against 1.21), and in trial an LVT tree
+# cut the clock network's workload power from 6.56 to 6.30 mW (insertion
+# 300 ps, skew 36 ps), but its layout left one track over capacity in
+# global routing, and with the die's margins freed of the pin-access
+# reserve two others (runs/closure_1_2.rst).
 set clock_vt SL
+set chain_count_expected 8
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_$clock_vt]
 set trunk_pitch 80.0
 set port_box [$clock_port getBBox]
@@ -302,16 +308,22 @@ while {[llength $pending] > 0} {
 # then built over them, counting the delay behind each gate, so gated
 # leaves arrive with free ones and clk_lite leaves with clk leaves. The
 # skew bound keeps the builder from spending skew on timing. SRAM clock
-# pins are leaves of the register tree.
+# pins are leaves of the register tree. The leaves aim at 55 ps of slew at
+# the registers at SS, not the libraries' 37 ps: the flops' clock-pin
+# energy is flat from 10 to 80 ps of slew in the kit's tables, and the tree
+# took 866 buffers and 7.7 mW of the workload's 24.5 mW outside the SRAMs on
+# release 1.1. At 55 ps the clock pins see at most about 40 ps at TT, well
+# inside sign-off's 60 ps; a trial at 65 ps reached 59.6 ps.
 set tree_buffers [lmap size {4f 6f 8 12f 16f} {format BUFx%s_ASAP7_75t_%s $size $clock_vt}]
 set root_buffer BUFx16f_ASAP7_75t_$clock_vt
 set max_skew 30
+set leaf_slew 55
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list $tree_buffers \
-    -root_buf $root_buffer -max_skew $max_skew -apply_ndr none
+    -root_buf $root_buffer -max_skew $max_skew -max_slew $leaf_slew -apply_ndr none
 }
 clock_tree_synthesis -clk_nets [list [$tap_net getName] [$lite_net getName]] -buf_list $tree_buffers \
-  -root_buf $root_buffer -max_skew $max_skew -apply_ndr none
+  -root_buf $root_buffer -max_skew $max_skew -max_slew $leaf_slew -apply_ndr none
 
 # clk against clk_lite
 # clk_lite leaves wait for the divider's clock-to-output and the bypass gate
@@ -370,6 +382,127 @@ while {$gap > $lite_lead + $last_step / 2 && $delay_buffers < 8} {
 }
 detailed_placement
 
+# Scan chains in clock-leaf order
+# Placement stitched each chain by location, in bands 5.4 um high, before
+# the tree existed, so one chain wandered from leaf to leaf: on the last
+# layout 6,707 of its 14,843 flop-to-flop hops joined flops on different
+# leaf nets, and 1,582 of those needed hold cells (1,844 cells), against 3
+# of the 8,136 hops within one leaf. Between leaves the hop sees the skew of
+# the two branches and 5% derate on each branch below the point where they
+# part. Each chain keeps its flops, its first and its last flop; the ones
+# between are taken leaf by leaf, the leaves in the order in which the
+# chain met them on average and each leaf's flops in their old order, so
+# the chain still runs the same way over the die. Buffers that repair put on
+# the old hops and that drive nothing afterwards go.
+proc single_input_cell {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc scan_driver_flop {iterm} {
+  # The flop that drives a scan input, through buffers; "" at a port
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![single_input_cell $driver]} {
+      error "clock_tree: scan path into [[$iterm getInst] getName] passes [$driver getName]"
+    }
+    set net [[lindex [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+  }
+  return ""
+}
+set next_in_chain [dict create]
+set chain_heads {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set previous [scan_driver_flop [$inst findITerm SI]]
+  if {$previous eq ""} {
+    lappend chain_heads $inst
+  } else {
+    dict set next_in_chain [$previous getName] $inst
+  }
+}
+if {[llength $chain_heads] != $chain_count_expected} {
+  error "clock_tree: [llength $chain_heads] scan chains, not $chain_count_expected"
+}
+proc leaf_of {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+set hops_before 0
+set hops_after 0
+set dropped_buffers 0
+foreach head $chain_heads {
+  set chain [list $head]
+  while {[dict exists $next_in_chain [[lindex $chain end] getName]]} {
+    lappend chain [dict get $next_in_chain [[lindex $chain end] getName]]
+  }
+  # order of the flops between the first and the last
+  set middle [lrange $chain 1 end-1]
+  set leaves [dict create]
+  set index 0
+  foreach inst $middle {
+    dict lappend leaves [leaf_of $inst] [list [incr index] $inst]
+  }
+  set keys [lsort -real -index 1 [lmap {leaf members} $leaves {
+    list $leaf [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+  }]]
+  set order [list $head]
+  foreach key $keys {
+    foreach member [dict get $leaves [lindex $key 0]] {
+      lappend order [lindex $member 1]
+    }
+  }
+  lappend order [lindex $chain end]
+  foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
+    incr hops_before [expr {[leaf_of $a] ne [leaf_of $b]}]
+  }
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    incr hops_after [expr {[leaf_of $a] ne [leaf_of $b]}]
+  }
+  # Stitch: each flop after the first takes its scan input from the QN net
+  # of the flop before it.
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    set scan_input [$b findITerm SI]
+    set old [$scan_input getNet]
+    set new [[$a findITerm QN] getNet]
+    if {$old eq $new} {
+      continue
+    }
+    $scan_input disconnect
+    $scan_input connect $new
+    # buffers left driving nothing
+    while {$old ne "NULL" && [llength [lmap pin [$old getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]] == 0 &&
+           [llength [$old getBTerms]] == 0} {
+      set driver ""
+      foreach pin [$old getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || ![single_input_cell $driver]} {
+        break
+      }
+      set upstream [[lindex [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      incr dropped_buffers
+      set old $upstream
+    }
+  }
+}
+puts "clock_tree: scan hops between leaves $hops_before before, $hops_after after; $dropped_buffers buffers dropped"
+
 # Divider's scan path
 # The divider's output also feeds the next flop of its scan chain. Its
 # clock comes from the trunk, well ahead of the leaves, so that path needs
@@ -394,14 +527,16 @@ if {[llength $divider_loads] > 0} {
 read_modes_after_tree
 estimate_parasitics -placement
 report_slack clock_tree "after the tree"
+write_clock_arrivals $::env(BUILD_DIR)/6_clock_arrivals.txt
 
 # Timing and hold repair at both corners, hold in both modes
-# With both corners loaded, clk_lite takes the slow corner's latency up to
-# the divider at the fast corner too, so hold between the two clocks is
-# judged again one corner at a time after this stage.
+# Hold cells go only where an end misses the margin: by default the repair
+# also pads ends that meet it, and on the last layout the repair after
+# global routing put in 579 hold buffers where 3 ends missed its margin,
+# five of them on each map-bank input that then held +51 ps at FF.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -26,13 +26,18 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Margins on the routed database
 # Sign-off's timer put setup at SS 5.5 ps above this tool's extracted
-# figure on the layout of release 1.0, hold at FF level with it in func and
-# 1.2 ps below it in shift. The layout keeps setup at SS in func at 30 ps
-# and hold at 10 ps in every scene, so that sign-off sees at least the
-# +33.6 and +8.1 ps of that release. A round runs only where an end misses
-# these margins, or slew.
-set setup_margin 30.0
-set hold_margin 10.0
+# figure on the layout of release 1.0, and 5.8 ps above that of the same
+# layout timed one corner at a time on release 1.1. Hold at FF it reads
+# lower: 0.4 ps below on release 1.1, and on a trial of this layout 8.1 ps
+# on a map bank's address pin where this session read 12 ps, its clock
+# tree delays to the bank some 5 ps longer. The layout keeps setup at SS in
+# func at 42 ps, B0's reserve paths included, so that sign-off sees more
+# than release 1.1's +47.0 ps, and hold at 14 ps in every scene, so that it
+# sees more than release 1.0's +8.1 ps. A round runs only where an end
+# misses these margins, or slew; it closes every end within reach even if
+# one cannot be mended, and puts hold cells only on ends that miss.
+set setup_margin 42.0
+set hold_margin 14.0
 set worst_setup 1e9
 set worst_hold 1e9
 foreach scene [sta::scenes] {
@@ -69,8 +74,9 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_misses >
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10
   set_case_analysis 0 [get_ports scan_en]
+  set_opt_config -close_reachable 1
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
   # Only new and resized cells move in legalization, and they keep off the
   # rings round the spare clusters, which fill took over after routing:

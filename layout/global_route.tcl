@@ -2,6 +2,7 @@
 
 set input_database $::env(BUILD_DIR)/6_clock_tree.odb
 set library_corners {slow fast}
+set estimates_from_rules 1
 source [file dirname [info script]]/platform.tcl
 read_modes_after_tree
 
@@ -37,6 +38,7 @@ congestion_report_written [lindex $congestion_reports 0]
 
 estimate_parasitics -global_routing
 report_slack global_route "after global route"
+write_clock_arrivals $::env(BUILD_DIR)/7_clock_arrivals.txt
 
 # Repair on the routed estimates
 # Only the touched nets are routed again when the session ends.
@@ -44,10 +46,15 @@ report_slack global_route "after global route"
 # (eco.tcl). Repaired here, the cells still keep off the rings round the
 # spare clusters; an ECO round that put in 1,179 cells after routing
 # filled one window of spares over the 0.85 bar in trial.
+# Setup repair goes by the worst end. When that is B0's reserve path to a
+# write-waiting buffer, which it could not mend, it gave up there and left
+# sign-off's paths at 23 ps against a 30 ps margin, so it is told to
+# close every end within reach and hold the worst.
+set_opt_config -close_reachable 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 42
+repair_timing -hold -hold_margin 14 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
 congestion_report_written [lindex $congestion_reports 1]

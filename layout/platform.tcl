@@ -70,6 +70,21 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
+# Estimates from the extraction rules
+# From the clock tree on, a stage sets estimates_from_rules before sourcing
+# this file, and its estimates then follow the kit's extraction rules, which
+# the layout's own extraction and sign-off's use. On release 1.1's layout
+# the values above (the platform gives every clock wire 51 mohm/um, the
+# signal wires 32) put each clock pin 35 to 46 ps later at FF from the
+# placement and 18 to 27 ps later from the global routes than extraction
+# did, and the launching registers of the map banks only 22 ps later on
+# average, so hold repair saw skew that the routed tree does not have. With
+# the rules every such arrival came within 3.1 ps of extraction
+# (runs/closure_1_2.rst). The placement stages keep the values above.
+if {[info exists estimates_from_rules] && $estimates_from_rules} {
+  set_extraction_rules_file -flow $platform_dir/rcx_patterns.rules
+}
+
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
@@ -81,9 +96,11 @@ proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsP
 # Port budgets count from the mean clock arrival of the built tree. Both
 # modes are read by name, and the scan shift mode joins at both corners for
 # hold repair. Paths between clk and clk_lite part at the first trunk
-# buffer; sign-off's timer puts the two trees up to 26 ps further apart than
-# this tool's estimates, so the repairs keep that much more in hand on those
-# crossings, both ways.
+# buffer, and setup repair keeps 30 ps more in hand on those crossings, both
+# ways, than the specification's 30 ps. Hold on them is repaired to the
+# specification's 8 ps, the uncertainty that sign-off reads from the
+# constraints; release 1.1 asked 38 ps here, which built hold buffers on
+# every AXI4-Lite register's path into the core.
 proc read_modes_after_tree {} {
   set ::clock_tree_built 1
   read_sdc -mode func $::env(SDC_FUNC)
@@ -91,9 +108,16 @@ proc read_modes_after_tree {} {
   define_scene shift_slow -mode shift -liberty [corner_liberty slow]
   define_scene shift_fast -mode shift -liberty [corner_liberty fast]
   set_mode func
+  # B0 puts spare gates on the grant path from the lookup registers to the
+  # tile banks' address and enable pins, which therefore keeps 150 ps of
+  # setup slack at SS (scripts/check_b0.py). The repairs hold it to the
+  # period less that much; with estimates that foretell extraction it came
+  # out at 143.2 ps without this bound.
+  set_max_delay [expr {[get_property [get_clocks clk] period] - 150}] -from [get_cells u_lookup.g_*] \
+    -to [get_pins {u_tile_store.g_bank_port*u_bank.u_macro/addr_in* u_tile_store.g_bank_port*u_bank.u_macro/ce_in u_tile_store.g_bank_port*u_bank.u_macro/we_in}]
   foreach {from to} {clk clk_lite clk_lite clk} {
     set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
-    set_clock_uncertainty -hold 38 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 8 -from [get_clocks $from] -to [get_clocks $to]
   }
 }
 
@@ -130,4 +154,24 @@ proc off_macros {x y clearance} {
     }
   }
   return [list $x $y]
+}
+
+# Clock arrivals as the repair sees them
+# Writes, for the fast corner in func, the early and late rising arrival
+# (ps) at every register's clock pin, SRAMs' included, so that
+# scripts/clock_correlation.tcl can set them against the routed and
+# extracted design. Called right before a stage's hold repair. The timer's
+# pin properties give the extremes over all scenes, so the arrivals are read
+# from its report for the one scene.
+proc write_clock_arrivals {file} {
+  set out [open $file w]
+  foreach pin [all_registers -clock_pins] {
+    sta::with_output_to_variable text { report_arrival -scene fast -digits 2 $pin }
+    if {![regexp {\([^ ]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      close $out
+      error "write_clock_arrivals: no rising arrival at [get_full_name $pin]: $text"
+    }
+    puts $out "[get_full_name $pin] $early $late"
+  }
+  close $out
 }

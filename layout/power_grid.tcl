@@ -53,11 +53,21 @@ pdngen
 # Stacks off the macros
 # Each M5-to-M8 stack leaves a 0.4 um M6 pad on every M5 strap that an M8
 # strap crosses. Over a macro M6 is the only horizontal layer, and there
-# the pads took two of the four M6 tracks of a gcell row: the last layout's
+# the pads took two of the four M6 tracks of a gcell row: release 1.0's
 # three edges over capacity all lay under M8 straps over tile banks 1 and
 # 2. No cell stands on a macro, so the stacks there are taken out; the M5
 # straps keep their vias to the M6 straps, and M6 its stacks to M9. A
 # stack is found by its M5-M6 and M7-M8 cuts at one point.
+#
+# The grid's own definition cannot leave them out. A connection between two
+# layers of a grid is made at every crossing, with no area to keep clear,
+# and the macros block only M1 to M4, so the core grid's M5 runs over them.
+# Giving each SRAM a macro grid of its own that carries M5 does keep the
+# stacks off, but the generator then stops the core grid's M5 straps 1.06
+# um short of each SRAM, so an SRAM's M5 straps reach the supply only
+# through the M6 straps: in trial the static drop rose from 2.22% to
+# 2.91% of the 3% limit, at the border column's supply pin
+# (runs/closure_1_2.rst).
 set block [ord::get_db_block]
 set macro_boxes {}
 foreach inst [$block getInsts] {
