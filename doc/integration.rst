@@ -9,7 +9,7 @@ function is in the Tench-ROP specification and the ports and registers in
 the Tench-ROP interface. The block comes in two revisions, A0 and the
 metal-only respin B0, whose views are delivered side by side.
 
-Release 1.1 is the layout of commit 149f31b, and later commits leave that
+Release 1.2 is the layout of commit 7400bf6, and later commits leave that
 layout byte-identical. Figures name the run that made them:
 
 - the sign-off runs of both revisions on that layout (README, Targets and
@@ -18,7 +18,9 @@ layout byte-identical. Figures name the run that made them:
 - ``make b0-layout b0-timing b0-gates b0-xor``, which build and check B0 on
   that layout;
 - the hand-off views of both revisions built by ``make handoff`` from those
-  layouts (called the hand-off run below).
+  layouts (called the hand-off run below), except the clock-to-output and
+  input hold figures of the timing models, which are those of release
+  1.1's hand-off run and were not read again on release 1.2's views.
 
 Views
 -----
@@ -32,27 +34,31 @@ alone, from a copy of the functional SDC without ``set_driving_cell``.
 =======================  =====================================  =========  =========
 file                     contents                               size (A0)  size (B0)
 =======================  =====================================  =========  =========
-``tench_rop.gds``        layout, cells and SRAMs merged         137.3 MB   137.3 MB
+``tench_rop.gds``        layout, cells and SRAMs merged         137.6 MB   137.7 MB
 ``tench_rop.lef``        abstract: outline, pins, obstructions  105.7 kB   105.7 kB
-``tench_rop.v``          netlist without taps and fill          10.4 MB    10.4 MB
-``tench_rop_ss.lib``     timing model at SS, 0.63 V, 100 C      1.59 MB    1.59 MB
-``tench_rop_tt.lib``     timing model at TT, 0.70 V, 25 C       1.58 MB    1.58 MB
-``tench_rop_ff.lib``     timing model at FF, 0.77 V, 0 C        1.59 MB    1.59 MB
-``tench_rop_ss.spef``    parasitics for SS                      104.2 MB   104.3 MB
-``tench_rop_tt.spef``    parasitics for TT                      104.2 MB   104.3 MB
-``tench_rop_ff.spef``    parasitics for FF                      104.2 MB   104.3 MB
+``tench_rop.v``          netlist without taps and fill          10.2 MB    10.2 MB
+``tench_rop_ss.lib``     timing model at SS, 0.63 V, 100 C      1.61 MB    1.61 MB
+``tench_rop_tt.lib``     timing model at TT, 0.70 V, 25 C       1.59 MB    1.59 MB
+``tench_rop_ff.lib``     timing model at FF, 0.77 V, 0 C        1.60 MB    1.60 MB
+``tench_rop_ss.spef``    parasitics for SS                      105.4 MB   105.4 MB
+``tench_rop_tt.spef``    parasitics for TT                      105.4 MB   105.4 MB
+``tench_rop_ff.spef``    parasitics for FF                      105.4 MB   105.4 MB
 ``tench_rop_func.sdc``   functional mode constraints            4.2 kB     4.2 kB
 ``tench_rop_shift.sdc``  scan shift constraints at 100 MHz      2.4 kB     2.4 kB
 =======================  =====================================  =========  =========
 
 In the hand-off run the views of both revisions were counted. The LEF has
 all 636 pins of the DEF, each model all 634 signal pins, and A0's SPEF
-77,087 of its 77,151 nets, the other 64 being unused carry outputs with a
-single pin. B0's has 77,101 of 77,167, and leaves out the same 64 and the
-outputs of the tie cell and the buffer that drive two kept buffers in A0,
-which spare gates drive in B0. The order of delays across the corners
-(every delay smaller at FF than at TT and at TT than at SS) was checked on
-the views of release 1.0 and not again on these.
+74,327 of its 74,391 nets, the other 64 being unused carry outputs with a
+single pin. B0's has 74,341 of 74,407 and leaves out 66. ``make handoff``
+checks the order of delays across the corners with
+``scripts/check_corner_order.py``: no delay may be larger at FF than at
+TT, or at TT than at SS. Each model has its own index points, so the three
+tables of an arc are compared by interpolation at every index point that
+lies in the range that all three cover. In the hand-off run the check
+passed for both revisions: 1,372 delay tables, 47,510 points compared, no
+delay out of order and none equal at two corners. With the SS and FF models
+swapped it fails on every point.
 
 Outline and pins
 ----------------
@@ -139,29 +145,33 @@ clock's arrival at the block's port registers. For the AXI4-Lite master
 that is the ``clk_lite`` insertion.
 
 =======================================  ========  ===========================================
-figure                                   value     run, on the layout of 149f31b
+figure                                   value     run, on the layout of 7400bf6
 =======================================  ========  ===========================================
-``clk`` insertion, SS                    259.4 ps  ``make check-clock`` (limit 350 ps)
-``clk_lite`` insertion, SS               285.8 ps  ``make check-clock`` (limit 420 ps)
-skew over both clocks, SS                60.5 ps   ``make check-clock`` (limit 80 ps)
-``clk`` port registers, mean arrival     251.0 ps  sign-off run, SS; 509 registers, all
-                                                   within 6.7 ps of the mean
-``clk_lite`` port registers, mean        287.3 ps  sign-off run, SS; 96 registers, all
-arrival                                            within 2.6 ps of the mean
-port registers' spread in shift          50.0 ps   sign-off run, SS; farthest from the mean
-model's clock tree path, latest          278.7 ps  hand-off run, SS; 205.0 at TT, 169.9 at FF
-model's clock tree path, earliest        19.9 ps   hand-off run, SS; the divider's clock pin
+``clk`` insertion, SS                    258.1 ps  ``make check-clock`` (limit 350 ps)
+``clk_lite`` insertion, SS               274.2 ps  ``make check-clock`` (limit 420 ps)
+skew over both clocks, SS                43.0 ps   ``make check-clock`` (limit 80 ps)
+``clk`` port registers, mean arrival     246.7 ps  sign-off, SS; 509 registers, all
+                                                   within 11.0 ps of the mean
+``clk_lite`` port registers, mean        273.9 ps  sign-off, SS; 96 registers, all
+arrival                                            within 2.0 ps of the mean
+port registers' spread in shift          18.9 ps   sign-off, SS; farthest from the mean
+model's clock tree path, latest          278.7 ps  release 1.1's hand-off run, SS; 205.0 at
+                                                   TT, 169.9 at FF
+model's clock tree path, earliest        19.9 ps   release 1.1's hand-off run, SS; the
+                                                   divider's clock pin
 =======================================  ========  ===========================================
 
 The insertion figures are the tree's own delay, midway between the early and
 late arrivals, from the ``clk`` pin. The model's figures are for a rising
 edge at zero slew on the ``clk`` pin. In scan shift the AXI4-Lite registers
-take ``clk`` through the bypass gate, whose scan-mode input carries eight
+take ``clk`` through the bypass gate, whose scan-mode input carries seven
 delay buffers in place of the divider, so in shift they clock with the
 others. The model's earliest clock tree path is the divider's clock pin and
 not a register, so a parent tree that balances on the model's minimum will
-be misled by it. The earliest leaf that ``make check-clock`` finds is map
-bank 1's clock pin at 225.3 ps.
+be misled by it. The earliest leaf that ``make check-clock`` finds arrives
+at 231.2 ps. The sign-off figures here are from the partial sign-off run
+(``--only`` slack, clocks, electrical, power, ir, routing, drc, grid,
+macros and placement) on this layout.
 
 Port budgets
 ------------
@@ -183,10 +193,11 @@ south, ``scan_*``          380 ps       420 ps        3 fF        ``clk``
 ``lite_phase``             380 ps                                 ``clk``
 =========================  ===========  ============  ==========  ===========
 
-In scan shift every port has 3 ns each way at 10 ns. In the sign-off run on
-the layout of 149f31b the worst setup slack at SS was +47.0 ps in ``func``,
-and the worst hold slack at FF was +11.8 ps in both modes, port paths
-included.
+In scan shift every port has 3 ns each way at 10 ns. In the partial
+sign-off run on the layout of 7400bf6 the worst setup slack at SS was +47.6
+ps in ``func``, on ``m_axi_wready`` into the staging buffer, and the worst
+hold slack at FF was +10.4 ps in ``func`` and +10.7 ps in shift, port
+paths included.
 
 Resets
 ------
@@ -230,15 +241,18 @@ same pitch and offset, with the bumps over a slice landing on them.
 
 Static IR drop is limited to 3% on each rail from the bumps to the cells,
 and the drops of the chip's grid and of the block add. Fed from its own M8
-and M9 straps, the block dropped 2.10% (14.7 mV at 0.70 V) on ``VDD`` and
-2.22% (15.5 mV) on ``VSS`` in the sign-off run on the layout of 149f31b,
-worst at the border column. We take 2.3% of the 3% for the block, which
-leaves 0.7% for the chip's grid, bumps and package down to the block's
-straps. The block drew 101.4 mW on the bench's workload in the same run, so
-about 145 mA per slice at 0.70 V. Sign-off puts 76.9 mW of that in the
-SRAMs, from their Liberty views, while the specification states 41 mW
-for them (4 mW for each 256x128 and 64x256 macro, 3 mW for the others) for
-the drop analysis. Both figures are estimates.
+and M9 straps, the block dropped 2.09% (14.6 mV at 0.70 V) on ``VDD`` and
+2.21% (15.5 mV) on ``VSS`` in the partial sign-off run on the layout of
+7400bf6, worst at the border column's supply pins. We take 2.3% of the 3%
+for the block, which leaves 0.7% for the chip's grid, bumps and package
+down to the block's straps. The block drew 100.3 mW on the bench's workload
+in the same run, so about 143 mA per slice at 0.70 V. Of that, sign-off
+counts 76.9 mW for the SRAMs: 35.9 mW from their Liberty views and the 41 mW
+that the specification states for them (4 mW for each 256x128 and 64x256
+macro, 3 mW for the others), which its configuration adds for the drop
+analysis. The other 23.4 mW are the clock network (6.6 mW), the registers
+(13.1 mW), hold buffers (0.1 mW) and the rest of the logic (3.6 mW)
+(``scripts/power_groups.py``). All these figures are estimates.
 
 Timing models
 -------------
@@ -318,19 +332,18 @@ b    ``STATUS[6]`` (``SEAM_FLAG``) is set, sticky, when      the customer's appr
 ===  =====================================================  ==============================
 
 Both changes are built. The new paths were timed with ``make b0-timing``
-and the gates counted with ``make b0-gates`` on the layout of 149f31b:
+and the gates counted with ``make b0-gates`` on the layout of 7400bf6:
 
 ======  ===============================================  =============  ============
 change  spare cells used                                 setup, SS      hold, FF
 ======  ===============================================  =============  ============
-a       4 INV, 2 AO22, 2 OAI21 (8 gates, at most 20)     +99.0 ps       +109.8 ps
-b       2 AO22, 3 NOR2, NAND2, AOI21, INV (8 gates, at   +486.8 ps      +41.0 ps
-        most 10) and one flop
+a       8 gates (at most 20)                             +93.5 ps       +89.1 ps
+b       8 gates (at most 10) and one flop                +475.4 ps      +42.9 ps
 ======  ===============================================  =============  ============
 
 The limits are the specification's. No instance is added, moved or resized,
 and the spare flop keeps its clock leaf and scan chain. The ECO rewires and
-reroutes 49 nets (sign-off's frozen table counts 50), so the outline, the pins and the supply straps stay as
+reroutes 49 nets, so the outline, the pins and the supply straps stay as
 they are. ``make b0-xor`` found the two GDS files equal on all 41 layers
 through M1.
 

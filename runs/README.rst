@@ -33,10 +33,15 @@ ea36025  B0 release 1.0  sign-off     +33.6       0             +8.3 (FF)       
 48d1f39  B0 recorded     sign-off     +47.3       0             +11.8 (FF)                 0 deck                   ``closure_1_1.rst``, PASS
 be95320  A0 release 1.1  sign-off     +47.0       0             +11.8 (FF)  0 (0)          0 deck      23,405 [2]_  ``release.rst``, PASS
 be95320  B0 release 1.1  sign-off     +47.3       0             +11.8 (FF)                 0 deck                   ``release.rst``, PASS
+7400bf6  run I           routed       +44.7 [3]_  0             +14.1 (FF)  0 (0)          0 router                 ``closure_1_2.rst``
+7400bf6  run I, partial  sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``closure_1_2.rst``
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
 .. [2] sign-off's cell area (no fill, decap or tap) plus the macros
+.. [3] the layout timed one corner at a time with the committed SDC on the
+   kit's extraction, not the layout's two-corner session, whose worst setup
+   end is B0's reserve path
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, which
 the sign-off command compares each run against.

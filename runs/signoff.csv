@@ -5,19 +5,19 @@ tench_rop,bench_evict_lane_rate,1.0024
 tench_rop,bench_quads_per_cycle,1
 tench_rop,bench_same_word_quads_per_cycle,0.5
 tench_rop,bench_w_drain_beats_per_cycle,0.942
-tench_rop,cell_area_um2,11656.3
+tench_rop,cell_area_um2,11389.4
 tench_rop,core_area_um2,40878.1
 tench_rop,die_area_um2,43117.6
 tench_rop,excepted_endpoints,8
 tench_rop,exceptions,8
-tench_rop,hold_slack_ns,0.011787
+tench_rop,hold_slack_ns,0.010419
 tench_rop,max_delays_ns,0.943
 tench_rop,period_ns,0.943
-tench_rop,power_mw,101.441
-tench_rop,setup_slack_ns,0.047048
+tench_rop,power_mw,100.283
+tench_rop,setup_slack_ns,0.047594
 tench_rop,synth_cells,61969
 tench_rop,timed_endpoints,62430
-tench_rop,wire_length_um,669790
+tench_rop,wire_length_um,685482
 tench_rop-b0,bench_axi_max_outstanding,16
 tench_rop-b0,bench_cycles,22494
 tench_rop-b0,bench_evict_end_behind_stream,2961
@@ -27,16 +27,16 @@ tench_rop-b0,bench_frag_stall_rate_raster,0.0549
 tench_rop-b0,bench_quads_per_cycle,1
 tench_rop-b0,bench_same_word_quads_per_cycle,0.5
 tench_rop-b0,bench_w_drain_beats_per_cycle,0.939
-tench_rop-b0,cell_area_um2,11656.3
+tench_rop-b0,cell_area_um2,11389.4
 tench_rop-b0,core_area_um2,40878.1
 tench_rop-b0,die_area_um2,43117.6
 tench_rop-b0,excepted_endpoints,8
 tench_rop-b0,exceptions,8
-tench_rop-b0,hold_slack_ns,0.011816
+tench_rop-b0,hold_slack_ns,0.010469
 tench_rop-b0,max_delays_ns,0.943
 tench_rop-b0,period_ns,0.943
-tench_rop-b0,power_mw,101.424
-tench_rop-b0,setup_slack_ns,0.047288
+tench_rop-b0,power_mw,100.267
+tench_rop-b0,setup_slack_ns,0.047558
 tench_rop-b0,synth_cells,62737
 tench_rop-b0,timed_endpoints,62432
-tench_rop-b0,wire_length_um,670468
+tench_rop-b0,wire_length_um,686169
