@@ -2,10 +2,13 @@
 """Order of delays across the corners in a revision's hand-off timing models.
 
 Reads NAME_ss.lib, NAME_tt.lib and NAME_ff.lib in a hand-off folder and
-checks every delay table (cell_rise and cell_fall of every timing arc) entry
-by entry: the delay at FF is at most that at TT, and that at TT at most that
-at SS. An arc that a model lacks, or tables on different index points,
-cannot be compared and fail the check, as does a file without any arc.
+checks every delay table (cell_rise and cell_fall of every timing arc): the
+delay at FF is at most that at TT, and that at TT at most that at SS. Each
+model has its own index points (input slews and loads), so the three tables
+of an arc are compared at every index point of any of them that lies in the
+range that all three cover, each read there by bilinear interpolation. An
+arc that a model lacks, or tables whose ranges do not overlap, cannot be
+compared and fail the check, as does a file without any arc.
 
     check_corner_order.py FOLDER [--top tench_rop]
 """
@@ -88,6 +91,15 @@ def numbers(entries):
 def delay_tables(library):
     """(pin, arc attributes, table) -> (index_1, index_2, values), with a count for repeats"""
     found = {}
+    templates = {}
+    for node in library:
+        for child in node[3]:
+            if child[0] == "lu_table_template" and child[1]:
+                attributes = child[2]
+                templates[child[1][0]] = (
+                    tuple(attributes.get(f"variable_{axis}", "") for axis in (1, 2)),
+                    tuple(numbers(attributes.get("index_1", []))),
+                    tuple(numbers(attributes.get("index_2", []))))
 
     def walk(node, pin):
         name, args, attributes, children = node
@@ -100,16 +112,56 @@ def delay_tables(library):
                     child_attributes = child[2]
                     key = (pin, arc, child[0])
                     count = sum(1 for existing in found if existing[:3] == key)
-                    found[key + (count,)] = (
-                        tuple(numbers(child_attributes.get("index_1", []))),
-                        tuple(numbers(child_attributes.get("index_2", []))),
-                        numbers(child_attributes.get("values", [])))
+                    variables, index_1, index_2 = templates.get(child[1][0] if child[1] else "", (("", ""), (), ()))
+                    index_1 = tuple(numbers(child_attributes.get("index_1", []))) or index_1
+                    index_2 = tuple(numbers(child_attributes.get("index_2", []))) or index_2
+                    found[key + (count,)] = (index_1, index_2, numbers(child_attributes.get("values", [])), variables)
         for child in children:
             walk(child, pin)
 
     for node in library:
         walk(node, "")
     return found
+
+
+def grid(table):
+    index_1, index_2, values = table[:3]
+    index_1 = list(index_1) or [0.0]
+    index_2 = list(index_2) or [0.0]
+    if len(values) != len(index_1) * len(index_2):
+        raise ValueError(f"{len(values)} values for {len(index_1)} x {len(index_2)} points")
+    return index_1, index_2, [values[row * len(index_2):(row + 1) * len(index_2)] for row in range(len(index_1))]
+
+
+def bracket(axis, value):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    for low in range(len(axis) - 1):
+        if value <= axis[low + 1] or low == len(axis) - 2:
+            span = axis[low + 1] - axis[low]
+            return low, low + 1, (value - axis[low]) / span if span else 0.0
+
+
+def interpolate(table, x, y):
+    index_1, index_2, rows = grid(table)
+    i0, i1, fx = bracket(index_1, x)
+    j0, j1, fy = bracket(index_2, y)
+    top = rows[i0][j0] + (rows[i0][j1] - rows[i0][j0]) * fy
+    bottom = rows[i1][j0] + (rows[i1][j1] - rows[i1][j0]) * fy
+    return top + (bottom - top) * fx
+
+
+def comparison_points(tables):
+    """Index points of any of the tables inside the range that all cover"""
+    grids = [grid(table) for table in tables]
+    ranges = []
+    for axis in (0, 1):
+        low = max(min(g[axis]) for g in grids)
+        high = min(max(g[axis]) for g in grids)
+        if low > high:
+            return None
+        ranges.append(sorted({v for g in grids for v in g[axis] if low <= v <= high} | {low, high}))
+    return [(x, y) for x in ranges[0] for y in ranges[1]]
 
 
 def main():
@@ -138,13 +190,23 @@ def main():
         if None in tables:
             failures.append(f"{key[0]} {key[1][0]} {key[2]}: not in every model")
             continue
-        if len({table[:2] for table in tables}) != 1 or len({len(table[2]) for table in tables}) != 1:
-            failures.append(f"{key[0]} {key[1][0]} {key[2]}: index points differ between the models")
+        if len({table[3] for table in tables}) != 1:
+            failures.append(f"{key[0]} {key[1][0]} {key[2]}: the models index the table by other variables")
             continue
-        for slow, typical, fast in zip(tables[0][2], tables[1][2], tables[2][2]):
+        try:
+            points = comparison_points(tables)
+        except ValueError as error:
+            failures.append(f"{key[0]} {key[1][0]} {key[2]}: {error}")
+            continue
+        if points is None:
+            failures.append(f"{key[0]} {key[1][0]} {key[2]}: the models' index ranges do not overlap")
+            continue
+        for x, y in points:
+            slow, typical, fast = (interpolate(table, x, y) for table in tables)
             entries += 1
-            if not fast <= typical <= slow:
-                failures.append(f"{key[0]} from {key[1][0]} ({key[1][1]}, {key[2]}): SS {slow}, TT {typical}, FF {fast}")
+            if not (fast <= typical * (1 + 1e-9) and typical <= slow * (1 + 1e-9)):
+                failures.append(f"{key[0]} from {key[1][0]} ({key[1][1]}, {key[2]}) at {x:g}, {y:g}: "
+                                f"SS {slow:.5g}, TT {typical:.5g}, FF {fast:.5g}")
             elif fast == typical or typical == slow:
                 equal += 1
     print(f"{len(keys)} delay tables, {entries} entries compared, {equal} with two corners equal")
