@@ -35,6 +35,10 @@ be95320  A0 release 1.1  sign-off     +47.0       0             +11.8 (FF)  0 (0
 be95320  B0 release 1.1  sign-off     +47.3       0             +11.8 (FF)                 0 deck                   ``release.rst``, PASS
 7400bf6  run I           routed       +44.7 [3]_  0             +14.1 (FF)  0 (0)          0 router                 ``closure_1_2.rst``
 7400bf6  run I, partial  sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``closure_1_2.rst``
+eaee5ce  A0 recorded     sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``closure_1_2.rst``, PASS
+eaee5ce  B0 recorded     sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``closure_1_2.rst``, PASS
+50a46ea  A0 release 1.2  sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``release.rst``, PASS
+50a46ea  B0 release 1.2  sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``release.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
