@@ -1,5 +1,5 @@
 # Synthesis of tench_rop with gatesyn
-# Environment: RTL_FILES, SDC_FUNC, OUT_DIR, THREADS, UPSCALE_LANES, VT_LIST
+# Environment: RTL_FILES, RTL_DEFINES, SDC_FUNC, OUT_DIR, THREADS, UPSCALE_LANES, VT_LIST
 
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
@@ -48,6 +48,9 @@ set_keep_registers
 set parameters {}
 if {$::env(UPSCALE_LANES) ne ""} {
   lappend parameters -parameter UPSCALE_LANES=$::env(UPSCALE_LANES)
+}
+foreach define $::env(RTL_DEFINES) {
+  lappend parameters -define $define
 }
 read_rtl -top tench_rop {*}$parameters {*}$::env(RTL_FILES)
 

@@ -24,7 +24,7 @@ LEAK_PRICE ?= 0.15
 SYNTH_SETTINGS = vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) leak=$(LEAK_PRICE) lanes=$(UPSCALE_LANES)
 SYNTH_SCRIPT := tools/synth.tcl
 # $(1) is the output folder, $(2) the sources if not the A0 copy
-synth_run = RTL_FILES="$(if $(2),$(2),$(SYNTH_SOURCES))" SDC_FUNC=$(IMPL_SDC_FUNC) OUT_DIR=$(1) THREADS=$(FLOW_THREADS) \
+synth_run = RTL_FILES="$(if $(2),$(2),$(SYNTH_SOURCES))" RTL_DEFINES="$(RTL_DEFINES)" SDC_FUNC=$(IMPL_SDC_FUNC) OUT_DIR=$(1) THREADS=$(FLOW_THREADS) \
 	UPSCALE_LANES=$(UPSCALE_LANES) VT_LIST="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) \
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
@@ -41,7 +41,7 @@ EQUIV_LIBS = $(foreach vt,$(SYNTH_VT),$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,\
 	AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
 EQUIV_BUDGET_S ?= 1200
 equiv_reference = $(SYNTH_TOOL) ref --top tench_rop $(addprefix --lib ,$(EQUIV_LIBS) $(SRAM_LIBS)) \
-	$(if $(UPSCALE_LANES),-G UPSCALE_LANES=$(UPSCALE_LANES)) --remove-port scan_out --findings $(1).findings -o $(1) $(if $(2),$(2),$(SYNTH_SOURCES))
+	$(if $(UPSCALE_LANES),-G UPSCALE_LANES=$(UPSCALE_LANES)) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out --findings $(1).findings -o $(1) $(if $(2),$(2),$(SYNTH_SOURCES))
 EQUIV_JOB_SCRIPT := tools/eqcheck_job.py
 EQUIV_LOG := eqcheck.log
 equiv_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(EQUIV_LOG) 2>&1
