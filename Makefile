@@ -21,9 +21,35 @@ UPSCALE_LANES ?=
 # Mutants are part of CI: every bench run passes on the RTL.
 CI_MUTANTS ?= 1
 
+# speed grade
+# The released 1.06 GHz grade (standard) builds in build/. The 1.2 GHz grade
+# (GRADE=fast) has its own design file, which sets the W-port option, its
+# own period, B0 reserve, sign-off configurations and build folder.
+GRADE ?= standard
+ifeq ($(GRADE),standard)
+DESIGN_FILE := design.json
+CLK_PERIOD_PS := 943
+GRADE_FOLDER :=
+SIGNOFF_NAME := tench_rop
+B0_RESERVE_SDC := constraints/b0_reserve.sdc
+else ifeq ($(GRADE),fast)
+DESIGN_FILE := design_fast.json
+CLK_PERIOD_PS := 833
+GRADE_FOLDER := /fast
+SIGNOFF_NAME := tench_rop_fast
+B0_RESERVE_SDC := constraints/b0_reserve_fast.sdc
+else
+$(error GRADE is standard or fast, not $(GRADE))
+endif
+# Every SDC of the project reads the core period from here.
+export CLK_PERIOD_PS
+GRADE_SETTINGS = period=$(CLK_PERIOD_PS) defines=$(RTL_DEFINES)
+
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS := $(addprefix $(KIT_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_128x64.lib fakeram7_64x256.lib)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))$(1)))')
+RTL_FILES := $(call design_list,["files"])
+RTL_DEFINES := $(call design_list,.get("defines", []))
 MISSING_RTL := $(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES))
 
 include tools/tools.mk
@@ -31,7 +57,7 @@ include tools/tools.mk
 # build folder
 # On a work machine build/ links to the cache; in CI and a release it
 # starts out missing and is made here as a plain folder.
-BUILD := build
+BUILD := build$(GRADE_FOLDER)
 STAMPS := $(BUILD)/stamps
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 $(shell mkdir -p $(STAMPS) $(BUILD)/synth $(BUILD)/layout $(BUILD)/lint $(BUILD)/sim)
@@ -56,24 +82,24 @@ $(STAMPS)/$(1).sig: FORCE $(2)
 endef
 
 rtl-present:
-	@test -z "$(MISSING_RTL)" || { echo "design.json names missing RTL: $(MISSING_RTL)"; exit 1; }
+	@test -z "$(MISSING_RTL)" || { echo "$(DESIGN_FILE) names missing RTL: $(MISSING_RTL)"; exit 1; }
 .PHONY: rtl-present
 
 # lint
 LINT_MODELS := $(addprefix tb/macros/,BUFx2_ASAP7_75t_R.sv ICGx1_ASAP7_75t_R.sv INVx1_ASAP7_75t_R.sv \
 	AO22x1_ASAP7_75t_R.sv tench_sram_model.sv fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_64x256.sv)
-$(eval $(call content_stamp,lint,$(RTL_FILES) $(LINT_MODELS),lanes=$(UPSCALE_LANES)))
+$(eval $(call content_stamp,lint,$(RTL_FILES) $(LINT_MODELS),lanes=$(UPSCALE_LANES) defines=$(RTL_DEFINES)))
 $(STAMPS)/lint.done: $(STAMPS)/lint.sig | rtl-present
-	verilator --lint-only -Wall --top-module tench_rop $(if $(UPSCALE_LANES),-GUPSCALE_LANES=$(UPSCALE_LANES)) \
+	verilator --lint-only -Wall --top-module tench_rop $(if $(UPSCALE_LANES),-GUPSCALE_LANES=$(UPSCALE_LANES)) $(addprefix +define+,$(RTL_DEFINES)) \
 		$(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/verilator.log
 	touch $@
 rtl-lint: $(STAMPS)/lint.done
 
 # testbench in Verilator
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-$(eval $(call content_stamp,sim,$(RTL_FILES) $(BENCH_FILES) design.json scripts/run_bench.py,threads=$(THREADS)))
+BENCH_FILES := $(call design_list,["bench"]["files"])
+$(eval $(call content_stamp,sim,$(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE) scripts/run_bench.py,threads=$(THREADS)))
 $(STAMPS)/sim.done: $(STAMPS)/sim.sig | rtl-present
-	python3 scripts/run_bench.py --out $(BUILD)/sim --threads $(THREADS)
+	python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD)/sim --threads $(THREADS)
 	touch $@
 sim: $(STAMPS)/sim.done
 
@@ -83,7 +109,7 @@ sim: $(STAMPS)/sim.done
 # The stages' content stamps cover both sources, so the joined file is
 # only an order-only prerequisite.
 IMPL_SDC_FUNC := $(BUILD)/constraints/func_impl.sdc
-IMPL_SDC_SOURCES := constraints/func.sdc constraints/b0_reserve.sdc
+IMPL_SDC_SOURCES := constraints/func.sdc $(B0_RESERVE_SDC)
 $(shell mkdir -p $(BUILD)/constraints)
 $(IMPL_SDC_FUNC): $(IMPL_SDC_SOURCES)
 	cat $(IMPL_SDC_SOURCES) > $@
@@ -94,7 +120,7 @@ $(IMPL_SDC_FUNC): $(IMPL_SDC_SOURCES)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tench_rop.v
 SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(IMPL_SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(IMPL_SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS) $(GRADE_SETTINGS)))
 $(SYNTH_NETLIST): $(STAMPS)/synth.sig | rtl-present $(IMPL_SDC_FUNC)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
@@ -123,7 +149,7 @@ PLACED_DEF := $(basename $(PLACED_DB)).def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 
 define layout_stage
-$(call content_stamp,layout-$(1),$(call stage_script,$(1)) $(LAYOUT_HELPERS) $(IMPL_SDC_SOURCES) constraints/shift.sdc $(if $(2),$(STAMPS)/layout-$(2).sig,$(SYNTH_NETLIST)),$(TOOL_VERSIONS))
+$(call content_stamp,layout-$(1),$(call stage_script,$(1)) $(LAYOUT_HELPERS) $(IMPL_SDC_SOURCES) constraints/shift.sdc $(if $(2),$(STAMPS)/layout-$(2).sig,$(SYNTH_NETLIST)),$(TOOL_VERSIONS) $(GRADE_SETTINGS))
 $(STAMPS)/layout-$(1).done: $(STAMPS)/layout-$(1).sig $(if $(2),$(STAMPS)/layout-$(2).done,$(SYNTH_NETLIST)) | $(IMPL_SDC_FUNC)
 	$$(call pnr_run,$(call stage_script,$(1)),$(LAYOUT_DIR)/$(1).log) || { tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout stage $(1) failed"; exit 1; }
 	test -f $(LAYOUT_DIR)/$(call stage_output,$(1)) || { echo "layout stage $(1) wrote no $(call stage_output,$(1))"; exit 1; }
@@ -165,7 +191,7 @@ check-placed: placed-design
 
 # equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD_REAL)/equivalence
-$(eval $(call content_stamp,equivalence,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_JOB_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) budget=$(EQUIV_BUDGET_S)))
+$(eval $(call content_stamp,equivalence,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_JOB_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) budget=$(EQUIV_BUDGET_S) $(GRADE_SETTINGS)))
 $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sig
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -177,7 +203,8 @@ $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sig
 equivalence: $(STAMPS)/equivalence.done
 
 # sign-off command
-SIGNOFF_CONFIG := signoff/tench_rop.toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_B0_CONFIG := signoff/$(SIGNOFF_NAME)_b0.toml
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
 signoff-mutants:
@@ -290,17 +317,17 @@ B0_DIR := $(BUILD)/b0
 B0_SOURCE := $(B0_DIR)/source
 B0_LAYOUT := $(B0_DIR)/layout
 B0_PATCHES := eco/apply.sh eco/b0_rtl.patch eco/b0_tb.patch
-$(eval $(call content_stamp,b0-source,$(B0_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv tb/*.svh) design.json scripts/run_bench.py scripts/rebase_design.py,))
+$(eval $(call content_stamp,b0-source,$(B0_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv tb/*.svh) $(DESIGN_FILE) scripts/run_bench.py scripts/rebase_design.py,))
 $(STAMPS)/b0-source.done: $(STAMPS)/b0-source.sig
 	bash eco/apply.sh $(B0_SOURCE)
-	python3 scripts/rebase_design.py $(B0_SOURCE)/design.json $(B0_SOURCE) $(B0_SOURCE)/design_signoff.json
+	python3 scripts/rebase_design.py $(B0_SOURCE)/$(DESIGN_FILE) $(B0_SOURCE) $(B0_SOURCE)/design_signoff.json
 	touch $@
 b0-source: $(STAMPS)/b0-source.done
 
 # The patched RTL synthesized, as sign-off's reference netlist for B0
 B0_SYNTH := $(B0_DIR)/synth
 B0_SYNTH_SOURCES = $(addprefix $(B0_SOURCE)/,$(RTL_FILES))
-$(eval $(call content_stamp,b0-synth,$(STAMPS)/b0-source.sig constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,b0-synth,$(STAMPS)/b0-source.sig constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS) $(GRADE_SETTINGS)))
 $(B0_SYNTH)/tench_rop.v: $(STAMPS)/b0-synth.sig $(STAMPS)/b0-source.done
 	rm -rf $(B0_SYNTH)
 	mkdir -p $(B0_SYNTH)
@@ -308,7 +335,7 @@ $(B0_SYNTH)/tench_rop.v: $(STAMPS)/b0-synth.sig $(STAMPS)/b0-source.done
 	python3 scripts/cell_report.py $@ > $(B0_SYNTH)/cells.txt
 b0-synth: $(B0_SYNTH)/tench_rop.v
 
-$(eval $(call content_stamp,b0-layout,eco/b0.tcl layout/platform.tcl constraints/func.sdc scripts/stream_gds.py $(STAMPS)/layout-final.sig,$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,b0-layout,eco/b0.tcl layout/platform.tcl constraints/func.sdc scripts/stream_gds.py $(STAMPS)/layout-final.sig,$(TOOL_VERSIONS) $(GRADE_SETTINGS)))
 $(STAMPS)/b0-layout.done: $(STAMPS)/b0-layout.sig $(STAMPS)/layout-final.done
 	rm -rf $(B0_LAYOUT)
 	mkdir -p $(B0_LAYOUT)
@@ -340,7 +367,7 @@ b0-xor: b0-layout
 # gives the hints, and the spare flop takes the name of the register that it
 # holds (eco/b0_registers.txt). The routed netlist rests on sign-off's equiv.
 B0_LOGIC := $(B0_DIR)/logic
-$(eval $(call content_stamp,b0-logic,eco/b0.tcl layout/platform.tcl constraints/func.sdc $(STAMPS)/layout-$(CI_LAST_STAGE).sig,$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,b0-logic,eco/b0.tcl layout/platform.tcl constraints/func.sdc $(STAMPS)/layout-$(CI_LAST_STAGE).sig,$(TOOL_VERSIONS) $(GRADE_SETTINGS)))
 $(STAMPS)/b0-logic.done: $(STAMPS)/b0-logic.sig $(STAMPS)/layout-$(CI_LAST_STAGE).done
 	rm -rf $(B0_LOGIC)
 	mkdir -p $(B0_LOGIC)
@@ -390,7 +417,7 @@ a0-checks: layout
 	done; \
 	test -z "$$failed" || { echo "A0 checks failed:$$failed"; exit 1; }
 b0-signoff: b0-layout b0-synth b0-source
-	signoff run signoff/tench_rop_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_B0_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 b0-checks: b0-layout
 	@failed=""; \
 	for check in b0-equivalence b0-timing b0-gates b0-xor b0-bench check-clock check-scan check-xprop check-vt check-spares; do \

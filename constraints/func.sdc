@@ -1,7 +1,13 @@
 # Tench-ROP functional mode (ps, fF)
 
 # core clock
-create_clock -name clk -period 943 [get_ports clk]
+# The grade sets the period: 943 ps for 1.06 GHz, 833 ps for 1.2 GHz. The
+# port budgets below stay the same in both grades.
+set core_period 943
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set core_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -88,6 +94,6 @@ set_input_delay -clock clk_lite 0 [get_ports s_axil_aresetn]
 # rst_n and s_axil_aresetn are asynchronous at the pins and feed only the
 # first stage of their own two-stage synchronizers, so the wire to that
 # stage is bounded to one core period, whatever the tree's latency.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 # The synchronizer resolves a late or early edge, so the pins have no hold check.
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]

@@ -42,12 +42,17 @@ set_output_delay {*}$core_clock -max 3000 [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]
 
 # asynchronous resets
+# The reset wire is bounded by the functional core period of the grade.
+set core_period 943
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set core_period $::env(CLK_PERIOD_PS)
+}
 # Both pins get a zero input delay so that the timer sees a clocked start;
 # the exceptions below then bound them as asynchronous inputs.
 set_input_delay -clock clk 0 [get_ports {rst_n s_axil_aresetn}]
 # rst_n and s_axil_aresetn are asynchronous at the pins and feed only the
 # first stage of their own synchronizers. The bound of one core period is
 # kept in shift too, so the reset wire is the same in both modes.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 # The synchronizer resolves a late or early edge, so the pins have no hold check.
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]

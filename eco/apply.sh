@@ -17,7 +17,7 @@ if [ "$dest" = "$root" ]; then
 fi
 
 # A0 sources, copied afresh so that a second run starts from A0 again
-copied=(rtl tb model design.json doc constraints scripts/run_bench.py)
+copied=(rtl tb model design.json design_fast.json doc constraints scripts/run_bench.py)
 for path in "${copied[@]}"; do
   rm -rf "${dest:?}/$path"
   mkdir -p "$(dirname "$dest/$path")"

@@ -159,6 +159,39 @@ module tench_axi_writer (
   end
 
   // W buffer
+`ifdef TENCH_REGISTERED_WREADY
+  // The 1.2 GHz grade puts a register slice between the buffer and the pins.
+  logic         slice_valid;
+  logic         slice_ready;
+  logic [255:0] slice_data;
+  logic         slice_last;
+
+  tench_output_staging u_staging (
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (beat_valid),
+    .in_ready     (beat_ready),
+    .in_data      (beat_data),
+    .in_last      (beat_last),
+    .m_axi_wvalid (slice_valid),
+    .m_axi_wready (slice_ready),
+    .m_axi_wdata  (slice_data),
+    .m_axi_wlast  (slice_last)
+  );
+
+  tench_w_slice u_w_slice (
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (slice_valid),
+    .in_ready     (slice_ready),
+    .in_data      (slice_data),
+    .in_last      (slice_last),
+    .m_axi_wvalid (m_axi_wvalid),
+    .m_axi_wready (m_axi_wready),
+    .m_axi_wdata  (m_axi_wdata),
+    .m_axi_wlast  (m_axi_wlast)
+  );
+`else
   tench_output_staging u_staging (
     .clk          (clk),
     .rst          (rst),
@@ -171,6 +204,7 @@ module tench_axi_writer (
     .m_axi_wdata  (m_axi_wdata),
     .m_axi_wlast  (m_axi_wlast)
   );
+`endif
 
   // Address queue
   // An entry keeps address bits [13:5] only. Bits [39:14] change seldom,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Builds the testbench of design.json in Verilator and runs each of its runs."""
+"""Builds the testbench of a design file in Verilator and runs each of its runs."""
 import argparse
 import json
 import pathlib
@@ -7,11 +7,12 @@ import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--design", default="design.json")
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=2)
 args = parser.parse_args()
 
-design = json.loads(pathlib.Path("design.json").read_text())
+design = json.loads(pathlib.Path(args.design).read_text())
 bench = design["bench"]
 out = pathlib.Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
@@ -24,6 +25,7 @@ if bench.get("timescale"):
     build += ["--timescale", bench["timescale"]]
 for folder in design.get("inc", []) + bench.get("inc", []):
     build.append(f"-I{folder}")
+build += [f"+define+{name}" for name in design.get("defines", [])]
 build += design["files"] + bench["files"]
 with open(out / "build.log", "w") as log:
     if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode:

@@ -1,13 +1,4 @@
-# Modes, macros, inserted scan, allowances and crossings, shared by both steppings
-include = "signoff/tench_rop.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Macros, inserted scan, allowances and crossings, shared by both grades and both steppings
 
 # SRAM macros, with our own behavioural models
 [[macro]]

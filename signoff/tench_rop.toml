@@ -1,4 +1,4 @@
-include = "signoff/tench_rop.common.toml"
+include = ["signoff/tench_rop.limits.toml", "signoff/tench_rop.common.toml", "signoff/tench_rop.modes.toml"]
 design = "design.json"
 
 [files]

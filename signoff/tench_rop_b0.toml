@@ -1,5 +1,5 @@
 # Stepping B0: the metal-only change on A0's signed-off layout
-include = "signoff/tench_rop.common.toml"
+include = ["signoff/tench_rop.limits.toml", "signoff/tench_rop.common.toml", "signoff/tench_rop.modes.toml"]
 name = "tench_rop-b0"
 design = "build/b0/source/design_signoff.json"
 

@@ -1,0 +1,116 @@
+# Stepping B0: the metal-only change on A0's signed-off layout
+include = ["signoff/tench_rop_fast.limits.toml", "signoff/tench_rop.common.toml", "signoff/tench_rop_fast.modes.toml"]
+name = "tench_rop_fast-b0"
+design = "build/fast/b0/source/design_signoff.json"
+
+# The synthesized netlist is that of the patched RTL; the layout is A0's
+# with spare cells rewired.
+[files]
+synth = "build/fast/b0/synth/tench_rop.v"
+def = "build/fast/b0/layout/final.def"
+gds = "build/fast/b0/layout/tench_rop.gds"
+
+# Placement, every cell, the pins, the outline and the clock tree stay as
+# in A0, and so do the base layers and M1.
+[frozen]
+start = "build/fast/layout/final.def"
+keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
+layers = ["M1"]
+# The nets that eco/b0.tcl routes again (its nets_rerouted.txt) and whose
+# pin connections changed on M1 (some of its 49 kept their cuts): each new
+# connection to a spare's or a kept buffer's pin needs a V1 cut, whose M1
+# enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
+# which the XOR of every layer through M1 shows (make b0-xor).
+except = [
+  "_009061_",
+  "_009062_",
+  "_009063_",
+  "_009064_",
+  "_012214_",
+  "_018934_",
+  "_018939_",
+  "_019227_",
+  "_019229_",
+  "_019231_",
+  "_019414_",
+  "_019415_",
+  "_019416_",
+  "_065175_",
+  "b0_accept",
+  "b0_enable_0",
+  "b0_enable_1",
+  "b0_enable_2",
+  "b0_enable_3",
+  "b0_queue_high",
+  "b0_seam_flag",
+  "b0_seam_flag_next",
+  "b0_seam_full_rate",
+  "b0_seam_left_up",
+  "b0_seam_no_side",
+  "b0_seam_none",
+  "b0_seam_right_down",
+  "b0_seam_side_active",
+  "b0_write_conflict_01",
+  "b0_write_conflict_23",
+  "net13102",
+  "net4708",
+  "net6294",
+  "net6296",
+  "net7103",
+  "net949",
+  "spare_111_low",
+  "spare_111_sdfhx1_scan",
+  "spare_112_low",
+  "spare_127_low",
+  "spare_158_low",
+  "spare_189_low",
+  "spare_190_low",
+  "spare_191_low",
+  "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
+]
+reason = "V1 cuts added or removed on the rewired connections, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and B0 layouts is empty on every layer through M1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# RTL-only checks of the clock gates, which reach into the design's
+# hierarchy and so cannot run on a netlist
+[[extra_bench]]
+top = "tench_tb"
+files = [
+  "build/fast/b0/source/tb/macros/tench_sram_model.sv",
+  "build/fast/b0/source/tb/macros/fakeram_256x128.sv",
+  "build/fast/b0/source/tb/macros/fakeram_256x64.sv",
+  "build/fast/b0/source/tb/macros/fakeram7_128x64.sv",
+  "build/fast/b0/source/tb/macros/fakeram7_64x256.sv",
+  "build/fast/b0/source/tb/macros/BUFx2_ASAP7_75t_R.sv",
+  "build/fast/b0/source/tb/macros/ICGx1_ASAP7_75t_R.sv",
+  "build/fast/b0/source/tb/macros/INVx1_ASAP7_75t_R.sv",
+  "build/fast/b0/source/tb/macros/AO22x1_ASAP7_75t_R.sv",
+  "build/fast/b0/source/model/tench_model_pkg.sv",
+  "build/fast/b0/source/tb/tench_tb_pkg.sv",
+  "build/fast/b0/source/tb/tench_scoreboard_pkg.sv",
+  "build/fast/b0/source/tb/tench_frag_driver.sv",
+  "build/fast/b0/source/tb/tench_axil_master.sv",
+  "build/fast/b0/source/tb/tench_axi_slave.sv",
+  "build/fast/b0/source/tb/tench_tb.sv",
+  "build/fast/b0/source/tb/tench_upscaler_clock_check.sv",
+  "build/fast/b0/source/tb/tench_clock_gate_check.sv"
+]
+inc = ["build/fast/b0/source/tb"]
+plusargs = ["+test=errors +seed=14"]
