@@ -351,6 +351,7 @@ report_wns > $::env(BUILD_DIR)/5_placed_slack.rpt
 report_tns >> $::env(BUILD_DIR)/5_placed_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout >> $::env(BUILD_DIR)/5_placed_slack.rpt
 report_design_area >> $::env(BUILD_DIR)/5_placed_slack.rpt
+write_worst_ends $::env(BUILD_DIR)/5_worst_ends.txt
 
 # Layout picture, drawn by the open tool's viewer from the DEF
 set env(QT_QPA_PLATFORM) offscreen

@@ -38,6 +38,7 @@ congestion_report_written [lindex $congestion_reports 0]
 
 estimate_parasitics -global_routing
 report_slack global_route "after global route"
+write_worst_ends $::env(BUILD_DIR)/7_worst_ends_routed.txt
 write_clock_arrivals $::env(BUILD_DIR)/7_clock_arrivals.txt
 
 # Repair on the routed estimates
@@ -60,6 +61,7 @@ global_route -end_incremental -congestion_report_file [lindex $congestion_report
 congestion_report_written [lindex $congestion_reports 1]
 estimate_parasitics -global_routing
 report_slack global_route "after repair"
+write_worst_ends $::env(BUILD_DIR)/7_worst_ends.txt
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so the check is kept to

@@ -136,6 +136,30 @@ proc report_slack {stage title} {
   return $worst
 }
 
+# Netlist walks
+# The cell that drives a net (the last output pin listed), or "" for a net
+# that a port or nothing drives
+proc net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  return $driver
+}
+
+# The input signal pins among a list of pins, in their order
+proc input_pins {iterms} {
+  set inputs {}
+  foreach iterm $iterms {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
 # A point moved off the macros by clearance (um), to their nearer edge
 proc off_macros {x y clearance} {
   set block [ord::get_db_block]
@@ -172,6 +196,68 @@ proc write_clock_arrivals {file} {
       error "write_clock_arrivals: no rising arrival at [get_full_name $pin]: $text"
     }
     puts $out "[get_full_name $pin] $early $late"
+  }
+  close $out
+}
+
+# Worst setup ends at SS in func
+# Writes the worst count endpoints, one path each, with slack (ps), start
+# and end pins, the unit of each (the top instance in its name) and the
+# path's class by the kinds at its ends (port, register, SRAM, or an
+# internal pin that a max-delay bound ends at). A table by unit and class
+# follows.
+proc write_worst_ends {file {count 100}} {
+  set names [lmap scene [sta::scenes] {$scene name}]
+  set scene [lsearch -inline -glob $names *slow*]
+  if {$scene eq ""} {
+    set scene [lindex $names 0]
+  }
+  set ends [find_timing_paths -path_delay max -scenes $scene -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  set rows {}
+  foreach end $ends {
+    set row [list [format %.1f [get_property $end slack]]]
+    foreach side {startpoint endpoint} {
+      set pin [get_property $end $side]
+      set name [get_full_name $pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {[llength $inst] == 0} {
+        set kind port
+        set unit port
+      } else {
+        set master [get_property $inst ref_name]
+        set inst_name [get_full_name $inst]
+        set unit [expr {[regexp {^(u_[a-z_]+)[.]} $inst_name -> top] ? $top : "top"}]
+        if {[string match fakeram* $master]} {
+          set kind sram
+        } elseif {[get_property $inst is_sequential]} {
+          set kind register
+        } else {
+          set kind internal
+        }
+      }
+      lappend row $name $unit $kind
+    }
+    lappend rows $row
+  }
+  if {[llength $rows] == 0} {
+    error "write_worst_ends: no setup path found"
+  }
+  set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
+  set out [open $file w]
+  set groups [dict create]
+  foreach row $rows {
+    lassign $row slack start start_unit start_kind end end_unit end_kind
+    dict lappend groups "$end_unit $start_kind-$end_kind" $slack
+  }
+  puts $out [format "%-36s %5s %9s %9s" "unit and class" ends worst_ps mean_ps]
+  foreach key [lsort [dict keys $groups]] {
+    set slacks [dict get $groups $key]
+    puts $out [format "%-36s %5d %9.1f %9.1f" $key [llength $slacks] [tcl::mathfunc::min {*}$slacks] \
+      [expr {[tcl::mathop::+ {*}$slacks] / [llength $slacks]}]]
+  }
+  puts $out ""
+  foreach row $rows {
+    puts $out [join $row "  "]
   }
   close $out
 }

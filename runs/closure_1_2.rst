@@ -314,6 +314,6 @@ Open
   buffer that the input's hold needs.
 * The map banks' hold buffers are 195 and 194, under the halves of release
   1.1's (212 and 197), bank 1 by 3.
-* ``duplicates`` finds a six-line walk back through a chain of drivers in
+* A six-line walk from a pin back to its driver was repeated in
   ``layout/clock_tree.tcl`` and ``scripts/hold_slack_histogram.tcl``. It
-  was left as it is.
+  is folded into one proc, ``net_driver`` in ``layout/platform.tcl``.

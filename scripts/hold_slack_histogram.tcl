@@ -42,12 +42,7 @@ foreach inst [$block getInsts] {
       set count 0
       set net [$load getNet]
       while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![string match hold* [$driver getName]]} {
           break
         }
