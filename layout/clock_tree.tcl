@@ -377,6 +377,41 @@ while {$gap > $lite_lead + $last_step / 2 && $delay_buffers < 8} {
 }
 detailed_placement
 
+# Map banks' clocks one level early (1.2 GHz grade)
+# The map banks take their write data from AXI4-Lite registers on clk_lite,
+# and the trunk's delay buffers put the banks' clock after those registers'.
+# In the grade's first layout each bank input then needed 4.6 hold buffers
+# at FF (293 a bank, against 195 in the released grade), which filled the
+# channel between the banks past the spare windows' limit. Each bank's
+# clock pin moves to the input net of its leaf buffer, about one buffer
+# earlier. The map read into the lookup gains that much, and the writes
+# into the banks, with 158 ps of setup slack at SS, lose it.
+if {$fast_grade} {
+  set map_banks {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_map_store.g_bank*u_map.u_macro} [$inst getName]]} {
+      lappend map_banks $inst
+    }
+  }
+  foreach inst $map_banks {
+    set clock_pin [$inst findITerm clk]
+    set leaf_net [$clock_pin getNet]
+    set leaf_name [$leaf_net getName]
+    set leaf [net_driver $leaf_net]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      error "clock_tree: [$inst getName] is not clocked by a leaf buffer"
+    }
+    set upstream [[lindex [input_pins [$leaf getITerms]] 0] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    if {[llength [input_pins [$leaf_net getITerms]]] == 0} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+    puts "clock_tree: [$inst getName] clock moved ahead of $leaf_name"
+  }
+}
+
 # Scan chains in clock-leaf order
 source [file dirname [info script]]/scan_order.tcl
 

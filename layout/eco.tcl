@@ -156,3 +156,9 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_misses >
   puts "eco: every end meets the margins and slew, the database passes unchanged"
   write_db $::env(BUILD_DIR)/9_eco.odb
 }
+
+# Worst setup ends by unit and class
+# The B0 reserve's ends are internal pins that sign-off does not time, and
+# they set this session's worst slack; the table shows the register and
+# port ends beside them, which are the ones to set against sign-off.
+write_worst_ends $::env(BUILD_DIR)/9_worst_ends.txt

@@ -266,6 +266,30 @@ foreach inst [$block getInsts] {
     lappend spares {*}[spare_cluster $x $y $spare_vt]
   }
 }
+
+# Macro pins that no cluster reaches get one beside them
+# Clock leaves and hold buffers go to the SRAM pins after this stage. In the
+# 1.2 GHz grade's first layout the tree put a leaf buffer and repair two
+# hold buffers in the mouth of the channel between the border column and
+# the staging SRAM, where no cell stood at placement, 30 um from the
+# nearest spare. The released grade keeps its layout and so goes without.
+if {$fast_grade} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lassign [off_macros [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] 2.0] x y
+      if {[nearest_cluster $x $y] > $reach} {
+        lappend spares {*}[spare_cluster $x $y $spare_vt]
+      }
+    }
+  }
+}
 set filled_clusters [expr {$cluster_count - $grid_clusters}]
 
 # B0 design-in clusters
@@ -275,9 +299,14 @@ set filled_clusters [expr {$cluster_count - $grid_clusters}]
 # clusters go there; the flag reaches the AXI4-Lite read-data mux over a
 # wire to the kept buffer, which has a core period, while clusters by the
 # mux sat among the port's hold buffers on the north edge.
+# Change (a) takes four inverters, one a cluster, and with three clusters
+# the fourth came from a cluster some 20 um off; on the 1.2 GHz grade's
+# third layout its wires put B0's accept path 17 ps short, so that grade
+# gets a fourth cluster.
 set arbiter_spares {}
 set arbiter_x [expr {($arbiter_left + $arbiter_right) / 2}]
-foreach offset {-6.0 0.0 6.0} {
+set arbiter_offsets [expr {$fast_grade ? {-9.0 -3.0 3.0 9.0} : {-6.0 0.0 6.0}}]
+foreach offset $arbiter_offsets {
   lappend arbiter_spares {*}[spare_cluster $arbiter_x [expr {$address_y + $offset}] L]
 }
 set design_in $arbiter_spares

@@ -85,6 +85,11 @@ if {[info exists estimates_from_rules] && $estimates_from_rules} {
   set_extraction_rules_file -flow $platform_dir/rcx_patterns.rules
 }
 
+# Speed grade
+# Stages that differ for the 1.2 GHz grade test this; the released grade
+# takes none of those branches.
+set fast_grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"}]
+
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
@@ -219,11 +224,11 @@ proc write_worst_ends {file {count 100}} {
     foreach side {startpoint endpoint} {
       set pin [get_property $end $side]
       set name [get_full_name $pin]
-      set inst [get_cells -quiet -of_objects $pin]
-      if {[llength $inst] == 0} {
+      if {![string match */* $name]} {
         set kind port
         set unit port
       } else {
+        set inst [get_cells -of_objects $pin]
         set master [get_property $inst ref_name]
         set inst_name [get_full_name $inst]
         set unit [expr {[regexp {^(u_[a-z_]+)[.]} $inst_name -> top] ? $top : "top"}]

@@ -68,12 +68,25 @@ pdngen
 # through the M6 straps: in trial the static drop rose from 2.22% to
 # 2.91% of the 3% limit, at the border column's supply pin
 # (runs/closure_1_2.rst).
+#
+# The 1.2 GHz grade draws about 15% more current, and its first layout
+# dropped 2.50% at the border column against the grade's 2.3%. It keeps
+# the stacks on the map banks and the border memories along the north
+# edge, so that their M5 straps reach the M8 straps directly (2.27% on
+# the third layout). The tile banks and the staging SRAM lose theirs, as
+# in the released grade: with them the east channel beside the staging
+# SRAM came out over capacity in global routing.
 set block [ord::get_db_block]
 set macro_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set north_edge [expr {[string match {u_map_store.*} [$inst getName]] || [string match {u_upscaler.u_border.*} [$inst getName]]}]
+  if {$fast_grade && $north_edge} {
+    continue
+  }
+  lappend macro_boxes [$inst getBBox]
 }
 proc on_macro {x y} {
   foreach box $::macro_boxes {
