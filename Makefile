@@ -41,8 +41,10 @@ B0_RESERVE_SDC := constraints/b0_reserve_fast.sdc
 else
 $(error GRADE is standard or fast, not $(GRADE))
 endif
-# Every SDC of the project reads the core period from here.
+# Every SDC of the project reads the core period from here, and the layout
+# stages read the grade.
 export CLK_PERIOD_PS
+export GRADE
 GRADE_SETTINGS = period=$(CLK_PERIOD_PS) defines=$(RTL_DEFINES)
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -69,6 +71,7 @@ all: synth
 
 help:
 	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report clock-correlation"
+	@echo "        timing-correlation routing-use handoff-grades pin-map; GRADE=standard or fast picks the grade"
 	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-xor b0-equivalence b0-bench"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
 
@@ -227,16 +230,30 @@ CI_TARGETS := tools-present rtl-lint signoff-bench synth place check-placed equi
 ifeq ($(CI_MUTANTS),1)
 CI_TARGETS += signoff-mutants
 endif
-# Each target runs even when an earlier one fails, so that every check reports.
-ci:
+# The 1.2 GHz grade runs its own list beside the released grade's, in a
+# make of its own whose log follows at the end. Each target runs even when
+# an earlier one fails, so that every check reports.
+CI_FAST_TARGETS := rtl-lint signoff-bench synth place check-placed equivalence early check-floorplan
+CI_GRADE_TARGETS = $(if $(filter fast,$(GRADE)),$(CI_FAST_TARGETS),$(CI_TARGETS))
+ci-grade:
 	@start=$$(date +%s); failed=""; \
-	for target in $(CI_TARGETS); do \
-		echo "=== $$target"; \
+	for target in $(CI_GRADE_TARGETS); do \
+		echo "=== $(GRADE) $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	echo "ci of grade $(GRADE) took $$(( $$(date +%s) - start )) s"; \
+	test -z "$$failed" || { echo "ci of grade $(GRADE) failed:$$failed"; exit 1; }; \
+	echo "ci of grade $(GRADE): $(CI_GRADE_TARGETS) passed"
+ci:
+	@start=$$(date +%s); mkdir -p build/fast; \
+	$(MAKE) --no-print-directory GRADE=fast ci-grade > build/fast/ci.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory GRADE=standard ci-grade; standard_status=$$?; \
+	wait $$fast; fast_status=$$?; \
+	cat build/fast/ci.log; \
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
-	test -z "$$failed" || { echo "ci failed:$$failed"; exit 1; }; \
-	echo "ci: $(CI_TARGETS) passed"
+	test $$standard_status -eq 0 -a $$fast_status -eq 0 || { echo "ci failed"; exit 1; }; \
+	echo "ci: both grades passed"
+.PHONY: ci-grade
 ci-targets:
 	@echo $(CI_TARGETS)
 .PHONY: ci-targets
@@ -287,6 +304,36 @@ hold-report: $(CHECK_NEEDS)
 		$(PNR_TOOL) -exit -threads $(THREADS) scripts/hold_slack_histogram.tcl > $(CHECKS_DIR)/hold_slack_histogram.log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/hold_slack_histogram.log; echo "hold slack histogram not written"; exit 1; }
 	cat $(CHECKS_DIR)/hold_slack_histogram.rpt
+
+# global-route use against capacity, from the route guides (a picture and
+# a table by layer, not a check)
+routing-use: layout
+	python3 scripts/routing_use_map.py $(FINAL_DEF) $(LAYOUT_DIR)/7_global_route.guide $(LAYOUT_DIR)/7_routing_use.png \
+		| tee $(LAYOUT_DIR)/7_routing_use.txt
+.PHONY: routing-use
+
+# the routed layout's timing against sign-off's, end by end, on the worst 50
+# setup ends at SS and hold ends at FF of a sign-off run (a table, not a
+# check; it fails when an end cannot be timed in some view)
+CORRELATION_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
+CORRELATION_DIR = $(BUILD)/checks/a0/correlation
+timing-correlation: layout
+	@test -f $(CORRELATION_SIGNOFF)/timing/func/SS/sta.tsv || { echo "no sign-off timing in $(CORRELATION_SIGNOFF)"; exit 1; }
+	rm -rf $(CORRELATION_DIR)
+	mkdir -p $(CORRELATION_DIR)
+	for check in setup hold; do \
+		for view in signoff extracted layout; do \
+			DATABASE=$(LAYOUT_DIR)/final.odb SDC_FUNC=constraints/func.sdc SDC_IMPL=$(IMPL_SDC_FUNC) SDC_SHIFT=constraints/shift.sdc \
+			SIGNOFF=$(CORRELATION_SIGNOFF) VIEW=$$view CHECK=$$check REPORT=$(CORRELATION_DIR)/$${view}_$$check.tsv \
+			$(PNR_TOOL) -exit -threads 2 scripts/timing_correlation.tcl > $(CORRELATION_DIR)/$${view}_$$check.log 2>&1 & \
+		done; \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	test $$failed -eq 0 || { tail -5 $(CORRELATION_DIR)/*.log; echo "a view of the timing correlation failed"; exit 1; }
+	rm -f $(CORRELATION_DIR)/*.spef
+	python3 scripts/timing_correlation.py $(CORRELATION_DIR) --check setup | tee $(CORRELATION_DIR)/setup.txt
+	python3 scripts/timing_correlation.py $(CORRELATION_DIR) --check hold | tee $(CORRELATION_DIR)/hold.txt
+.PHONY: timing-correlation
 
 # clock arrivals at FF that the hold repairs estimated, against extraction
 # (a check: every compared pin within 10 ps at the last repair stage)
@@ -398,18 +445,45 @@ b0-bench: b0-source
 # the end if any did. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := a0-signoff a0-checks b0-signoff b0-checks
+SIGNOFF_GRADES ?= standard fast
+# The grades run side by side, each in a make of its own with its log under
+# its build folder, but one sign-off command at a time: each takes this lock.
+SIGNOFF_LOCK := build/signoff.lock
 signoff:
+	@start=$$(date +%s); pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+		folder=build$$(test $$grade = fast && echo /fast); mkdir -p $$folder; \
+		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $$folder/signoff.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=""; index=1; \
+	for pid in $$pids; do \
+		grade=$$(echo $(SIGNOFF_GRADES) | cut -d' ' -f$$index); index=$$((index + 1)); \
+		wait $$pid || failed="$$failed $$grade"; \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do \
+		echo "=== grade $$grade"; cat build$$(test $$grade = fast && echo /fast)/signoff.log; \
+	done; \
+	echo "=== hand-off views and pin map"; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade handoff || failed="$$failed handoff-$$grade"; \
+	done; \
+	if [ "$(words $(SIGNOFF_GRADES))" -eq 2 ]; then $(MAKE) --no-print-directory pin-map || failed="$$failed pin-map"; fi; \
+	echo "signoff took $$(( $$(date +%s) - start )) s"; \
+	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }; \
+	echo "signoff: grades $(SIGNOFF_GRADES) and the hand-off passed"
+signoff-grade:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
+		echo "=== $(GRADE) $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }; \
-	echo "signoff: $(SIGNOFF_STEPS) passed"
+	test -z "$$failed" || { echo "signoff of grade $(GRADE) failed:$$failed"; exit 1; }; \
+	echo "signoff of grade $(GRADE): $(SIGNOFF_STEPS) passed"
+.PHONY: signoff-grade
 a0-signoff: layout check-placed equivalence
 	@test -f $(FINAL_DEF) || { echo "no routed design: layout/stages.txt ends at '$(lastword $(STAGES))', which writes no $(FINAL_DEF)"; exit 1; }
 	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 a0-checks: layout
 	@failed=""; \
 	for check in check-floorplan check-clock clock-correlation check-scan check-xprop check-vt check-spares check-b0; do \
@@ -417,7 +491,7 @@ a0-checks: layout
 	done; \
 	test -z "$$failed" || { echo "A0 checks failed:$$failed"; exit 1; }
 b0-signoff: b0-layout b0-synth b0-source
-	signoff run $(SIGNOFF_B0_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_B0_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 b0-checks: b0-layout
 	@failed=""; \
 	for check in b0-equivalence b0-timing b0-gates b0-xor b0-bench check-clock check-scan check-xprop check-vt check-spares; do \

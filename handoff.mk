@@ -37,3 +37,26 @@ handoff: layout b0-layout
 	$(call handoff_views,$(LAYOUT_DIR),$(HANDOFF_DIR)/A0)
 	$(call handoff_views,$(B0_LAYOUT),$(HANDOFF_DIR)/B0)
 .PHONY: handoff
+
+# Both grades and the pin map
+# The 1.2 GHz grade keeps the released footprint: its abstracts must give
+# every pin on the same side, at the same place and on the same layer as the
+# released grade's A0 (scripts/check_pin_map.py). The check is also run on
+# a copy of the 1.2 GHz A0 abstract with one pin moved by a track, and must
+# fail there.
+PIN_REFERENCE := build/handoff/A0/$(HANDOFF_TOP).lef
+PIN_CANDIDATES := build/handoff/B0/$(HANDOFF_TOP).lef build/fast/handoff/A0/$(HANDOFF_TOP).lef build/fast/handoff/B0/$(HANDOFF_TOP).lef
+handoff-grades:
+	$(MAKE) --no-print-directory GRADE=standard handoff
+	$(MAKE) --no-print-directory GRADE=fast handoff
+	$(MAKE) --no-print-directory pin-map
+pin-map:
+	for lef in $(PIN_CANDIDATES); do \
+		python3 scripts/check_pin_map.py $(PIN_REFERENCE) $$lef || exit 1; \
+	done
+	mkdir -p build/fast/pin_map_fault
+	python3 scripts/move_lef_pin.py build/fast/handoff/A0/$(HANDOFF_TOP).lef build/fast/pin_map_fault/moved.lef --pin m_axi_wready
+	! python3 scripts/check_pin_map.py $(PIN_REFERENCE) build/fast/pin_map_fault/moved.lef \
+		|| { echo "pin map check passed a moved pin"; exit 1; }
+	@echo "pin map: every abstract matches the released A0, and a moved pin fails"
+.PHONY: handoff-grades pin-map

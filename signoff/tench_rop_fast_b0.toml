@@ -17,25 +17,23 @@ start = "build/fast/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
 # The nets that eco/b0.tcl routes again (its nets_rerouted.txt) and whose
-# pin connections changed on M1 (some of its 49 kept their cuts): each new
+# pin connections changed on M1 (one of its 49 kept its cuts): each new
 # connection to a spare's or a kept buffer's pin needs a V1 cut, whose M1
 # enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
 # which the XOR of every layer through M1 shows (make b0-xor).
 except = [
-  "_009061_",
-  "_009062_",
-  "_009063_",
-  "_009064_",
-  "_012214_",
-  "_018934_",
-  "_018939_",
-  "_019227_",
-  "_019229_",
-  "_019231_",
-  "_019414_",
-  "_019415_",
-  "_019416_",
-  "_065175_",
+  "_012489_",
+  "_012490_",
+  "_012491_",
+  "_012726_",
+  "_021513_",
+  "_021515_",
+  "_022873_",
+  "_022874_",
+  "_029256_",
+  "_029258_",
+  "_029520_",
+  "_067195_",
   "b0_accept",
   "b0_enable_0",
   "b0_enable_1",
@@ -52,23 +50,26 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "net13102",
-  "net4708",
-  "net6294",
-  "net6296",
-  "net7103",
-  "net949",
-  "spare_111_low",
-  "spare_111_sdfhx1_scan",
-  "spare_112_low",
-  "spare_127_low",
-  "spare_158_low",
+  "net3610",
+  "net5928",
+  "net6429",
+  "net6644",
+  "net6645",
+  "net6646",
+  "net6647",
+  "net906",
+  "net923",
+  "spare_186_low",
+  "spare_187_low",
+  "spare_188_low",
   "spare_189_low",
-  "spare_190_low",
-  "spare_191_low",
-  "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
+  "spare_64_low",
+  "spare_76_low",
+  "spare_76_sdfhx1_scan",
+  "spare_90_low",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
-  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
 ]
 reason = "V1 cuts added or removed on the rewired connections, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and B0 layouts is empty on every layer through M1"
 
