@@ -89,3 +89,48 @@ S7    from a random start the core took the         serious    the core takes a 
 S8    a core reset dropped an offered AXI4-Lite     serious    an offered response stays offered through a core      ``resets``
       response, which the master waits for                     reset
 ====  ============================================  =========  ====================================================  ========================================
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan for the 1.2 GHz grade (specification, "Speed grade at 1.2 GHz")
+was reviewed for its budgets before layout (G1 to G5), and again by a
+reviewer who had not worked on it and who got only the requirements and
+the plan (R1 to R8).
+
+====  ============================================  =========  ====================================================  ========================================
+id    failing case                                  severity   fix                                                   covered by
+====  ============================================  =========  ====================================================  ========================================
+G1    ``m_axi_wready`` into the staging SRAM has    serious    the 1.2 GHz grade registers ``m_axi_wready`` in a     first trial with and without the option
+      283 ps at 833 ps, and its hold padding at SS             W slice with a skid register (a define that only      (``runs/closure_1_3.rst``); the bench
+      takes about half                                         its design file sets); one beat a cycle kept          on both grades
+G2    B0's accept path, +93.5 ps at 943 ps, would   serious    the grade's reserve bounds the paths behind the       ``make GRADE=fast b0-timing`` on each
+      miss by 16.5 ps at 833 ps; A0's bound counts             accept from B0's own arrival there                    candidate; B0's sign-off
+      from A0's earlier start
+G3    the drop would rise to about 2.4% against     serious    the limits hold the block to 2.3% and scale the       the grade's sign-off IR check
+      the block's 2.3% share                                   SRAMs' stated power to 4.53 and 3.40 mW
+G4    budgets assumed a 30 to 50 ps flop; the       minor      budgets restated with about 100 ps clock to output    specification
+      kit's scan flop takes about 100 ps and 35 ps             and 35 ps setup at SS, 50 ps SRAM checks not
+      setup at SS                                              derated
+G5    useful skew has only about 35 ps of room      minor      none on port registers or on SRAM clocks that a       ``make check-clock``; sign-off clocks
+      under the 80 ps limit                                    port feeds                                            check
+R1    the reserve's parts (30 + 200 + 180 + 40 +    serious    stated that the bound behind the accept is before     ``make GRADE=fast b0-timing``
+      383) add up to 833 ps with no endpoint                   the endpoint's setup, which the timer takes off it;
+      setup left                                               the clock allowance covers the 36 ps clock term
+R2    the budget table leaves out the clock term    minor      the table is stated before the launch-to-capture      specification
+      and the flop's derate (about 623 ps with a               clock difference, with that term named
+      40 ps clock difference)
+R3    the two tables give different east-input      minor      one formula for both tables: period less port delay   specification
+      budgets (298 against 320 ps)                             and setup uncertainty, port register inside
+R4    scaling all power by 943/833 gives 113.5      minor      the grade's drop is measured at sign-off and the      the grade's sign-off IR and power checks
+      mW, and the drop 2.5% at the border column               grid planned from it
+R5    no budget for the ``clk``/``clk_lite``        minor      crossings are timed in one core period at sign-off;   sign-off slack; ``make check-clock``
+      crossings, which lose the clock lag and                  the lag and insertion are reported by grade
+      variation on unshared branches
+R6    minimum input delays not given                minor      every port's minimum input delay is 0 ps, so hold     sign-off slack (hold at FF)
+                                                               padding at the pins is needed
+R7    the reset wire's bound cannot be checked      minor      both reset pins are bounded to one core period to     sign-off slack
+      from the plan                                            their synchronizers' first stage
+R8    ``shift.sdc`` takes ``CLK_PERIOD_PS`` and     minor      shift keeps its 10 ns clock; the variable bounds      sign-off slack in shift
+      could time shift at 833 ps                               only the reset wire there
+====  ============================================  =========  ====================================================  ========================================

@@ -184,6 +184,23 @@ AXI4 AW against W                   independent; W beats keep the order of
                                     their AWs
 ==================================  ===========================================
 
+W channel in the 1.2 GHz grade
+------------------------------
+
+The 1.2 GHz grade has the same ports, widths and protocol. Its W channel
+runs through a register slice at the pins, so that ``m_axi_wready`` is
+taken only by registers there:
+
+* every W beat leaves one ``clk`` cycle later than in the 1.06 GHz grade,
+  and an AW may lead its first W beat by one cycle more;
+* W still moves one beat a cycle while ``m_axi_wready`` is high, and the
+  slice holds at most two beats (the port register and the skid register)
+  ahead of the W buffer;
+* ``m_axi_wvalid``, ``m_axi_wdata`` and ``m_axi_wlast`` come straight from
+  registers, and ``m_axi_wlast`` is reset low, as in the released grade.
+
+The order of W beats, their data and the pairing with AW are unchanged.
+
 Ports under reset
 -----------------
 

@@ -612,22 +612,151 @@ Timing budget
 -------------
 
 At 943 ps, with 30 ps of setup uncertainty and 5% derates, a register-to-
-register path has about 840 ps for logic and wire. Port budgets count from
+register path has about 775 ps for logic and wire, since the kit's scan flop
+takes about 100 ps from clock to output and 35 ps of setup at SS. Port budgets count from
 the mean clock arrival at the port registers, so every port has a register
 placed at its pin.
 
 =========================  ===========  ============  =================
 edge                       input delay  output delay  left inside
 =========================  ===========  ============  =================
-west, ``frag_*``           380 ps       420 ps        520 / 480 ps
-east, ``m_axi_*``          470 ps       470 ps        430 / 430 ps
-north, ``s_axil_*``        1,000 ps     1,000 ps      about 840 ps each
-south, ``scan_*``          380 ps       420 ps        520 / 480 ps
-``lite_phase``             380 ps                     520 ps
+west, ``frag_*``           380 ps       420 ps        533 / 493 ps
+east, ``m_axi_*``          470 ps       470 ps        443 / 443 ps
+north, ``s_axil_*``        1,000 ps     1,000 ps      856 ps each
+south, ``scan_*``          380 ps       420 ps        533 / 493 ps
+``lite_phase``             380 ps                     533 ps
 =========================  ===========  ============  =================
 
-The north budget is against the 1886 ps ``clk_lite`` period. In ``shift``
+What is left inside is the period less the port's delay and the 30 ps of
+setup uncertainty, and it holds the port register's clock to output or
+setup as well as the logic and wire. The north budget is against the 1886
+ps ``clk_lite`` period. Every port's minimum input and output delay is 0
+ps, so the inputs need hold padding at FF. In ``shift``
 every port has 3 ns each way at 10 ns.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The block also comes in a faster grade, with ``clk`` at 833 ps (1.2 GHz)
+and ``clk_lite`` at 1,666 ps. It is the same RTL in the same row slot with
+one design option, built beside the 1.06 GHz grade by ``make GRADE=fast``
+into ``build/fast``. The die, the twelve macros and every pin's side,
+position and layer are those of the 1.06 GHz grade, so the parent sees one
+footprint and one pin map for both; macros may move inside the die. Port
+budgets in ps, uncertainty, derates, scan shift at 100 MHz and the spare
+plan stay as they are. The grade is signed off as ``tench_rop_fast`` (A0)
+and ``tench_rop_fast-b0``. Its limits hold the block to 2.3% of IR drop a
+rail, its share of the 3% from the bumps, and scale the SRAMs' stated power
+by 943/833 to 4.53 and 3.40 mW.
+
+The constraints are the same files for both grades. ``constraints/func.sdc``
+and ``constraints/shift.sdc`` take the core period from ``CLK_PERIOD_PS``
+(943 when it is not set), which the Makefile exports for each grade and the
+sign-off configurations set as a mode variable. The grade has its own
+synthesis at 833 ps, so its netlist differs from the released one and has
+its own equivalence proof.
+
+Budgets
+~~~~~~~
+
+The budgets are derived as for 943 ps, with 30 ps of setup uncertainty, 5%
+derates (10% on the SRAMs' delays), a scan flop of about 100 ps clock to
+output and 35 ps of setup at SS, and the SRAMs' 218 ps clock to output
+(240 ps derated) and 50 ps setup and hold, which the derate does not scale.
+
+=====================================  ==============  ==============
+path                                   943 ps          833 ps
+=====================================  ==============  ==============
+register to register                   about 775 ps    about 665 ps
+SRAM read to a register                about 640 ps    about 530 ps
+register into an SRAM pin              about 765 ps    about 655 ps
+east input into a register             408 ps          298 ps
+east input into an SRAM pin            393 ps          283 ps
+=====================================  ==============  ==============
+
+Each figure is what remains for logic and wire before the difference
+between the launching and capturing clocks, which the clock tree sets (up to
+about 40 ps between the tile store's gated branches), and before the
+flop's own 5% derate (about 5 ps). A path into an SRAM pin
+also carries the hold padding that the pin's 50 ps hold needs wherever the
+path is short at FF; the padding takes about 60 ps at FF and 120 to 150 ps
+at SS. The ports' share at 833 ps, counted as in the table of the timing
+budget:
+
+=========================  ===========  ============  =================
+edge                       input delay  output delay  left inside
+=========================  ===========  ============  =================
+west, ``frag_*``           380 ps       420 ps        423 / 383 ps
+east, ``m_axi_*``          470 ps       470 ps        333 / 333 ps
+north, ``s_axil_*``        1,000 ps     1,000 ps      636 ps each
+south, ``scan_*``          380 ps       420 ps        423 / 383 ps
+``lite_phase``             380 ps                     423 ps
+=========================  ===========  ============  =================
+
+The two resets are bounded to one core period from the pin to their
+synchronizers' first stage, in both modes. Scan shift keeps its 10 ns
+clock in both grades; in ``shift`` the period variable sets only that
+bound.
+
+W-port option
+~~~~~~~~~~~~~
+
+In the 1.06 GHz grade ``m_axi_wready`` decides in the same cycle whether the
+staging SRAM is read, and that path from the pin through the input's hold
+buffer to the SRAM's enable was the block's worst at SS (release 1.2). At
+833 ps it has 283 ps, of which the hold padding at SS takes about half.
+The 1.2 GHz grade therefore puts a register slice between the W buffer and
+the pins (``rtl/tench_w_slice.sv``): the W port register and a skid
+register are the only loads of ``m_axi_wready``, and the buffer behind
+sees a ready that comes from the skid register alone. The slice takes a
+beat whenever its skid register is empty, so W still moves one beat a
+cycle. The define ``TENCH_REGISTERED_WREADY``, which only
+``design_fast.json`` sets, selects it, and the released grade's netlist does
+not change. ``m_axi_wready`` was the only east input on a path into an SRAM
+pin in the grade's first trial; ``m_axi_awready`` and ``m_axi_bvalid`` end
+at registers. What the option changes at the port is given in
+``doc/interface.rst``.
+
+B0 reserve at 833 ps
+~~~~~~~~~~~~~~~~~~~~
+
+B0's change (a) drives the eviction's accept from spare gates. Its path
+starts at the bank write-waiting registers, passes the kept waiting buffer,
+an AO22 and an OAI21 spare and the kept accept buffer, and ends at the bank
+port buffers. On the release 1.2 layout it had +93.5 ps at 943 ps: B0
+reached the accept buffer's output 379 ps after its registers' clock, 176
+ps of that in the two kept buffers and the spares, and the 385 ps behind the
+accept would leave it about 16 ps short at 833 ps. A0 reaches the same pin
+about 190 ps after its own clock, so A0's bound through the accept (the
+period less 160 ps, counted from A0's start) does not see B0's later
+arrival, and neither does the grant-slack check.
+
+The 1.2 GHz grade's synthesis and layout therefore hold B0's arrival instead
+(``constraints/b0_reserve_fast.sdc``). The waiting term settles within 200
+ps of its registers' clock pins, A0's own term reaches the accept buffer
+within 260 ps, and the paths from the accept buffer's output keep 833 - 30
+- 200 - 180 - 40 = 383 ps, where 180 ps is B0's kept path and 40 ps
+allows for the clock difference between the tile store's launching and
+capturing branches (36 ps on the release 1.2 layout). The bound behind the
+accept is taken before the endpoint's setup, which the timer subtracts from
+it, so the parts add up to the period less that setup. B0 is wired as a
+trial (``make GRADE=fast b0-timing``) on every candidate A0 layout of the
+grade.
+
+Clock skew and power
+~~~~~~~~~~~~~~~~~~~~
+
+The skew over both clocks' leaves stays within 80 ps. Release 1.2 used 43
+ps of it, 20 to 26 ps for the designed ``clk_lite`` lag, so useful skew has
+about 35 ps of room. None goes to port registers, which stay within 5% of
+the period (41.65 ps) of the mean arrival, and none delays an SRAM clock
+that a port feeds, because a later SRAM clock costs more hold padding at FF
+than it gains in setup.
+
+Power rises with the clock. The workload's estimate is about 108 mW against
+100.3 mW at 943 ps, about 154 mA a slice, and the drop would rise from
+2.21% to about 2.4% on the grid as released, which the block's 2.3% does not
+allow. The grid is planned for the border column, where the drop peaks.
 
 RTL freeze
 ----------
