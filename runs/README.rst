@@ -39,10 +39,18 @@ eaee5ce  A0 recorded     sign-off     +47.6       0             +10.4 (FF)  0 (0
 eaee5ce  B0 recorded     sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``closure_1_2.rst``, PASS
 50a46ea  A0 release 1.2  sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``release.rst``, PASS
 50a46ea  B0 release 1.2  sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``release.rst``, PASS
+5698412  fast F1         sign-off     +63.7 [4]_  0             +11.9 (FF)  1                                       ``closure_1_3.rst``
+(none)   fast F2         global rte   +25.6 [5]_  0             +36.3       1                                       ``closure_1_3.rst``
+(none)   fast F3         sign-off     +55.8 [4]_  0             +12.7 (FF)  2                                       ``closure_1_3.rst``
+eff09da  fast F4         sign-off     +58.9 [4]_  0             +9.4 (FF)   1                                       ``closure_1_3.rst``
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
 .. [2] sign-off's cell area (no fill, decap or tap) plus the macros
+.. [4] the 1.2 GHz grade at 833 ps, sign-off with ``--only
+   slack,electrical,clocks,power,ir`` on the run's layout
+.. [5] the layout's own session after global routing's repair; F2 and F3
+   ran on working copies of the scripts that eff09da then took in
 .. [3] the layout timed one corner at a time with the committed SDC on the
    kit's extraction, not the layout's two-corner session, whose worst setup
    end is B0's reserve path

@@ -247,7 +247,11 @@ Insertion (``make check-clock``) is 258.1 ps on ``clk`` and 274.2 ps on
 ``clk_lite`` (limits 350 and 420; 1.1: 259.4 and 285.8). Skew over both
 clocks is 43.0 ps (1.1: 60.5). Static IR drop is 2.21% (15.5 mV, limit 3%).
 The first global route and the route after repair both end with no edge
-over capacity (``congestion_release_1_2.png`` is empty), no pin stands
+over capacity. ``routing_use_1_2.png`` shows the global route's use
+against capacity (``make routing-use``, M2, M4 and M6 on the left, M3, M5
+and M7 on the right): the busiest gcells are the pin-access layers M2 and
+M3 at cell pins, the channels beside the tile banks and the east edge by
+the staging SRAM. No pin stands
 under a macro (``make check-floorplan``), and the densest 4 x 4 um window
 that holds spares is 0.757 at (255.2, 130.0) um (1.1: 0.847).
 
