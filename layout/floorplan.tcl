@@ -208,19 +208,38 @@ proc ports_like {pattern} {
   }
   return [lsort -dictionary $names]
 }
-set corner_ports {clk lite_phase rst_n s_axil_aresetn}
-set_io_pin_constraint -pin_names $corner_ports -region bottom:1.5-8 -group -order
-set_io_pin_constraint -pin_names [ports_like frag_*] \
-  -region left:[expr {$core_bottom + 12.0}]-[expr {$core_top - $map_height - 3.0}] -group -order
-set_io_pin_constraint -pin_names [ports_like s_axil_*] \
-  -region top:[expr {$map_right + 1.5}]-[expr {$border_left - 1.5}] -group -order
-set_io_pin_constraint -pin_names [ports_like m_axi_w*] \
-  -region right:[expr {$staging_bottom - 10.0}]-[expr {$core_top - 1.0}] -group -order
-set_io_pin_constraint -pin_names [concat [ports_like m_axi_a*] [ports_like m_axi_b*]] \
-  -region right:[expr {$core_bottom + 4.0}]-[expr {$staging_bottom - 12.0}] -group -order
-set_io_pin_constraint -pin_names [ports_like scan_*] \
-  -region bottom:[expr {$tile_right + 6.0}]-[expr {$core_right - 6.0}] -group -order
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+# The 1.2 GHz grade keeps the released pin map: the placer sets each
+# edge's group by the netlist, and on the grade's own netlist it moved
+# 629 of the 634 pins by a track. Its pins go exactly where the released
+# A0 has them (layout/pin_map.tcl).
+if {$fast_grade} {
+  source [file dirname [info script]]/pin_map.tcl
+  set mapped [dict create]
+  foreach pin $released_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    dict set mapped $name 1
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $mapped [$bterm getName]]} {
+      error "floorplan: port [$bterm getName] is not in the released pin map"
+    }
+  }
+} else {
+  set corner_ports {clk lite_phase rst_n s_axil_aresetn}
+  set_io_pin_constraint -pin_names $corner_ports -region bottom:1.5-8 -group -order
+  set_io_pin_constraint -pin_names [ports_like frag_*] \
+    -region left:[expr {$core_bottom + 12.0}]-[expr {$core_top - $map_height - 3.0}] -group -order
+  set_io_pin_constraint -pin_names [ports_like s_axil_*] \
+    -region top:[expr {$map_right + 1.5}]-[expr {$border_left - 1.5}] -group -order
+  set_io_pin_constraint -pin_names [ports_like m_axi_w*] \
+    -region right:[expr {$staging_bottom - 10.0}]-[expr {$core_top - 1.0}] -group -order
+  set_io_pin_constraint -pin_names [concat [ports_like m_axi_a*] [ports_like m_axi_b*]] \
+    -region right:[expr {$core_bottom + 4.0}]-[expr {$staging_bottom - 12.0}] -group -order
+  set_io_pin_constraint -pin_names [ports_like scan_*] \
+    -region bottom:[expr {$tile_right + 6.0}]-[expr {$core_right - 6.0}] -group -order
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+}
 
 # Report
 set report [open $::env(BUILD_DIR)/1_floorplan.rpt w]

@@ -18,8 +18,18 @@ if {$corner eq ""} {
   file copy -force $::env(GDS) $out_dir/$top_name.gds
   write_abstract_lef -bloat_occupied_layers $out_dir/$top_name.lef
   write_verilog -remove_cells [list $tap_master FILLER*] $out_dir/$top_name.v
+  # The copies carry the grade's core period, so that a parent reads them
+  # without the grade's CLK_PERIOD_PS.
   foreach mode {func shift} {
-    file copy -force $::env(SDC_[string toupper $mode]) $out_dir/${top_name}_$mode.sdc
+    set source [open $::env(SDC_[string toupper $mode])]
+    set text [read $source]
+    close $source
+    if {[info exists ::env(CLK_PERIOD_PS)]} {
+      regsub -line {^set core_period [0-9]+$} $text "set core_period $::env(CLK_PERIOD_PS)" text
+    }
+    set copy [open $out_dir/${top_name}_$mode.sdc w]
+    puts -nonewline $copy $text
+    close $copy
   }
   exit
 }
