@@ -17,7 +17,7 @@ start = "build/fast/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
 # The nets that eco/b0.tcl routes again (its nets_rerouted.txt) and whose
-# pin connections changed on M1 (one of its 49 kept its cuts): each new
+# pin connections changed on M1 (two of its 49 kept their cuts): each new
 # connection to a spare's or a kept buffer's pin needs a V1 cut, whose M1
 # enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
 # which the XOR of every layer through M1 shows (make b0-xor).
@@ -27,12 +27,11 @@ except = [
   "_012491_",
   "_012726_",
   "_021513_",
-  "_021515_",
   "_022873_",
-  "_022874_",
   "_029256_",
   "_029258_",
   "_029520_",
+  "_029521_",
   "_067195_",
   "b0_accept",
   "b0_enable_0",
@@ -50,24 +49,24 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "net3610",
-  "net5928",
-  "net6429",
-  "net6644",
-  "net6645",
-  "net6646",
-  "net6647",
-  "net906",
-  "net923",
+  "net4278",
+  "net5856",
+  "net6313",
+  "net6461",
+  "net6462",
+  "net6463",
+  "net6464",
+  "net960",
+  "net963",
+  "spare_109_low",
+  "spare_110_low",
+  "spare_110_sdfhx1_scan",
+  "spare_126_low",
   "spare_186_low",
   "spare_187_low",
   "spare_188_low",
   "spare_189_low",
-  "spare_64_low",
-  "spare_76_low",
-  "spare_76_sdfhx1_scan",
-  "spare_90_low",
-  "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
 ]
