@@ -310,7 +310,15 @@ foreach offset $arbiter_offsets {
   lappend arbiter_spares {*}[spare_cluster $arbiter_x [expr {$address_y + $offset}] L]
 }
 set design_in $arbiter_spares
-foreach patterns {{*u_upscaler*rate_*q*}} {
+# Change (a) also reads the input queue's count. In the 1.2 GHz grade its
+# registers sit in the dense band of port registers and hold buffers at the
+# west edge, where the grid left 16 spare gates in reach of them on the
+# grade's sixth layout, so two clusters go there too.
+set design_in_patterns {{*u_upscaler*rate_*q*}}
+if {$fast_grade} {
+  lappend design_in_patterns {*u_input_queue*queue_count*}
+}
+foreach patterns $design_in_patterns {
   set cells [matching $patterns]
   if {[llength $cells] == 0} {
     puts "place: no cells match $patterns, B0 clusters for them left out"
@@ -380,8 +388,12 @@ proc clear_of_fixed {piece} {
   }
   return $parts
 }
+# In the 1.2 GHz grade the hold buffers of the west inputs fill the band of
+# port registers up to the ring, and a cluster there stood in a window 0.95
+# full on the grade's sixth and seventh layouts, so its rings are four rows
+# deep.
 set ring_side [dbu 0.8]
-set ring_rows 2
+set ring_rows [expr {$fast_grade ? 4 : 2}]
 set ring_count 0
 foreach box $cluster_boxes {
   lassign $box left bottom right top
