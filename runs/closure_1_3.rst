@@ -10,7 +10,7 @@ Every run below was made with ``make GRADE=fast`` on the commits named, and
 timed by sign-off with ``--only slack,electrical,clocks,power,ir`` into a
 folder of its own; own checks are ``make GRADE=fast a0-checks``,
 ``hold-report`` and ``b0-timing``. The layout that went on to the record
-runs is F4 (commit given in ``runs/README.rst``).
+runs is F8 (commit ad71e98).
 
 Synthesis at 833 ps
 -------------------
@@ -107,6 +107,10 @@ F1      released flow at 833 ps                +42.3     1         +63.7     +11
 F2      spares at SRAM pins, map clock early   +25.6     1
 F3      F2, grid stacks kept off tile banks    +33.0     2         +55.8     +12.7    2.27%     0.801   -17.2
 F4      F3, fourth design-in cluster           +21.0     1         +58.9     +9.4     2.30%     0.736   +108.7
+F5      F4, released pin map at the floorplan  +14.0     1
+F6      F5, scan pins kept on the map          see text  see text                                0.940   +46.6
+F7      F6, design-in at the queue count                                                         0.950
+F8      F7, spare rings four rows deep         +23.0     0                                       0.798   +84.3
 ======  =====================================  ========  ========  ========  =======  ========  ======  ========
 
 GR is the setup slack at SS after global routing's repair, in ps, as the
@@ -144,6 +148,38 @@ and every own check of A0 passed: insertion 285.0 ps (``clk``) and 273.1 ps
 (``clk_lite``), skew 48.9 ps, SLVT 12.5% of 74,530 placed cells, 1,149 hold
 buffers (289 on each map bank), grant slack 247.5 ps at SS. One track stays
 over in global routing at the east edge of tile bank 2, as in F1 and F2.
+
+F5. ``make pin-map`` compared F4's abstract with the released A0's and
+failed on 629 of 634 signal pins: the pin placer sets each edge's group by
+the netlist, and on the grade's own netlist it moved nearly every pin by one
+track. The grade now places every signal pin from ``layout/pin_map.tcl``,
+which ``scripts/write_pin_map.py`` writes from the released A0's final DEF.
+F5 then failed on the 14 scan pins, which the placement stage moves to the
+foot of each chain.
+
+F6. The scan pins stay on the map and the chains run to them. The pin map
+passed on all 636 pins (both grades, both revisions), and the copy with
+``m_axi_wready`` moved by a track failed, as it must. Sign-off's slack
+and electrical checks passed. Two own checks failed: a window with spares
+at (7.5, 102.1) um was 0.940 full, where 67 hold buffers of the west inputs
+packed the band of port registers round a grid cluster, and the input
+queue's count registers had 16 spare gates in reach against the 20 that
+``scripts/check_b0.py`` asks for change (a). B0 itself still met, +46.6 ps.
+
+F7. Two design-in clusters at the input queue's count registers (the
+matching pattern beside the upscaler's rate registers) put 32 spare gates
+in reach of each and passed ``check_b0``; the window stayed at 0.950.
+
+F8. The grade's rings of hard placement blockage round each spare cluster
+are four rows deep instead of two, so that the hold buffers stop further
+from a cluster. Every own check passed: densest window with spares 0.798
+(east channel), insertion 285.9 ps (``clk``) and 280.4 ps (``clk_lite``),
+skew 37.0 ps, SLVT 6.7% of 74,987 placed cells, every clock estimate
+within 10 ps of extraction, B0 design-in with 32 gates in reach, and B0's
+change (a) at +84.3 ps setup and +96.0 ps hold, change (b) at +326.9 ps and
++48.1 ps. Global routing ended with no edge over capacity before and after
+its repair (the iterations passed 2 tracks on the way), and detailed
+routing with 0 violations.
 
 Timing correlation
 ------------------
@@ -242,12 +278,9 @@ remaining overflow sits.
 Open
 ----
 
-* Global routing ends 1 track over on one gcell edge at the east edge of
-  tile bank 2 (``signoff/pending``). A region adjustment that gave M6 its
-  full capacity over the tile banks raised the overflow to 56 tracks on the
-  F2 database, and the grid change of F3 moved it for one run to the east
-  channel. Detailed routing ends with no violation.
-* The ``VDD`` drop at the border column is at the grade's limit (2.30%).
+* The ``VDD`` drop at the border column was at the grade's limit on F4
+  (2.30%); the record runs give F8's figure.
 * Port budgets read optimistic hold in the layout's two-corner session
   (above).
 * The layout's extraction reads up to 12 ps of setup below sign-off's.
+* The spare window is 0.798 against the 0.80 aim, with little room.

@@ -17,19 +17,17 @@ start = "build/fast/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
 # The nets that eco/b0.tcl routes again (its nets_rerouted.txt) and whose
-# pin connections changed on M1 (two of its 49 kept their cuts): each new
+# pin connections changed on M1 (four of its 49 kept their cuts): each new
 # connection to a spare's or a kept buffer's pin needs a V1 cut, whose M1
 # enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
 # which the XOR of every layer through M1 shows (make b0-xor).
 except = [
-  "_012489_",
   "_012490_",
   "_012491_",
   "_012726_",
   "_021513_",
-  "_022873_",
+  "_021517_",
   "_029256_",
-  "_029258_",
   "_029520_",
   "_029521_",
   "_067195_",
@@ -49,7 +47,7 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "net4278",
+  "net4280",
   "net5856",
   "net6313",
   "net6461",
@@ -58,9 +56,9 @@ except = [
   "net6464",
   "net960",
   "net963",
-  "spare_109_low",
   "spare_110_low",
   "spare_110_sdfhx1_scan",
+  "spare_111_low",
   "spare_126_low",
   "spare_186_low",
   "spare_187_low",
