@@ -24,7 +24,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# In the 1.2 GHz grade the border column's VDD current runs some 10 um
+# along the M5 straps over the macro to the nearest VDD strap on M8, and
+# the drop there reached 2.31% against the grade's 2.3% (run F8; VSS, whose
+# M8 strap crosses the macro's middle, 1.92%). Its M5 straps are 0.216 um
+# wide, the kit's next width up from 0.12.
+set m5_width [expr {$fast_grade ? 0.216 : 0.12}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 8.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
