@@ -17,18 +17,19 @@ start = "build/fast/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
 # The nets that eco/b0.tcl routes again (its nets_rerouted.txt) and whose
-# pin connections changed on M1 (four of its 49 kept their cuts): each new
+# pin connections changed on M1 (two of its 49 kept their cuts): each new
 # connection to a spare's or a kept buffer's pin needs a V1 cut, whose M1
 # enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
 # which the XOR of every layer through M1 shows (make b0-xor).
 except = [
+  "_012489_",
   "_012490_",
   "_012491_",
   "_012726_",
   "_021513_",
   "_021517_",
-  "_029256_",
-  "_029520_",
+  "_022873_",
+  "_029258_",
   "_029521_",
   "_067195_",
   "b0_accept",
@@ -65,6 +66,7 @@ except = [
   "spare_188_low",
   "spare_189_low",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
 ]
