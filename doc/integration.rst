@@ -4,23 +4,45 @@ Tench-ROP integration notes
 Tench-ROP is the render-target writer of one render-backend slice, and the
 GPU places four copies of it, one per slice. Each copy is the same hardened
 block, ``tench_rop``: one flat ASAP7 layout of 262.656 x 164.160 um with 12
-SRAM macros inside, closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. The
-function is in the Tench-ROP specification and the ports and registers in
-the Tench-ROP interface. The block comes in two revisions, A0 and the
-metal-only respin B0, whose views are delivered side by side.
+SRAM macros inside. The function is in the Tench-ROP specification and the
+ports and registers in the Tench-ROP interface. The block comes in two
+revisions, A0 and the metal-only respin B0, whose views are delivered side
+by side, and in two speed grades, whose views are delivered apart.
 
-Release 1.2 is the layout of commit 7400bf6, and later commits leave that
-layout byte-identical. Figures name the run that made them:
+Speed grades
+------------
+
+==========  ===============  ====================  ==================================
+grade       ``clk`` period   ``clk_lite`` period   views
+==========  ===============  ====================  ==================================
+1.06 GHz    943 ps           1,886 ps              ``build/handoff/A0``, ``B0``
+1.2 GHz     833 ps           1,666 ps              ``build/fast/handoff/A0``, ``B0``
+==========  ===============  ====================  ==================================
+
+Both grades are closed at SS, 0.63 V, 100 C, with the same port budgets in
+ps. They have one footprint: the same outline, the same supply straps and
+every signal pin on the same side, at the same position and on the same
+layer. ``make pin-map`` compares the abstract of every revision of both
+grades with the 1.06 GHz grade's A0, pin by pin (side, layer and every
+shape), and checks that a copy with one pin moved by a track fails; in the
+hand-off run all four abstracts matched on all 636 pins. The chip can
+therefore take either grade into the same row slot without a change of its
+own floorplan or grid, but the timing models, netlists and SPEF files differ
+and must come from the grade's own folder. At the W port the 1.2 GHz grade
+delivers each beat one cycle later, as the Tench-ROP interface gives.
+
+Figures below are of the 1.06 GHz grade unless a table names the 1.2 GHz
+grade. The 1.06 GHz grade is the layout of commit 7400bf6 (release 1.2),
+and later commits leave that layout byte-identical. Figures name the run
+that made them:
 
 - the sign-off runs of both revisions on that layout (README, Targets and
   results);
 - ``make check-clock`` on that layout;
 - ``make b0-layout b0-timing b0-gates b0-xor``, which build and check B0 on
   that layout;
-- the hand-off views of both revisions built by ``make handoff`` from those
-  layouts (called the hand-off run below), except the clock-to-output and
-  input hold figures of the timing models, which are those of release
-  1.1's hand-off run and were not read again on release 1.2's views.
+- the hand-off views of both revisions built by ``make handoff-grades`` on
+  the commit of release 1.3's record runs (called the hand-off run below).
 
 Views
 -----
@@ -56,8 +78,9 @@ checks the order of delays across the corners with
 TT, or at TT than at SS. Each model has its own index points, so the three
 tables of an arc are compared by interpolation at every index point that
 lies in the range that all three cover. In the hand-off run the check
-passed for both revisions: 1,372 delay tables, 47,510 points compared, no
-delay out of order and none equal at two corners. With the SS and FF models
+passed for both revisions of both grades: 1,372 delay tables in each set,
+47,510 points compared in the 1.06 GHz grade and 50,024 in the 1.2 GHz
+grade, no delay out of order and none equal at two corners. With the SS and FF models
 swapped it fails on every point.
 
 Outline and pins
@@ -155,11 +178,17 @@ skew over both clocks, SS                43.0 ps   ``make check-clock`` (limit 8
 ``clk_lite`` port registers, mean        273.9 ps  sign-off, SS; 96 registers, all
 arrival                                            within 2.0 ps of the mean
 port registers' spread in shift          18.9 ps   sign-off, SS; farthest from the mean
-model's clock tree path, latest          278.7 ps  release 1.1's hand-off run, SS; 205.0 at
-                                                   TT, 169.9 at FF
-model's clock tree path, earliest        19.9 ps   release 1.1's hand-off run, SS; the
-                                                   divider's clock pin
+model's clock tree path, latest          272.6 ps  hand-off run, SS; 208.1 at TT, 179.8
+                                                   at FF
+model's clock tree path, earliest        20.0 ps   hand-off run, SS; the divider's clock
+                                                   pin
 =======================================  ========  ===========================================
+
+In the 1.2 GHz grade (layout of run F9, ``make GRADE=fast check-clock``
+in its record run) the ``clk`` insertion is 285.8 ps, the ``clk_lite``
+insertion 279.9 ps and the skew over both clocks 38.9 ps, with the same
+trunk and delay buffers. Its map banks take their clock one tree level
+ahead of their leaf buffer, which the skew figure includes.
 
 The insertion figures are the tree's own delay, midway between the early and
 late arrivals, from the ``clk`` pin. The model's figures are for a rising
@@ -216,7 +245,8 @@ reset                 least length                    clock of its synchronizer
 ====================  ==============================  =================================
 
 Inside the block the wire from each pin to its first synchronizer stage is
-bounded to one core period (943 ps), and the pins have no hold check.
+bounded to one core period (943 ps, or 833 ps in the 1.2 GHz grade), and
+the pins have no hold check.
 
 Supply and IR drop
 ------------------
@@ -254,6 +284,16 @@ analysis. The other 23.4 mW are the clock network (6.6 mW), the registers
 (13.1 mW), hold buffers (0.1 mW) and the rest of the logic (3.6 mW)
 (``scripts/power_groups.py``). All these figures are estimates.
 
+The 1.2 GHz grade draws 114.7 mW on the same workload (about 164 mA per
+slice at 0.70 V), 46.5 mW of it the SRAMs' stated power scaled to 833 ps
+and 27.8 mW outside the SRAMs (clock network 7.8, registers 15.6, the rest
+of the logic 4.4 mW), in its A0 record run. Its limits hold the block to
+2.3% a rail, the share above, and it drops 1.77% on ``VDD`` (12.4 mV) and
+1.44% on ``VSS``, worst at the border column. Its grid has M5 straps 0.216
+um wide in place of 0.12 um, and keeps the M5-to-M8 stacks on the map banks
+and the border memories; the supply pins on M8 and M9 are the same in both
+grades.
+
 Timing models
 -------------
 
@@ -266,19 +306,29 @@ minimum period (901.9 ps at SS).
 
 Each output has two clock-to-output arcs. The early times stand in the one
 with an ``sdf_cond``, the late times in the other. Clock-to-output in the
-hand-off run, at the port's load (3 fF, or 10 fF on ``m_axi_*``) and zero
-clock slew, the latest late time in each group at each corner and the
-earliest early time at FF:
+hand-off run, at the port's load (3 fF, or 10 fF on ``m_axi_*``) and the
+least clock slew of the tables, the latest late time in each group at each
+corner and the earliest early time at FF:
 
-=================  ========  ========  ========  ============
-outputs            SS        TT        FF        earliest, FF
-=================  ========  ========  ========  ============
-``frag_*``         520.5 ps  372.3 ps  289.3 ps  272.6 ps
-``m_axi_aw*``      528.3 ps  380.6 ps  300.0 ps  236.5 ps
-``m_axi_bready``   420.4 ps  304.7 ps  242.2 ps  229.4 ps
-``m_axi_w*``       477.2 ps  342.5 ps  268.8 ps  227.8 ps
-``s_axil_*``       531.4 ps  371.4 ps  282.6 ps  223.0 ps
-=================  ========  ========  ========  ============
+=================  ========  ========  ========  ============  ========  ========  ========  ============
+..                 1.06 GHz grade                              1.2 GHz grade
+-----------------  ------------------------------------------  ------------------------------------------
+outputs            SS        TT        FF        earliest, FF  SS        TT        FF        earliest, FF
+=================  ========  ========  ========  ============  ========  ========  ========  ============
+``frag_*``         534.7 ps  384.9 ps  301.9 ps  285.7 ps      426.8 ps  324.1 ps  269.5 ps  253.3 ps
+``m_axi_aw*``      506.0 ps  364.5 ps  286.7 ps  218.5 ps      466.3 ps  348.0 ps  285.8 ps  233.5 ps
+``m_axi_bready``   392.5 ps  289.9 ps  234.4 ps  220.9 ps      380.3 ps  286.2 ps  235.5 ps  222.6 ps
+``m_axi_w*``       462.7 ps  334.6 ps  263.4 ps  212.9 ps      457.3 ps  335.8 ps  270.3 ps  218.1 ps
+``s_axil_*``       564.3 ps  391.1 ps  294.4 ps  212.2 ps      467.1 ps  333.0 ps  258.2 ps  218.5 ps
+=================  ========  ========  ========  ============  ========  ========  ========  ============
+
+The figures are read from the A0 models by ``scripts/liberty_figures.py``.
+The 1.2 GHz grade's models give a latest
+clock tree path of 292.4 ps at SS (236.3 at TT, 206.4 at FF) and an
+earliest of 24.4 ps, again the divider's clock pin. Most of its outputs
+are faster, since its synthesis and repair at 833 ps put faster cells on
+the port paths, and its ``m_axi_w*`` outputs come from the W slice's
+registers. Its B0 models differ from A0's by at most 0.1 ps.
 
 These figures count from the ``clk`` pin and so include the block's clock
 tree. For the same reason the inputs' hold checks at FF are large: up to
@@ -288,10 +338,10 @@ run). A parent whose launching registers are clocked at about the block's
 insertion meets them. The ``s_axil_*`` outputs are timed against the 1886
 ps ``clk_lite`` period.
 
-The two revisions' models differ by at most 2.0 ps, on the latest
-``s_axil_*`` outputs (B0: 529.4, 370.3 and 281.9 ps at SS, TT and FF),
-which B0's change (b) reaches through the status read. The other figures
-of this section agree to 0.1 ps.
+In the 1.06 GHz grade the two revisions' models differ by at most 3.3
+ps, on the latest ``s_axil_*`` outputs (B0: 561.0, 389.2 and 293.1 ps at
+SS, TT and FF), which B0's change (b) reaches through the status read. The
+other figures of this section agree to 0.1 ps.
 
 Note these limits of the models:
 
@@ -340,6 +390,11 @@ change  spare cells used                                 setup, SS      hold, FF
 a       8 gates (at most 20)                             +93.5 ps       +89.1 ps
 b       8 gates (at most 10) and one flop                +475.4 ps      +42.9 ps
 ======  ===============================================  =============  ============
+
+On the 1.2 GHz grade's layout (run F9) the same ECO gives change (a) +94.6
+ps setup at SS and +93.7 ps hold at FF, and change (b) +308.5 ps and +59.0
+ps, with the reserve that the grade's synthesis and layout keep for B0
+(specification, Speed grade at 1.2 GHz).
 
 The limits are the specification's. No instance is added, moved or resized,
 and the spare flop keeps its clock leaf and scan chain. The ECO rewires and

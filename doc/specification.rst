@@ -757,6 +757,24 @@ Power rises with the clock. The workload's estimate is about 108 mW against
 100.3 mW at 943 ps, about 154 mA a slice, and the drop would rise from
 2.21% to about 2.4% on the grid as released, which the block's 2.3% does not
 allow. The grid is planned for the border column, where the drop peaks.
+On the grade's layout the workload draws 114.7 mW and the drop is 1.77%
+(``runs/closure_1_3.rst``).
+
+Layout
+~~~~~~
+
+The grade runs the released layout stages with these differences, each
+taken only when ``GRADE=fast``:
+
+* every signal pin is placed from ``layout/pin_map.tcl``, the released A0's
+  pins, and the scan pins stay there;
+* the grid keeps its M5-to-M8 stacks on the map banks and the border
+  memories, and its M5 straps are 0.216 um wide;
+* a spare cluster goes beside every SRAM pin that no cluster reaches, four
+  design-in clusters go into the arbiter region and two at the input
+  queue's count for B0's change (a), and the rings round the clusters are
+  four rows deep;
+* the map banks' clock pins hang one level ahead of their leaf buffer.
 
 RTL freeze
 ----------

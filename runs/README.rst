@@ -43,14 +43,20 @@ eaee5ce  B0 recorded     sign-off     +47.6       0             +10.5 (FF)      
 (none)   fast F2         global rte   +25.6 [5]_  0             +36.3       1                                       ``closure_1_3.rst``
 (none)   fast F3         sign-off     +55.8 [4]_  0             +12.7 (FF)  2                                       ``closure_1_3.rst``
 eff09da  fast F4         sign-off     +58.9 [4]_  0             +9.4 (FF)   1                                       ``closure_1_3.rst``
+(none)   fast F5         global rte   +14.0 [5]_  0             +35.2       1                                       ``closure_1_3.rst``
+19de85e  fast F6         own checks                                                                                 ``closure_1_3.rst``
+(none)   fast F7         own checks                                                                                 ``closure_1_3.rst``
+ad71e98  fast F8         own checks   +23.0 [5]_  0             +33.7       0 (0)          0 router                 ``closure_1_3.rst``
+64b7102  fast A0 record  sign-off     +40.7       0             +12.8 (FF)  0 (0)          0 deck                   ``closure_1_3.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
 .. [2] sign-off's cell area (no fill, decap or tap) plus the macros
 .. [4] the 1.2 GHz grade at 833 ps, sign-off with ``--only
    slack,electrical,clocks,power,ir`` on the run's layout
-.. [5] the layout's own session after global routing's repair; F2 and F3
-   ran on working copies of the scripts that eff09da then took in
+.. [5] the layout's own session after global routing's repair; F2, F3,
+   F5 and F7 ran on working copies of the scripts that the next commit took
+   in
 .. [3] the layout timed one corner at a time with the committed SDC on the
    kit's extraction, not the layout's two-corner session, whose worst setup
    end is B0's reserve path

@@ -10,7 +10,7 @@ Every run below was made with ``make GRADE=fast`` on the commits named, and
 timed by sign-off with ``--only slack,electrical,clocks,power,ir`` into a
 folder of its own; own checks are ``make GRADE=fast a0-checks``,
 ``hold-report`` and ``b0-timing``. The layout that went on to the record
-runs is F8 (commit ad71e98).
+runs is F9 (commit 64b7102, whose final DEF has md5 5d25c829...).
 
 Synthesis at 833 ps
 -------------------
@@ -110,7 +110,8 @@ F4      F3, fourth design-in cluster           +21.0     1         +58.9     +9.
 F5      F4, released pin map at the floorplan  +14.0     1
 F6      F5, scan pins kept on the map          see text  see text                                0.940   +46.6
 F7      F6, design-in at the queue count                                                         0.950
-F8      F7, spare rings four rows deep         +23.0     0                                       0.798   +84.3
+F8      F7, spare rings four rows deep         +23.0     0                            2.31%     0.798   +84.3
+F9      F8, M5 straps 0.216 um wide            +27.9     0                            1.77%     0.826   +94.6
 ======  =====================================  ========  ========  ========  =======  ========  ======  ========
 
 GR is the setup slack at SS after global routing's repair, in ps, as the
@@ -179,7 +180,20 @@ within 10 ps of extraction, B0 design-in with 32 gates in reach, and B0's
 change (a) at +84.3 ps setup and +96.0 ps hold, change (b) at +326.9 ps and
 +48.1 ps. Global routing ended with no edge over capacity before and after
 its repair (the iterations passed 2 tracks on the way), and detailed
-routing with 0 violations.
+routing with 0 violations. Sign-off's IR check read 2.31% on ``VDD`` at
+the border column and 1.92% on ``VSS``: the placement moved, the grid did
+not, and F4's 2.30% had no room.
+
+F9. The border column's ``VDD`` current reaches the nearest ``VDD`` strap
+on M8 (at 140.16 and 160.16 um, where the ``VSS`` strap at 150.16 um
+crosses the macro's middle) along some 10 um of M5 over the macro, so the
+grade's M5 straps are 0.216 um wide, the kit's next width up from 0.12 um.
+The drop fell to 1.77% on ``VDD`` and 1.44% on ``VSS``. Global routing had
+no edge over capacity, detailed routing 0 violations, and B0's change (a)
++94.6 ps setup, change (b) +308.5 ps setup and +59.0 ps hold. The spare
+windows pass the check's bar of 0.85, but the densest, again in the west
+band of port registers and input hold buffers, is 0.826 against the 0.80
+aim (``signoff/pending``). F9 is the layout of the record runs.
 
 Timing correlation
 ------------------
@@ -192,15 +206,19 @@ in the layout tool: on sign-off's SPEF with the committed constraints
 own session with both corners, the B0 reserve and the stages' additions
 (session). Each difference of the session from sign-off over 5 ps is
 given the step that moves it most. Before is F1 (sign-off folder of its
-partial run), after is F4.
+partial run); F4 was read on its partial run, and F9 on the A0 record
+run of 64b7102.
 
 =====  =====  =====================  =====================  =============================================
 check  run    ends over 5 ps         largest                causes
 =====  =====  =====================  =====================  =============================================
 setup  F1     10 of 50               +40.4 ps               9 extraction (-5.1 to -7.5), 1 session (+46.4)
 setup  F4     36 of 50               -12.3 ps               29 extraction (-5 to -12), 7 timer (-4 to -6)
+setup  F9     24 of 50               +80.9 ps               21 extraction (-5 to -9.4), 2 session (+75, +81),
+                                                            1 timer
 hold   F1     0 of 50                +2.6 ps
 hold   F4     10 of 50               +5.5 ps                session (+10.0), all at input ports
+hold   F9     0 of 50                +2.3 ps
 =====  =====  =====================  =====================  =============================================
 
 Extraction. The layout tool's extractor reads the blend lanes' and the
@@ -213,13 +231,14 @@ setup margin carries the difference; the extractor itself is not the
 project's to change.
 
 Session. In F1 one end (``u_upscaler.req_addr_q[6]``) read 46 ps better in
-the layout's session, because the reserve cuts A0's path at the accept
+the layout's session, and in F9 two (``req_addr_q[6]`` and ``[23]``) 75
+and 81 ps better, because the reserve cuts A0's path at the accept
 buffer into two bounded halves; the bounds are tighter than the whole
 path, as intended.
 
 Clock arrivals at the ports (timer and session). Every setup end of the
-timer class starts at ``m_axi_awready``, and every hold end of the session
-class at a west or south input (``frag_*``, ``scan_in``). Their budgets
+timer class of F4 starts at ``m_axi_awready``, and every hold end of the
+session class at a west or south input (``frag_*``, ``scan_in``). Their budgets
 count from the mean clock arrival at the port registers, which the
 constraints' helper works out in each session: one corner loaded, the
 layout tool puts it some 5 ps apart from sign-off's, and with both corners
@@ -228,25 +247,25 @@ one too, so it reads the inputs' hold at FF 10 ps better than one corner
 alone. The layout's 14 ps hold margin covers it (sign-off +9.4 ps at FF),
 but the session's reading is optimistic. Reading the port budgets one
 corner at a time in the layout is not done in this release: it would
-change the session of the released grade's stages too, and was found after
-F4 went to its record runs.
+change the session of the released grade's stages too. On F9 no hold end
+of sign-off's worst 50 is a port path, and every one agrees within 2.3 ps.
 
 Power and IR
 ------------
 
 Workload power by group (``scripts/power_groups.py`` on sign-off's power
-run), mW:
+run; F9 from its A0 record run), mW:
 
 =============================  ============  ============
-group                          1.2 (943 ps)  F4 (833 ps)
+group                          1.2 (943 ps)  F9 (833 ps)
 =============================  ============  ============
 SRAMs, Liberty views           35.9          40.4
 SRAMs, stated power            41.0          46.5
-clock network                  6.56          8.01
+clock network                  6.56          7.83
 registers                      13.14         15.64
-combinational                  3.55          4.23
-hold buffers                   0.13          0.13
-total                          100.3         114.8
+combinational                  3.55          4.17
+hold buffers                   0.13          0.19
+total                          100.3         114.7
 =============================  ============  ============
 
 The SRAMs' stated power is scaled by 943/833 in the grade's limits, and
@@ -258,29 +277,30 @@ M4 reached the M8 straps only through the M6 straps, because the released
 grid takes the M5-to-M8 stacks off every macro to keep M6 free over the
 tile banks. F1 dropped 2.35% on ``VDD`` and 2.50% on ``VSS`` there. With
 the stacks kept on the map banks and the border memories (F3, F4) the
-border column drops 2.30% on ``VDD`` (16.1 mV) and 1.91% on ``VSS``, inside
-the grade's 2.3% by less than 0.01 point. ``VSS`` drops less because its
-M9 strap runs over the macro, while the ``VDD`` straps pass 10 um to
-either side of it.
+border column dropped 2.30% on ``VDD`` and 1.91% on ``VSS``, and F8 2.31%
+on ``VDD``: its ``VSS`` strap on M8 crosses the macro's middle, while the
+``VDD`` straps pass 10 um above and below. With M5 straps 0.216 um wide
+(F9) the drop is 1.77% on ``VDD`` (12.4 mV at 0.70 V) and 1.44% on
+``VSS``, both at the border column.
 
 Pictures
 --------
 
-``layout_fast.png`` is F4's routed layout. ``routing_use_1_3_fast.png`` and
+``layout_fast.png`` is F9's routed layout. ``routing_use_1_3_fast.png`` (F9) and
 ``routing_use_1_2.png`` show the global route's use against capacity
 (``make routing-use``): horizontal layers on the left, vertical on the
 right, grey to red at 100% and magenta above. In both the channel between
 tile banks 1 and 2, the ring round the top of the tile banks and the east
-edge beside the staging SRAM run fullest; in the 1.2 GHz grade the tile
-banks 1 and 2 carry more horizontal use across them on M6, where the
-remaining overflow sits.
+edge beside the staging SRAM run fullest; in the 1.2 GHz grade the east
+channel, where the W slice's registers stand, runs fuller still, and the
+read data of banks 0 and 1 crossing banks 1 and 2 on M6 show as stripes
+across them. No gcell edge is over capacity in either.
 
 Open
 ----
 
-* The ``VDD`` drop at the border column was at the grade's limit on F4
-  (2.30%); the record runs give F8's figure.
+* The densest spare window is 0.826 against the 0.80 aim (F8 met it at
+  0.798 but dropped 2.31%; F9's wider M5 straps moved the placement).
 * Port budgets read optimistic hold in the layout's two-corner session
   (above).
 * The layout's extraction reads up to 12 ps of setup below sign-off's.
-* The spare window is 0.798 against the 0.80 aim, with little room.
