@@ -40,3 +40,41 @@ tench_rop-b0,setup_slack_ns,0.047558
 tench_rop-b0,synth_cells,62737
 tench_rop-b0,timed_endpoints,62432
 tench_rop-b0,wire_length_um,686169
+tench_rop_fast,bench_axi_max_outstanding,16
+tench_rop_fast,bench_cycles,22388
+tench_rop_fast,bench_evict_lane_rate,1.0024
+tench_rop_fast,bench_quads_per_cycle,1
+tench_rop_fast,bench_same_word_quads_per_cycle,0.5
+tench_rop_fast,bench_w_drain_beats_per_cycle,0.953
+tench_rop_fast,cell_area_um2,11741.5
+tench_rop_fast,core_area_um2,40878.1
+tench_rop_fast,die_area_um2,43117.6
+tench_rop_fast,excepted_endpoints,8
+tench_rop_fast,exceptions,8
+tench_rop_fast,hold_slack_ns,0.012839
+tench_rop_fast,max_delays_ns,0.833
+tench_rop_fast,period_ns,0.833
+tench_rop_fast,power_mw,114.659
+tench_rop_fast,setup_slack_ns,0.040717
+tench_rop_fast,synth_cells,64704
+tench_rop_fast,timed_endpoints,64494
+tench_rop_fast,wire_length_um,686644
+tench_rop_fast-b0,bench_axi_max_outstanding,16
+tench_rop_fast-b0,bench_cycles,22494
+tench_rop_fast-b0,bench_evict_lane_rate,1.0024
+tench_rop_fast-b0,bench_quads_per_cycle,1
+tench_rop_fast-b0,bench_same_word_quads_per_cycle,0.5
+tench_rop_fast-b0,bench_w_drain_beats_per_cycle,0.942
+tench_rop_fast-b0,cell_area_um2,11741.5
+tench_rop_fast-b0,core_area_um2,40878.1
+tench_rop_fast-b0,die_area_um2,43117.6
+tench_rop_fast-b0,excepted_endpoints,8
+tench_rop_fast-b0,exceptions,8
+tench_rop_fast-b0,hold_slack_ns,0.012839
+tench_rop_fast-b0,max_delays_ns,0.833
+tench_rop_fast-b0,period_ns,0.833
+tench_rop_fast-b0,power_mw,114.636
+tench_rop_fast-b0,setup_slack_ns,0.040789
+tench_rop_fast-b0,synth_cells,63935
+tench_rop_fast-b0,timed_endpoints,64496
+tench_rop_fast-b0,wire_length_um,687335
