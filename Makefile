@@ -452,7 +452,7 @@ SIGNOFF_LOCK := build/signoff.lock
 signoff:
 	@start=$$(date +%s); pids=""; \
 	for grade in $(SIGNOFF_GRADES); do \
-		folder=build$$(test $$grade = fast && echo /fast); mkdir -p $$folder; \
+		folder=build$$(test $$grade = fast && echo /fast || true); mkdir -p $$folder; \
 		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $$folder/signoff.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=""; index=1; \
@@ -461,7 +461,7 @@ signoff:
 		wait $$pid || failed="$$failed $$grade"; \
 	done; \
 	for grade in $(SIGNOFF_GRADES); do \
-		echo "=== grade $$grade"; cat build$$(test $$grade = fast && echo /fast)/signoff.log; \
+		echo "=== grade $$grade"; cat build$$(test $$grade = fast && echo /fast || true)/signoff.log; \
 	done; \
 	echo "=== hand-off views and pin map"; \
 	for grade in $(SIGNOFF_GRADES); do \
