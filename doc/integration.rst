@@ -79,7 +79,7 @@ TT, or at TT than at SS. Each model has its own index points, so the three
 tables of an arc are compared by interpolation at every index point that
 lies in the range that all three cover. In the hand-off run the check
 passed for both revisions of both grades: 1,372 delay tables in each set,
-47,510 points compared in the 1.06 GHz grade and 50,024 in the 1.2 GHz
+47,510 points compared in the 1.06 GHz grade and 49,286 in the 1.2 GHz
 grade, no delay out of order and none equal at two corners. With the SS and FF models
 swapped it fails on every point.
 
@@ -315,20 +315,21 @@ corner and the earliest early time at FF:
 -----------------  ------------------------------------------  ------------------------------------------
 outputs            SS        TT        FF        earliest, FF  SS        TT        FF        earliest, FF
 =================  ========  ========  ========  ============  ========  ========  ========  ============
-``frag_*``         534.7 ps  384.9 ps  301.9 ps  285.7 ps      426.8 ps  324.1 ps  269.5 ps  253.3 ps
-``m_axi_aw*``      506.0 ps  364.5 ps  286.7 ps  218.5 ps      466.3 ps  348.0 ps  285.8 ps  233.5 ps
-``m_axi_bready``   392.5 ps  289.9 ps  234.4 ps  220.9 ps      380.3 ps  286.2 ps  235.5 ps  222.6 ps
-``m_axi_w*``       462.7 ps  334.6 ps  263.4 ps  212.9 ps      457.3 ps  335.8 ps  270.3 ps  218.1 ps
-``s_axil_*``       564.3 ps  391.1 ps  294.4 ps  212.2 ps      467.1 ps  333.0 ps  258.2 ps  218.5 ps
+``frag_*``         534.7 ps  384.9 ps  301.9 ps  285.7 ps      468.5 ps  348.7 ps  280.6 ps  267.5 ps
+``m_axi_aw*``      506.0 ps  364.5 ps  286.7 ps  218.5 ps      448.5 ps  332.8 ps  270.5 ps  235.6 ps
+``m_axi_bready``   392.5 ps  289.9 ps  234.4 ps  220.9 ps      366.8 ps  277.2 ps  228.4 ps  215.7 ps
+``m_axi_w*``       462.7 ps  334.6 ps  263.4 ps  212.9 ps      417.6 ps  310.9 ps  252.4 ps  215.4 ps
+``s_axil_*``       564.3 ps  391.1 ps  294.4 ps  212.2 ps      553.4 ps  386.5 ps  292.2 ps  216.8 ps
 =================  ========  ========  ========  ============  ========  ========  ========  ============
 
 The figures are read from the A0 models by ``scripts/liberty_figures.py``.
 The 1.2 GHz grade's models give a latest
-clock tree path of 292.4 ps at SS (236.3 at TT, 206.4 at FF) and an
-earliest of 24.4 ps, again the divider's clock pin. Most of its outputs
-are faster, since its synthesis and repair at 833 ps put faster cells on
-the port paths, and its ``m_axi_w*`` outputs come from the W slice's
-registers. Its B0 models differ from A0's by at most 0.1 ps.
+clock tree path of 292.3 ps at SS (235.5 at TT, 205.4 at FF) and an
+earliest of 24.3 ps, again the divider's clock pin. Its west and east
+outputs are faster, since its synthesis and repair at 833 ps put faster
+cells on the port paths, and its ``m_axi_w*`` outputs come from the W
+slice's registers. Its B0 models differ from A0's by at most 0.2 ps, on
+``s_axil_*``. These are the views of its record run (layout of run F9).
 
 These figures count from the ``clk`` pin and so include the block's clock
 tree. For the same reason the inputs' hold checks at FF are large: up to

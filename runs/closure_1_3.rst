@@ -304,3 +304,38 @@ Open
 * Port budgets read optimistic hold in the layout's two-corner session
   (above).
 * The layout's extraction reads up to 12 ps of setup below sign-off's.
+
+Record runs
+-----------
+
+``make signoff SIGNOFF_GRADES=fast SIGNOFF_FLAGS=--record THREADS=8`` ran
+from a clean clone of 64b7102 with an empty build folder; B0's frozen list
+for F9 (commit 84818fe, which changed only ``signoff/tench_rop_fast_b0.toml``)
+was pulled into the clone before B0's sign-off began. It rebuilt F9 byte
+for byte (final DEF md5 5d25c829...) and exited 0 in 83 min 9 s::
+
+    SIGNOFF PASS tench_rop_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tench_rop_fast-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff of grade fast: a0-signoff a0-checks b0-signoff b0-checks passed
+
+Slack from sign-off, in ps:
+
+========  =========  ========  ========  =========  =========
+revision  setup SS   setup TT  setup FF  hold FF    hold SS
+========  =========  ========  ========  =========  =========
+A0 func   +40.7      +126.9    +164.2    +12.8      +35.8
+A0 shift  +644.0     +706.1    +740.5    +12.8      +37.9
+B0 func   +40.8                +163.6    +12.8      +35.8
+B0 shift  +644.0               +740.5    +12.8      +37.9
+========  =========  ========  ========  =========  =========
+
+Own checks of A0 all passed (``check_floorplan``, ``check-clock``,
+``clock-correlation`` with 0 of 1,362 pins over 10 ps, ``check_scan``,
+``check_xprop``, ``check_vt`` 7.3% SLVT, ``check_spares``, ``check_b0``
+with 209.2 ps of grant slack), and so did B0's: ``make b0-equivalence``
+EQUIVALENT, change (a) 8 gates and change (b) 8 gates and one flop,
+41 layers through M1 equal in the XOR, the patched bench 12 of 12, the
+scan, four-state, SLVT and spare checks. The ECO rewired 49 nets; sign-off
+counted 54 rerouted. The placed netlist of A0 was proved equal to the RTL
+with the W-port option set (EQUIVALENT, exit 0). The hand-off views of both
+revisions passed the corner-order check (1,372 tables, 49,286 points each).
