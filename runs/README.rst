@@ -49,6 +49,10 @@ eff09da  fast F4         sign-off     +58.9 [4]_  0             +9.4 (FF)   1   
 ad71e98  fast F8         own checks   +23.0 [5]_  0             +33.7       0 (0)          0 router                 ``closure_1_3.rst``
 84818fe  fast A0 record  sign-off     +40.7       0             +12.8 (FF)  0 (0)          0 deck      23,491 [2]_  ``closure_1_3.rst``, PASS
 84818fe  fast B0 record  sign-off     +40.8       0             +12.8 (FF)                 0 deck                   ``closure_1_3.rst``, PASS
+6c1110b  A0 rel. 1.3     sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``release.rst``, PASS
+6c1110b  B0 rel. 1.3     sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``release.rst``, PASS
+6c1110b  fast A0 1.3     sign-off     +40.7       0             +12.8 (FF)  0 (0)          0 deck      23,491 [2]_  ``release.rst``, PASS
+6c1110b  fast B0 1.3     sign-off     +40.8       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

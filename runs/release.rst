@@ -1,3 +1,69 @@
+Release 1.3
+===========
+
+Release 1.3 is commit 6c1110b. ``make signoff SIGNOFF_FLAGS=--release
+THREADS=10`` ran from a clean clone of that commit with an empty build
+folder. It built both grades side by side, each in a make of its own, and
+ran one sign-off command at a time: for each grade A0's sign-off with
+``--release`` and A0's own checks, then B0's patches, ECO, sign-off and own
+checks, and at the end each grade's hand-off views and the pin map of all
+four abstracts. The target exited 0 after 120 min 48 s of wall time on 15 cores. The final DEFs are byte-identical to
+those of the record runs: 1.06 GHz A0 md5 2eadb07b..., B0 da39f5ab...
+(release 1.2's), 1.2 GHz A0 5d25c829....
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS tench_rop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop_fast-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each compared its figures with ``runs/signoff.csv`` (record 21 of 21, 24
+of 24, 21 of 21 and 21 of 21 items passed).
+
+Slack from the reports, in ps:
+
+==============  ========  ========  ========  ========
+configuration   setup SS  hold FF   shift SS  shift FF hold
+==============  ========  ========  ========  ========
+1.06 GHz A0     +47.6     +10.4     +785.9    +10.7
+1.2 GHz A0      +40.7     +12.8     +644.0    +12.8
+==============  ========  ========  ========  ========
+
+Own checks
+----------
+
+Every own check of both revisions of both grades passed (lines of
+``build/signoff.log`` and ``build/fast/signoff.log``)::
+
+    signoff of grade standard: a0-signoff a0-checks b0-signoff b0-checks passed
+    signoff of grade fast: a0-signoff a0-checks b0-signoff b0-checks passed
+
+The 1.2 GHz grade's B0, from its checks::
+
+    a b0_accept                    setup_ss_ps    94.6 hold_ff_ps    93.7
+    b b0_seam_flag_next            setup_ss_ps   308.5 hold_ff_ps    59.0
+    change (a) into u_tile_store.u_accept.u_buffer: 8 gates (at most 20), 0 flops (at most 0)
+    change (b) into u_axil_regs.u_seam_flag.u_buffer: 8 gates (at most 10), 1 flops (at most 1)
+    PASS 41 layers through M1 equal
+
+Both grades' placed A0 netlists and B0 wirings were proved equal to their
+RTL (EQUIVALENT, exit 0). The hand-off views of all four passed the
+corner-order check (1,372 tables each; 47,510 points in the 1.06 GHz grade,
+49,286 in the 1.2 GHz grade), and the pin map::
+
+    check_pin_map: PASS 636 pins equal in side, position and layer, size 262.656 x 164.16 um; east 350, north 106, south 22, west 158
+    check_pin_map: FAIL 1 differences over 636 pins
+    pin map: every abstract matches the released A0, and a moved pin fails
+
+The first line stands for each of the three abstracts compared with the
+released A0; the failing one is the copy with ``m_axi_wready`` moved by a
+track. The densest spare window of the 1.2 GHz grade, 0.826 against the
+0.80 aim, stays in ``signoff/pending``.
+
 Release 1.2
 ===========
 
