@@ -1,10 +1,16 @@
 #!/usr/bin/env bash
-# Stepping B0 sources: a copy of the A0 tree with the RTL and testbench patches applied
+# Stepping sources: a copy of the A0 tree with the RTL and testbench patches
+# of B0, and for C0 also those of C0, applied in that order
 set -euo pipefail
 
-if [ "$#" -ne 1 ]; then
-  echo "usage: eco/apply.sh DEST" >&2
+stepping="${2:-b0}"
+if [ "$#" -lt 1 ] || [ "$#" -gt 2 ] || { [ "$stepping" != b0 ] && [ "$stepping" != c0 ]; }; then
+  echo "usage: eco/apply.sh DEST [b0|c0]" >&2
   exit 2
+fi
+patches=(b0_rtl b0_tb)
+if [ "$stepping" = c0 ]; then
+  patches+=(c0_rtl c0_tb)
 fi
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -24,11 +30,11 @@ for path in "${copied[@]}"; do
   cp -R "$root/$path" "$dest/$path"
 done
 
-# Both patches must apply exactly, with no fuzz and no offset guessing.
-for name in b0_rtl b0_tb; do
+# Each patch must apply exactly, with no fuzz and no offset guessing.
+for name in "${patches[@]}"; do
   if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
        -d "$dest" -i "$root/eco/$name.patch"; then
-    echo "eco/apply.sh: eco/$name.patch does not apply to the A0 sources" >&2
+    echo "eco/apply.sh: eco/$name.patch does not apply to the sources patched before it" >&2
     exit 1
   fi
 done
