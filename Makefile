@@ -72,7 +72,8 @@ all: synth
 help:
 	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report clock-correlation"
 	@echo "        timing-correlation routing-use handoff-grades pin-map; GRADE=standard or fast picks the grade"
-	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-xor b0-equivalence b0-bench"
+	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-equivalence b0-bench"
+	@echo "C0: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
 
 # content stamps
@@ -264,10 +265,10 @@ ci-targets:
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/tench_rop.gds
 # The project's own checks of a routed revision
-# CHECK_REV=a0 (the default) or b0 picks the layout they read.
+# CHECK_REV=a0 (the default), b0 or c0 picks the layout they read.
 CHECK_REV ?= a0
-CHECK_LAYOUT = $(if $(filter b0,$(CHECK_REV)),$(B0_LAYOUT),$(LAYOUT_DIR))
-CHECK_NEEDS = $(if $(filter b0,$(CHECK_REV)),b0-layout,layout)
+CHECK_LAYOUT = $(if $(filter b0,$(CHECK_REV)),$(B0_LAYOUT),$(if $(filter c0,$(CHECK_REV)),$(C0_LAYOUT),$(LAYOUT_DIR)))
+CHECK_NEEDS = $(if $(filter b0,$(CHECK_REV)),b0-layout,$(if $(filter c0,$(CHECK_REV)),c0-layout,layout))
 CHECKS_DIR = $(BUILD)/checks/$(CHECK_REV)
 
 # clock insertion and skew
@@ -404,6 +405,8 @@ b0-timing: b0-layout
 # through M1, which must not change
 b0-gates: b0-layout
 	python3 scripts/count_eco_gates.py $(LAYOUT_DIR)/final.v $(B0_LAYOUT)/final.v
+b0-gates-faults:
+	$(call gate_faults,b0,tests/cases/b0_eco,a0.v,b0.v)
 b0-xor: b0-layout
 	$(PYTHON_EXE) scripts/xor_gds.py $(FINAL_GDS) $(B0_LAYOUT)/tench_rop.gds --top tench_rop --report $(B0_LAYOUT)/xor.rpt
 
@@ -438,13 +441,36 @@ b0-equivalence: $(STAMPS)/b0-logic.done b0-layout b0-synth
 # The bench on the patched sources
 b0-bench: b0-source
 	cd $(B0_SOURCE) && python3 scripts/run_bench.py --out $(BUILD_REAL)/b0/sim --threads $(THREADS)
-.PHONY: b0-source b0-synth b0-layout b0-timing b0-gates b0-xor b0-bench b0-equivalence
+.PHONY: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-bench b0-equivalence
 
-# Whole sign-off of both revisions and the project's own checks
+# Gate count on small netlists
+# The passing netlist must pass, and every other netlist of the folder must
+# fail (exit 1) with the FAIL line given in its "// expect:" header.
+define gate_faults
+	python3 scripts/count_eco_gates.py --stepping $(1) $(2)/$(3) $(2)/$(4)
+	@failed=""; \
+	for case in $(filter-out $(2)/$(3) $(2)/$(4),$(wildcard $(2)/*.v)); do \
+		expected=$$(sed -n 's|^// expect: ||p' $$case); \
+		status=0; \
+		output=$$(python3 scripts/count_eco_gates.py --stepping $(1) $(2)/$(3) $$case) || status=$$?; \
+		if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -qxF -- "$$expected" <<< "$$output"; then \
+			echo "$$case: $$expected"; \
+		else \
+			echo "$$case: exit $$status, expected: $$expected"; \
+			grep -E '^(FAIL|PASS|ERROR)' <<< "$$output" || true; \
+			failed="$$failed $$case"; \
+		fi; \
+	done; \
+	test -z "$$failed" || { echo "gate count not failed as expected:$$failed"; exit 1; }
+endef
+
+include c0.mk
+
+# Whole sign-off of every revision and the project's own checks
 # Every step runs even when an earlier one fails, and the target fails at
 # the end if any did. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := a0-signoff a0-checks b0-signoff b0-checks
+SIGNOFF_STEPS := a0-signoff a0-checks b0-signoff b0-checks c0-signoff c0-checks
 SIGNOFF_GRADES ?= standard fast
 # The grades run side by side, each in a make of its own with its log under
 # its build folder, but one sign-off command at a time: each takes this lock.

@@ -47,36 +47,49 @@ index b9f70ed..306c29f 100644
        end
  
 diff --git a/rtl/tench_frame_ctrl.sv b/rtl/tench_frame_ctrl.sv
-index b5a3be0..5d080fb 100644
+index b5a3be0..82c5e77 100644
 --- a/rtl/tench_frame_ctrl.sv
 +++ b/rtl/tench_frame_ctrl.sv
-@@ -167,6 +167,9 @@ module tench_frame_ctrl (
+@@ -167,6 +167,22 @@ module tench_frame_ctrl (
    assign win_wdata = window_data;
  
    // counters
 +  // Drops, errors and error responses stop at 0xFFFF until reset (stepping
 +  // C0), so that a total read against zero cannot wrap to a clean reading.
-+  // Frames keep wrapping.
++  // Frames keep wrapping. The all-ones detect of bits 15:1 is registered,
++  // which is exact: a count whose upper bits were all ones a cycle earlier
++  // can only be 0xFFFE or 0xFFFF now, and bit 0 tells them apart. After a
++  // reset from 0xFFFF the register is set for one cycle while bit 0 is 0.
++  logic drop_upper_full;
++  logic error_upper_full;
++  logic bresp_upper_full;
++
++  always_ff @(posedge clk) begin
++    drop_upper_full <= &drop_count[15:1];
++    error_upper_full <= &error_count[15:1];
++    bresp_upper_full <= &bresp_count[15:1];
++  end
++
    always_ff @(posedge clk) begin
      if (rst) begin
        drop_count <= 16'd0;
-@@ -174,16 +177,16 @@ module tench_frame_ctrl (
+@@ -174,16 +190,16 @@ module tench_frame_ctrl (
        frame_count <= 16'd0;
        bresp_count <= 16'd0;
      end else begin
 -      if (count_drop) begin
-+      if (count_drop && drop_count != 16'hFFFF) begin
++      if (count_drop && !(drop_upper_full && drop_count[0])) begin
          drop_count <= drop_count + 16'd1;
        end
 -      if (count_error) begin
-+      if (count_error && error_count != 16'hFFFF) begin
++      if (count_error && !(error_upper_full && error_count[0])) begin
          error_count <= error_count + 16'd1;
        end
        if (evict_frame_adopt) begin
          frame_count <= frame_count + 16'd1;
        end
 -      if (count_bresp) begin
-+      if (count_bresp && bresp_count != 16'hFFFF) begin
++      if (count_bresp && !(bresp_upper_full && bresp_count[0])) begin
          bresp_count <= bresp_count + 16'd1;
        end
      end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""XOR of two layouts of the block on every layer through M1."""
+"""XOR of two layouts of the block on every layer through M1, and on request on the metal above."""
 
 import argparse
 import os
@@ -146,6 +146,10 @@ def main():
     parser.add_argument("second", help="B0 GDS")
     parser.add_argument("--top", default="tench_rop")
     parser.add_argument("--report", help="file for the layer table")
+    parser.add_argument("--names", nargs=2, default=["A0", "B0"], metavar=("FIRST", "SECOND"),
+                        help="the two layouts' names in the table")
+    parser.add_argument("--above", action="store_true",
+                        help="XOR the layers above M1 too, and list those that differ; only layers through M1 can fail")
     args = parser.parse_args()
 
     check_layer_map()
@@ -162,6 +166,7 @@ def main():
     compared = sorted({(layer, datatype) for layer, datatype, _ in THROUGH_M1}
                       | {key for key in present if key[0] in compared_numbers})
     upper = sorted({(layer, datatype) for layer, datatype, _ in ABOVE_M1} | {key for key in present if key in names and key not in compared})
+    xored = compared + (upper if args.above else [])
     unlisted = sorted(key for key in present if key not in names and key[0] not in compared_numbers)
 
     # Flat XOR in tiles
@@ -174,7 +179,7 @@ def main():
     empty_second = second.layer()
     results = {}
     script = []
-    for number, key in enumerate(compared):
+    for number, key in enumerate(xored):
         first_index = first_counts.get(key, (empty_first, 0))[0]
         second_index = second_counts.get(key, (empty_second, 0))[0]
         processor.input(f"a{number}", first, first_top.cell_index(), first_index)
@@ -183,12 +188,13 @@ def main():
         processor.output(f"x{number}", results[key])
         script.append(f"_output(x{number}, a{number} ^ b{number})")
     processor.queue(";".join(script))
-    processor.execute("XOR through M1")
+    processor.execute("XOR through M1" + (" and above" if args.above else ""))
 
     # Table
-    lines = [f"XOR of {args.first} and {args.second}, top cell {args.top}, flattened, layers through M1",
+    lines = [f"XOR of {args.first} and {args.second}, top cell {args.top}, flattened, layers through M1"
+             + (" and above" if args.above else ""),
              "",
-             f"{'layer':>8}  {'name':<20}  {'A0 shapes':>10}  {'B0 shapes':>10}  {'XOR':>8}  result"]
+             f"{'layer':>8}  {'name':<20}  {args.names[0] + ' shapes':>10}  {args.names[1] + ' shapes':>10}  {'XOR':>8}  result"]
     differing = 0
     for key in compared:
         count_first = first_counts.get(key, (None, 0))[1]
@@ -198,15 +204,25 @@ def main():
         name = names.get(key, f"{stems[key[0]]} /{key[1]}")
         lines.append(f"{key[0]:>4}/{key[1]:<3}  {name:<20}  {count_first:>10}  {count_second:>10}  {count_xor:>8}  "
                      + ("differ" if count_xor else "equal"))
+    upper_differing = []
     for key in upper:
         count_first = first_counts.get(key, (None, 0))[1]
         count_second = second_counts.get(key, (None, 0))[1]
-        lines.append(f"{key[0]:>4}/{key[1]:<3}  {names[key]:<20}  {count_first:>10}  {count_second:>10}  {'':>8}  not compared")
+        if args.above:
+            count_xor = results[key].count()
+            if count_xor:
+                upper_differing.append(names[key])
+            lines.append(f"{key[0]:>4}/{key[1]:<3}  {names[key]:<20}  {count_first:>10}  {count_second:>10}  {count_xor:>8}  "
+                         + ("differ" if count_xor else "equal"))
+        else:
+            lines.append(f"{key[0]:>4}/{key[1]:<3}  {names[key]:<20}  {count_first:>10}  {count_second:>10}  {'':>8}  not compared")
     for key in unlisted:
         count_first = first_counts.get(key, (None, 0))[1]
         count_second = second_counts.get(key, (None, 0))[1]
         lines.append(f"{key[0]:>4}/{key[1]:<3}  {'(not in kit map)':<20}  {count_first:>10}  {count_second:>10}  {'':>8}  not compared")
     lines.append("")
+    if args.above:
+        lines.append(f"above M1, {len(upper_differing)} of {len(upper)} layers differ: " + (", ".join(upper_differing) or "none"))
     if differing:
         lines.append(f"FAIL {differing} of {len(compared)} layers through M1 differ")
     else:

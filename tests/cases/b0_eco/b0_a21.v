@@ -1,4 +1,5 @@
 // B0 whose change (a) uses 21 spare gates, so the gate count must fail
+// expect: FAIL change (a) uses 21 gates, more than 20
 module tench_rop (clk, frag_a, frag_b, scan_en, scan_in, scan_out, rdata6, accept_out);
   input clk;
   input frag_a;

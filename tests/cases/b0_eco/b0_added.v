@@ -1,4 +1,5 @@
 // B0 with an added inverter, so the gate count must fail
+// expect: FAIL 1 instances added
 module tench_rop (clk, frag_a, frag_b, scan_en, scan_in, scan_out, rdata6, accept_out);
   input clk;
   input frag_a;

@@ -1,4 +1,5 @@
 // B0 with _101_ resized to NAND2x2, so the gate count must fail
+// expect: FAIL 1 instances changed cell type
 module tench_rop (clk, frag_a, frag_b, scan_en, scan_in, scan_out, rdata6, accept_out);
   input clk;
   input frag_a;
