@@ -33,9 +33,10 @@ define handoff_views
 	python3 scripts/check_corner_order.py $(2) --top $(HANDOFF_TOP)
 endef
 
-handoff: layout b0-layout
+handoff: layout b0-layout c0-layout
 	$(call handoff_views,$(LAYOUT_DIR),$(HANDOFF_DIR)/A0)
 	$(call handoff_views,$(B0_LAYOUT),$(HANDOFF_DIR)/B0)
+	$(call handoff_views,$(C0_LAYOUT),$(HANDOFF_DIR)/C0)
 .PHONY: handoff
 
 # Both grades and the pin map
@@ -45,7 +46,7 @@ handoff: layout b0-layout
 # a copy of the 1.2 GHz A0 abstract with one pin moved by a track, and must
 # fail there.
 PIN_REFERENCE := build/handoff/A0/$(HANDOFF_TOP).lef
-PIN_CANDIDATES := build/handoff/B0/$(HANDOFF_TOP).lef build/fast/handoff/A0/$(HANDOFF_TOP).lef build/fast/handoff/B0/$(HANDOFF_TOP).lef
+PIN_CANDIDATES := $(foreach folder,build/handoff/B0 build/handoff/C0 build/fast/handoff/A0 build/fast/handoff/B0 build/fast/handoff/C0,$(folder)/$(HANDOFF_TOP).lef)
 handoff-grades:
 	$(MAKE) --no-print-directory GRADE=standard handoff
 	$(MAKE) --no-print-directory GRADE=fast handoff

@@ -134,3 +134,33 @@ R7    the reset wire's bound cannot be checked      minor      both reset pins a
 R8    ``shift.sdc`` takes ``CLK_PERIOD_PS`` and     minor      shift keeps its 10 ns clock; the variable bounds      sign-off slack in shift
       could time shift at 833 ps                               only the reset wire there
 ====  ============================================  =========  ====================================================  ========================================
+
+Stepping C0
+-----------
+
+The plan for stepping C0 (specification, "Stepping C0") was read by a
+reviewer who had no part in it and who got the requirements, the plan and
+the released design's records. The counters' behaviour at 0xFFFF with an
+event pending, under reset priority, after a reset of the AXI4-Lite domain
+alone and for reads on the divided clock was worked through and found
+sound.
+
+====  ============================================  =========  ====================================================  ========================================
+id    failing case                                  severity   fix                                                   covered by
+====  ============================================  =========  ====================================================  ========================================
+C1    with saturation, per-frame differences of a   serious    saturation serves totals since ``rst_n`` compared     the ``saturate`` bench test;
+      count go wrong: at 100 drops a frame the                 with zero; the interface document says that two       interface document, "Counters"
+      difference reads 35 in frame 656 and 0 after             readings' difference is exact only while the later
+                                                               one is below 0xFFFF, and ``FRAME_COUNT`` wraps
+C2    the spares near the counters cannot build     serious    a tie-high from a spare inverter on the tie-low       ``make c0-supply`` on both grades' B0
+      the detect as planned: every tie is a                    lets an OAI21 act as NOR2; the supply is counted by   databases (``runs/stepping_c0.rst``)
+      tie-low, each cluster has one NOR2, and                  function and each count bit's polarities listed
+      registers give their value on QN only
+C3    the combinational detect takes about 470 ps   serious    the timing trial missed at 833 ps, so bits 15:1 are   ``eco/c0_trial.tcl`` on the 1.2 GHz
+      against 665 ps of room at 833 ps                         registered in a spare flop on a clock leaf and a      grade's B0; ``make c0-timing`` on both
+                                                               scan chain, and the RTL patch has the same register   grades
+C4    B0's gate count rejects any rewired cell      minor      the count learns C0: its roots are each counter's     ``make c0-gates``; ``make
+      that is not a spare or a kept buffer, so                 rewired enable loads, the cone runs back to the       c0-gates-faults`` (a 21-gate counter
+      nothing counts C0's 20-gate budget                       count bits and the enable register, and it fails      fails)
+                                                               over 20 gates or one flop a counter
+====  ============================================  =========  ====================================================  ========================================

@@ -98,8 +98,9 @@ Registers
 
 Registers are 32 bits at word addresses. Bits not listed read 0 and ignore
 writes, as do unlisted addresses below 0x800. Counters are 16 bits, count in
-the core domain, wrap, and are cleared by ``rst_n``; the rest is cleared by
-``s_axil_aresetn`` unless the table says otherwise.
+the core domain and are cleared by ``rst_n``; how they end is given under
+"Counters" below. The rest is cleared by ``s_axil_aresetn`` unless the table
+says otherwise.
 
 ========  ================  ====  =======  ====================================
 address   name              type  reset    fields
@@ -146,6 +147,26 @@ The map window covers 0x800 to 0xFFF. Map word ``w`` (regions ``4w`` to
 ``4w + 3``) has its low half at ``0x800 + 8w`` and its high half at ``0x804 +
 8w``. A low-half write is held; a high-half write writes the 64-bit word
 ``{wdata, held low half}`` into the map that the lookup does not use.
+
+Counters
+--------
+
+In A0 and B0 all four counters wrap from 0xFFFF to 0. In C0 ``DROP_COUNT``,
+``ERROR_COUNT`` and ``BRESP_COUNT`` stop at 0xFFFF and hold there until
+``rst_n``, so 0xFFFF reads as 65,535 events or more. ``FRAME_COUNT`` keeps
+wrapping in every stepping. No register moves, no field changes width, and
+the reset values stay 0.
+
+These three counts are meant as totals since ``rst_n``, read when a frame
+fails its check or at the end of a session and compared with zero. With a
+wrapping count a failing slice reads 0 again after exactly 65,536 events,
+which C0 rules out. The difference of two readings is exact only while the
+later one is below 0xFFFF. Take a slice that drops 100 quads a frame: the
+count reaches 0xFFFF in frame 656, where the difference to the frame before
+reads 35, and every later difference reads 0. Software should treat a
+reading of 0xFFFF as saturated, and take per-frame figures only from readings
+below it. Differences of ``FRAME_COUNT`` stay exact across its wrap, as
+before.
 
 Where requests meet
 -------------------

@@ -500,6 +500,88 @@ an inverter from the flop's inverted output to the kept buffer in front of
 ``STATUS[6]``. The reference model takes both changes behind its revision
 switch.
 
+Stepping C0
+-----------
+
+C0 is the second metal-only stepping, built on B0's final database in each
+grade, so it keeps B0's two changes. It makes ``DROP_COUNT``,
+``ERROR_COUNT`` and ``BRESP_COUNT`` stop at 0xFFFF and hold there until
+``rst_n``, while ``FRAME_COUNT`` keeps wrapping. Software reads the three as
+totals since reset and compares them with zero, and a wrapping count reads 0
+again after exactly 65,536 events, so a failing slice could read clean. The
+interface document gives the register behaviour and the limit that this
+puts on differences of two readings. Nothing of C0 was designed in: it is
+built from the general spare clusters alone.
+
+Logic
+~~~~~
+
+Each count enable is a register (``count_drop`` and ``count_error`` in the
+lookup, ``response_error`` in the AXI writer). C0 passes it to the counter
+only while the count is not 0xFFFF. The all-ones detect of bits 15:1 is
+registered, and the enable is gated by that register and bit 0::
+
+    drop_upper_full <= &drop_count[15:1];
+    drop_count      <= drop_count + 1   when count_drop && !(drop_upper_full && drop_count[0])
+
+This is exact. A count whose bits 15:1 were all ones a cycle earlier can
+only be 0xFFFE or 0xFFFF now, and bit 0 tells them apart. After a reset from
+0xFFFF the register is set for one cycle while the count is 0, whose bit 0
+is 0, so the first event counts. The register has no reset of its own.
+
+On the spares, each counter takes one flop and 17 gates, against a budget of
+20 gates and one flop that the ECO gate count checks:
+
+* seven gates pair up fourteen of bits 15:1 into ANDs, as a NOR2 of the complements, an
+  OAI21 with B on a tie-high (a NOR2), or an AO22 with one pair on the
+  tie-low (an AND2) where both bits have a value net;
+* the odd bit joins by its value net, then four NAND2 or AOI21, two NOR2 or
+  OAI21, and one AO22 give the flop's D;
+* one inverter on its cluster's tie-low serves as the counter's tie-high;
+* an OAI21 of the flop's QN, bit 0's complement and the enable gives the
+  gated enable's complement, and an inverter makes whichever polarity the
+  enable's loads need.
+
+The enable's loads inside the counter's next-state cone move to the gated
+net. Loads outside the cone, such as the scan input of the next flop on the
+chain, keep the ungated net. Where repair has buffered the enable, the ECO
+cuts at the copy whose cone loads lie nearest the counter (in the 1.2 GHz
+grade the response enable's register stands about 100 um from its counter).
+
+Spares and timing
+~~~~~~~~~~~~~~~~~
+
+Every spare cluster holds one each of INVx2, BUFx2, NAND2, NOR2, AOI21,
+OAI21, XOR2, AO22 and a scan flop, and a tie-low. So a cluster gives two
+NAND2 functions (NAND2, AOI21), two NOR2 functions (NOR2, and OAI21 once a
+tie-high exists), one AND2 and one inverter. The three counters sit in one
+corner of the core, where 4 to 7 clusters lie within 15 um of each counter's
+registers and 8 to 13 within 25 um, against 51 gates and three flops for the
+three counters. The ECO takes each counter's flop and gate spares first,
+nearest the enable's loads, since they lie on the enable's path, and then
+builds the trees from the nearest spares left; some tree gates land up to
+30 um away, which costs nothing, as the tree has a whole cycle.
+
+The combinational detect, without the register, was timed first on the
+1.2 GHz grade's B0 database: with the tree's four levels in front of the
+enable and the counter's own ripple of about 400 ps behind it, it missed by
+24.9 to 42.6 ps at SS on global-route parasitics. At 1.06 GHz it would have
+met by 154 ps, but both grades take the registered detect, since the RTL
+patch is shared and keeps the equivalence register to register. With it,
+the paths from the enable and the flop through the gate have the least
+slack of C0's paths, and the detect trees have over 350 ps.
+
+Sign-off
+~~~~~~~~
+
+Each grade has its own C0 configuration (``tench_rop-c0`` and
+``tench_rop_fast-c0``), with the grade's locked limits, the patched bench, a
+frozen table against the grade's A0 final DEF that excepts the nets that B0
+and C0 rewired, and goals of zero cells added, removed, resized and moved.
+The XOR of A0 and C0 must be empty on every layer through M1. Every own check
+of B0 runs on C0, with the gate count and the timing of the new paths in
+their C0 form.
+
 Size
 ----
 

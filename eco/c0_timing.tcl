@@ -1,5 +1,9 @@
 # Slack of the paths that C0 creates, setup at SS and hold at FF, in both
-# modes, through every new net and each spare flop's QN net
+# modes, through every new net
+#
+# The spare flops' paths pass the nets of their D and of the gate that their
+# QN feeds. Their scan hop to the next flop is as it was in B0 and is not
+# reported.
 
 set input_database $::env(DATABASE)
 set library_corners {slow fast}
@@ -17,7 +21,7 @@ set spef $::env(OUT_DIR)/c0_timing.spef
 write_spef $spef
 read_spef $spef
 
-# New nets by counter, and the QN net of each counter's spare flop
+# New nets by counter
 set groups [dict create]
 foreach net [$block getNets] {
   if {[regexp {^c0_([a-z]+)_(\w+)$} [$net getName] -> counter role] && $role ne "high"} {
@@ -29,14 +33,6 @@ foreach counter $c0_counters {
   if {![dict exists $groups $name] || [llength [dict get $groups $name]] < 2} {
     puts "c0_timing: FAIL the database holds no C0 nets of $name"
     exit 1
-  }
-  foreach net [dict get $groups $name] {
-    foreach iterm [[$block findNet $net] getITerms] {
-      set inst [$iterm getInst]
-      if {[spare_kind $inst] eq "SDFH" && [[$iterm getMTerm] getName] eq "D"} {
-        dict lappend groups $name [[[$inst findITerm QN] getNet] getName]
-      }
-    }
   }
 }
 

@@ -1,0 +1,234 @@
+# Stepping C0: the metal-only change on B0's signed-off layout
+include = ["signoff/tench_rop.limits.toml", "signoff/tench_rop.common.toml", "signoff/tench_rop.modes.toml"]
+name = "tench_rop-c0"
+design = "build/c0/source/design_signoff.json"
+
+# The synthesized netlist is that of the RTL patched by B0 and C0; the
+# layout is B0's with more spare cells rewired.
+[files]
+synth = "build/c0/synth/tench_rop.v"
+def = "build/c0/layout/final.def"
+gds = "build/c0/layout/tench_rop.gds"
+
+# Placement, every cell, the pins, the outline and the clock tree stay as
+# in A0, and so do the base layers and M1.
+[frozen]
+start = "build/layout/final.def"
+keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
+layers = ["M1"]
+# The nets that B0 and C0 route again (eco/b0.tcl's and eco/c0.tcl's
+# nets_rerouted.txt) and whose pin connections changed on M1: each new
+# connection to a spare's pin or to a rewired load needs a V1 cut, whose M1
+# enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
+# which the XOR of every layer through M1 shows (make c0-xor).
+except = [
+  "_000130_",
+  "_000131_",
+  "_000133_",
+  "_000136_",
+  "_000137_",
+  "_000141_",
+  "_000142_",
+  "_000143_",
+  "_000145_",
+  "_000146_",
+  "_000147_",
+  "_000149_",
+  "_000150_",
+  "_000151_",
+  "_000157_",
+  "_000159_",
+  "_000160_",
+  "_000161_",
+  "_000170_",
+  "_000171_",
+  "_000172_",
+  "_000177_",
+  "_000178_",
+  "_000179_",
+  "_000180_",
+  "_000181_",
+  "_000182_",
+  "_000183_",
+  "_000185_",
+  "_009061_",
+  "_009062_",
+  "_009063_",
+  "_009064_",
+  "_012172_",
+  "_012173_",
+  "_012214_",
+  "_017041_",
+  "_017948_",
+  "_017950_",
+  "_017951_",
+  "_017954_",
+  "_017955_",
+  "_017956_",
+  "_017960_",
+  "_017961_",
+  "_017962_",
+  "_017963_",
+  "_017964_",
+  "_017966_",
+  "_017976_",
+  "_017977_",
+  "_017978_",
+  "_017979_",
+  "_017982_",
+  "_018833_",
+  "_018934_",
+  "_018939_",
+  "_019227_",
+  "_019229_",
+  "_019231_",
+  "_019414_",
+  "_019415_",
+  "_019416_",
+  "_065175_",
+  "b0_accept",
+  "b0_enable_0",
+  "b0_enable_1",
+  "b0_enable_2",
+  "b0_enable_3",
+  "b0_queue_high",
+  "b0_seam_flag",
+  "b0_seam_flag_next",
+  "b0_seam_full_rate",
+  "b0_seam_left_up",
+  "b0_seam_no_side",
+  "b0_seam_none",
+  "b0_seam_right_down",
+  "b0_seam_side_active",
+  "b0_write_conflict_01",
+  "b0_write_conflict_23",
+  "c0_bresp_and_10_9",
+  "c0_bresp_and_12_11",
+  "c0_bresp_and_15_13",
+  "c0_bresp_and_2_1",
+  "c0_bresp_and_5_3",
+  "c0_bresp_and_6_4",
+  "c0_bresp_and_8_7",
+  "c0_bresp_enable_low",
+  "c0_bresp_enable_value",
+  "c0_bresp_half_1",
+  "c0_bresp_half_2",
+  "c0_bresp_high",
+  "c0_bresp_quarter_1",
+  "c0_bresp_quarter_2",
+  "c0_bresp_quarter_3",
+  "c0_bresp_quarter_4",
+  "c0_bresp_upper_1",
+  "c0_drop_and_10_9",
+  "c0_drop_and_12_11",
+  "c0_drop_and_15_13",
+  "c0_drop_and_3_1",
+  "c0_drop_and_4_2",
+  "c0_drop_and_7_6",
+  "c0_drop_and_8_5",
+  "c0_drop_enable_low",
+  "c0_drop_enable_value",
+  "c0_drop_half_1",
+  "c0_drop_half_2",
+  "c0_drop_high",
+  "c0_drop_quarter_1",
+  "c0_drop_quarter_2",
+  "c0_drop_quarter_3",
+  "c0_drop_quarter_4",
+  "c0_drop_upper_1",
+  "c0_error_and_10_9",
+  "c0_error_and_14_11",
+  "c0_error_and_15_13",
+  "c0_error_and_3_1",
+  "c0_error_and_5_4",
+  "c0_error_and_7_6",
+  "c0_error_and_8_2",
+  "c0_error_enable_low",
+  "c0_error_enable_value",
+  "c0_error_half_1",
+  "c0_error_half_2",
+  "c0_error_high",
+  "c0_error_quarter_1",
+  "c0_error_quarter_2",
+  "c0_error_quarter_3",
+  "c0_error_quarter_4",
+  "c0_error_upper_1",
+  "net13102",
+  "net4708",
+  "net6294",
+  "net6296",
+  "net7103",
+  "net8865",
+  "net949",
+  "spare_111_low",
+  "spare_111_sdfhx1_scan",
+  "spare_112_low",
+  "spare_125_low",
+  "spare_127_low",
+  "spare_131_low",
+  "spare_131_sdfhx1_scan",
+  "spare_132_low",
+  "spare_133_low",
+  "spare_137_low",
+  "spare_137_sdfhx1_scan",
+  "spare_138_low",
+  "spare_139_low",
+  "spare_141_low",
+  "spare_141_sdfhx1_scan",
+  "spare_142_low",
+  "spare_143_low",
+  "spare_158_low",
+  "spare_163_low",
+  "spare_164_low",
+  "spare_185_low",
+  "spare_189_low",
+  "spare_190_low",
+  "spare_191_low",
+  "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
+]
+reason = "V1 cuts added or removed on the connections that B0 and C0 rewired, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and C0 layouts is empty on every layer through M1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# RTL-only checks of the clock gates, which reach into the design's
+# hierarchy and so cannot run on a netlist
+[[extra_bench]]
+top = "tench_tb"
+files = [
+  "build/c0/source/tb/macros/tench_sram_model.sv",
+  "build/c0/source/tb/macros/fakeram_256x128.sv",
+  "build/c0/source/tb/macros/fakeram_256x64.sv",
+  "build/c0/source/tb/macros/fakeram7_128x64.sv",
+  "build/c0/source/tb/macros/fakeram7_64x256.sv",
+  "build/c0/source/tb/macros/BUFx2_ASAP7_75t_R.sv",
+  "build/c0/source/tb/macros/ICGx1_ASAP7_75t_R.sv",
+  "build/c0/source/tb/macros/INVx1_ASAP7_75t_R.sv",
+  "build/c0/source/tb/macros/AO22x1_ASAP7_75t_R.sv",
+  "build/c0/source/model/tench_model_pkg.sv",
+  "build/c0/source/tb/tench_tb_pkg.sv",
+  "build/c0/source/tb/tench_scoreboard_pkg.sv",
+  "build/c0/source/tb/tench_frag_driver.sv",
+  "build/c0/source/tb/tench_axil_master.sv",
+  "build/c0/source/tb/tench_axi_slave.sv",
+  "build/c0/source/tb/tench_tb.sv",
+  "build/c0/source/tb/tench_upscaler_clock_check.sv",
+  "build/c0/source/tb/tench_clock_gate_check.sv"
+]
+inc = ["build/c0/source/tb"]
+plusargs = ["+test=errors +seed=14"]
