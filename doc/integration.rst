@@ -6,8 +6,9 @@ GPU places four copies of it, one per slice. Each copy is the same hardened
 block, ``tench_rop``: one flat ASAP7 layout of 262.656 x 164.160 um with 12
 SRAM macros inside. The function is in the Tench-ROP specification and the
 ports and registers in the Tench-ROP interface. The block comes in two
-revisions, A0 and the metal-only respin B0, whose views are delivered side
-by side, and in two speed grades, whose views are delivered apart.
+revisions in each grade, A0 and the metal-only steppings B0 and C0, whose
+views are delivered side by side, and in two speed grades, whose views are
+delivered apart.
 
 Speed grades
 ------------
@@ -15,8 +16,8 @@ Speed grades
 ==========  ===============  ====================  ==================================
 grade       ``clk`` period   ``clk_lite`` period   views
 ==========  ===============  ====================  ==================================
-1.06 GHz    943 ps           1,886 ps              ``build/handoff/A0``, ``B0``
-1.2 GHz     833 ps           1,666 ps              ``build/fast/handoff/A0``, ``B0``
+1.06 GHz    943 ps           1,886 ps              ``build/handoff/A0``, ``B0``, ``C0``
+1.2 GHz     833 ps           1,666 ps              ``build/fast/handoff/A0``, ``B0``, ``C0``
 ==========  ===============  ====================  ==================================
 
 Both grades are closed at SS, 0.63 V, 100 C, with the same port budgets in
@@ -25,7 +26,8 @@ every signal pin on the same side, at the same position and on the same
 layer. ``make pin-map`` compares the abstract of every revision of both
 grades with the 1.06 GHz grade's A0, pin by pin (side, layer and every
 shape), and checks that a copy with one pin moved by a track fails; in the
-hand-off run all four abstracts matched on all 636 pins. The chip can
+hand-off run of release 1.3 all four abstracts of A0 and B0 matched on all
+636 pins. The chip can
 therefore take either grade into the same row slot without a change of its
 own floorplan or grid, but the timing models, netlists and SPEF files differ
 and must come from the grade's own folder. At the W port the 1.2 GHz grade
@@ -413,3 +415,26 @@ revision by the folder from which it reads the views, and all four slices
 take the same one. Software cannot tell the revisions apart from the
 registers, because ``STATUS[6]`` also reads 0 in B0 until a seam between
 full and quarter rate has been evicted.
+
+Stepping C0
+-----------
+
+Stepping C0 exists in both grades. It is wired by ``eco/c0.tcl`` on B0's
+final database (``make c0-layout``), so it keeps both changes of B0, and it
+makes ``DROP_COUNT``, ``ERROR_COUNT`` and ``BRESP_COUNT`` stop at 0xFFFF
+until ``rst_n`` (Tench-ROP interface, Counters). ``FRAME_COUNT`` and every
+other register behave as in B0, and no register moves or changes width.
+
+Nothing changes at the ports: the pins, their layers and places, the port
+budgets and the SDC files are those of A0 and B0, and the abstract is
+checked pin by pin by ``make pin-map`` like the others. Inside, each of the
+three counters has one more register (a spare flop that records that count
+bits 15:1 are all ones) and 17 spare gates, all on the core clock, in the
+corner of the core where the counters sit. The ECO reroutes about 120 nets
+in each grade and adds, removes, moves and resizes no cell, so the clock
+tree, the scan chains and their order stay as in A0 and B0.
+
+The views of C0 go to ``build/handoff/C0/`` and ``build/fast/handoff/C0/``
+with the same cell and file names. Software can tell C0 from B0 only by a
+count that stays at 0xFFFF.
+

@@ -16,8 +16,9 @@ gds = "build/c0/layout/tench_rop.gds"
 start = "build/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
-# The nets that B0 and C0 route again (eco/b0.tcl's and eco/c0.tcl's
-# nets_rerouted.txt) and whose pin connections changed on M1: each new
+# The nets that hold M1 shapes or V1 cuts found in only one of the A0 and
+# C0 DEFs, as scripts/m1_changes.py lists them: the connections that B0 and
+# C0 rewired, and nets that the router moved a cut of beside them. Each new
 # connection to a spare's pin or to a rewired load needs a V1 cut, whose M1
 # enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
 # which the XOR of every layer through M1 shows (make c0-xor).
@@ -25,9 +26,7 @@ except = [
   "_000130_",
   "_000131_",
   "_000133_",
-  "_000136_",
   "_000137_",
-  "_000141_",
   "_000142_",
   "_000143_",
   "_000145_",
@@ -58,7 +57,6 @@ except = [
   "_012172_",
   "_012173_",
   "_012214_",
-  "_017041_",
   "_017948_",
   "_017950_",
   "_017951_",
@@ -168,7 +166,6 @@ except = [
   "spare_131_low",
   "spare_131_sdfhx1_scan",
   "spare_132_low",
-  "spare_133_low",
   "spare_137_low",
   "spare_137_sdfhx1_scan",
   "spare_138_low",
@@ -188,7 +185,7 @@ except = [
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
 ]
-reason = "V1 cuts added or removed on the connections that B0 and C0 rewired, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and C0 layouts is empty on every layer through M1"
+reason = "V1 cuts added or removed on the connections that B0 and C0 rewired and beside them, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and C0 layouts is empty on every layer through M1"
 
 [[goal]]
 figure = "cells_added"

@@ -16,8 +16,9 @@ gds = "build/fast/c0/layout/tench_rop.gds"
 start = "build/fast/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
-# The nets that B0 and C0 route again (eco/b0.tcl's and eco/c0.tcl's
-# nets_rerouted.txt) and whose pin connections changed on M1: each new
+# The nets that hold M1 shapes or V1 cuts found in only one of the A0 and
+# C0 DEFs, as scripts/m1_changes.py lists them: the connections that B0 and
+# C0 rewired, and nets that the router moved a cut of beside them. Each new
 # connection to a spare's pin or to a rewired load needs a V1 cut, whose M1
 # enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
 # which the XOR of every layer through M1 shows (make c0-xor).
@@ -26,16 +27,12 @@ except = [
   "_000133_",
   "_000134_",
   "_000135_",
-  "_000136_",
   "_000137_",
   "_000138_",
   "_000139_",
   "_000141_",
-  "_000142_",
-  "_000143_",
   "_000144_",
   "_000145_",
-  "_000146_",
   "_000149_",
   "_000150_",
   "_000151_",
@@ -45,20 +42,12 @@ except = [
   "_000156_",
   "_000157_",
   "_000158_",
-  "_000159_",
   "_000161_",
-  "_000170_",
-  "_000173_",
-  "_000174_",
-  "_000175_",
-  "_000176_",
   "_000177_",
   "_000178_",
   "_000179_",
-  "_000181_",
   "_000182_",
   "_000183_",
-  "_000184_",
   "_000185_",
   "_012489_",
   "_012490_",
@@ -66,18 +55,14 @@ except = [
   "_012684_",
   "_012685_",
   "_012726_",
+  "_015294_",
   "_021513_",
   "_021517_",
   "_022873_",
-  "_027893_",
-  "_027894_",
-  "_027896_",
-  "_027897_",
   "_027899_",
   "_027900_",
   "_027903_",
   "_028483_",
-  "_028484_",
   "_029258_",
   "_029521_",
   "_067195_",
@@ -188,7 +173,7 @@ except = [
   "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
 ]
-reason = "V1 cuts added or removed on the connections that B0 and C0 rewired, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and C0 layouts is empty on every layer through M1"
+reason = "V1 cuts added or removed on the connections that B0 and C0 rewired and beside them, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and C0 layouts is empty on every layer through M1"
 
 [[goal]]
 figure = "cells_added"
