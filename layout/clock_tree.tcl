@@ -377,16 +377,13 @@ while {$gap > $lite_lead + $last_step / 2 && $delay_buffers < 8} {
 }
 detailed_placement
 
-# Map banks' clocks one level early (1.2 GHz grade)
+# Map banks' clocks one level early
 # The map banks take their write data from AXI4-Lite registers on clk_lite,
 # and the trunk's delay buffers put the banks' clock after those registers'.
-# In the grade's first layout each bank input then needed 4.6 hold buffers
-# at FF (293 a bank, against 195 in the released grade), which filled the
-# channel between the banks past the spare windows' limit. Each bank's
-# clock pin moves to the input net of its leaf buffer, about one buffer
-# earlier. The map read into the lookup gains that much, and the writes
-# into the banks, with 158 ps of setup slack at SS, lose it.
-if {$fast_grade} {
+# Each bank's clock pin moves to the input net of its leaf buffer, about one
+# buffer earlier. The map read into the lookup gains that much, and the
+# writes into the banks lose it.
+if {[grade_setting map_clock_early]} {
   set map_banks {}
   foreach inst [$block getInsts] {
     if {[string match {u_map_store.g_bank*u_map.u_macro} [$inst getName]]} {

@@ -208,8 +208,8 @@ foreach name {scan_en scan_mode} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   lappend taken [um [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
-# The 1.2 GHz grade keeps the released pin map, so its scan pins stay where
-# the floorplan put them and its chains run to them.
+# On the released pin map the scan pins stay where the floorplan put them
+# and the chains run to them.
 proc pin_x {name} {
   set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
   return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -217,7 +217,7 @@ proc pin_x {name} {
 set scan_pins {}
 foreach chain [lsort -integer [dict keys $chain_ends]] {
   lassign [dict get $chain_ends $chain] first_x last_x
-  if {$fast_grade} {
+  if {[grade_setting released_pin_map]} {
     lappend scan_pins [format "%d %.1f %.1f" $chain [pin_x scan_in\[$chain\]] [pin_x scan_out\[$chain\]]]
   } else {
     lappend scan_pins [format "%d %.1f %.1f" $chain [south_pin scan_in\[$chain\] $first_x] [south_pin scan_out\[$chain\] $last_x]]

@@ -208,11 +208,9 @@ proc ports_like {pattern} {
   }
   return [lsort -dictionary $names]
 }
-# The 1.2 GHz grade keeps the released pin map: the placer sets each
-# edge's group by the netlist, and on the grade's own netlist it moved
-# 629 of the 634 pins by a track. Its pins go exactly where the released
-# A0 has them (layout/pin_map.tcl).
-if {$fast_grade} {
+# A grade on the released pin map places every signal pin from
+# layout/pin_map.tcl; otherwise the placer sets each edge's group.
+if {[grade_setting released_pin_map]} {
   source [file dirname [info script]]/pin_map.tcl
   set mapped [dict create]
   foreach pin $released_pins {

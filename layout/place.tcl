@@ -268,12 +268,9 @@ foreach inst [$block getInsts] {
 }
 
 # Macro pins that no cluster reaches get one beside them
-# Clock leaves and hold buffers go to the SRAM pins after this stage. In the
-# 1.2 GHz grade's first layout the tree put a leaf buffer and repair two
-# hold buffers in the mouth of the channel between the border column and
-# the staging SRAM, where no cell stood at placement, 30 um from the
-# nearest spare. The released grade keeps its layout and so goes without.
-if {$fast_grade} {
+# Clock leaves and hold buffers go to the SRAM pins after this stage, where
+# no cell stood at placement.
+if {[grade_setting spares_at_sram_pins]} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -298,27 +295,15 @@ set filled_clusters [expr {$cluster_count - $grid_clusters}]
 # flop and up to 10 gates by the upscaler's rate registers, so two
 # clusters go there; the flag reaches the AXI4-Lite read-data mux over a
 # wire to the kept buffer, which has a core period, while clusters by the
-# mux sat among the port's hold buffers on the north edge.
-# Change (a) takes four inverters, one a cluster, and with three clusters
-# the fourth came from a cluster some 20 um off; on the 1.2 GHz grade's
-# third layout its wires put B0's accept path 17 ps short, so that grade
-# gets a fourth cluster.
+# mux sat among the port's hold buffers on the north edge. A grade may add
+# clusters (arbiter_offsets, design_in_patterns).
 set arbiter_spares {}
 set arbiter_x [expr {($arbiter_left + $arbiter_right) / 2}]
-set arbiter_offsets [expr {$fast_grade ? {-9.0 -3.0 3.0 9.0} : {-6.0 0.0 6.0}}]
-foreach offset $arbiter_offsets {
+foreach offset [grade_setting arbiter_offsets] {
   lappend arbiter_spares {*}[spare_cluster $arbiter_x [expr {$address_y + $offset}] L]
 }
 set design_in $arbiter_spares
-# Change (a) also reads the input queue's count. In the 1.2 GHz grade its
-# registers sit in the dense band of port registers and hold buffers at the
-# west edge, where the grid left 16 spare gates in reach of them on the
-# grade's sixth layout, so two clusters go there too.
-set design_in_patterns {{*u_upscaler*rate_*q*}}
-if {$fast_grade} {
-  lappend design_in_patterns {*u_input_queue*queue_count*}
-}
-foreach patterns $design_in_patterns {
+foreach patterns [grade_setting design_in_patterns] {
   set cells [matching $patterns]
   if {[llength $cells] == 0} {
     puts "place: no cells match $patterns, B0 clusters for them left out"
@@ -388,12 +373,8 @@ proc clear_of_fixed {piece} {
   }
   return $parts
 }
-# In the 1.2 GHz grade the hold buffers of the west inputs fill the band of
-# port registers up to the ring, and a cluster there stood in a window 0.95
-# full on the grade's sixth and seventh layouts, so its rings are four rows
-# deep.
 set ring_side [dbu 0.8]
-set ring_rows [expr {$fast_grade ? 4 : 2}]
+set ring_rows [grade_setting spare_ring_rows]
 set ring_count 0
 foreach box $cluster_boxes {
   lassign $box left bottom right top

@@ -86,9 +86,7 @@ if {[info exists estimates_from_rules] && $estimates_from_rules} {
 }
 
 # Speed grade
-# Stages that differ for the 1.2 GHz grade test this; the released grade
-# takes none of those branches.
-set fast_grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"}]
+source [file dirname [info script]]/grades.tcl
 
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R

@@ -24,13 +24,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# In the 1.2 GHz grade the border column's VDD current runs some 10 um
-# along the M5 straps over the macro to the nearest VDD strap on M8, and
-# the drop there reached 2.31% against the grade's 2.3% (run F8; VSS, whose
-# M8 strap crosses the macro's middle, 1.92%). Its M5 straps are 0.216 um
-# wide, the kit's next width up from 0.12.
-set m5_width [expr {$fast_grade ? 0.216 : 0.12}]
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width [grade_setting m5_strap_width] -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 8.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
@@ -74,22 +68,20 @@ pdngen
 # through the M6 straps: in trial the static drop rose from 2.22% to
 # 2.91% of the 3% limit, at the border column's supply pin
 # (runs/closure_1_2.rst).
-#
-# The 1.2 GHz grade draws about 15% more current, and its first layout
-# dropped 2.50% at the border column against the grade's 2.3%. It keeps
-# the stacks on the map banks and the border memories along the north
-# edge, so that their M5 straps reach the M8 straps directly (2.27% on
-# the third layout). The tile banks and the staging SRAM lose theirs, as
-# in the released grade: with them the east channel beside the staging
-# SRAM came out over capacity in global routing.
+# A grade may keep the stacks on some macros (stacks_kept_on).
 set block [ord::get_db_block]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set north_edge [expr {[string match {u_map_store.*} [$inst getName]] || [string match {u_upscaler.u_border.*} [$inst getName]]}]
-  if {$fast_grade && $north_edge} {
+  set kept 0
+  foreach pattern [grade_setting stacks_kept_on] {
+    if {[string match $pattern [$inst getName]]} {
+      set kept 1
+    }
+  }
+  if {$kept} {
     continue
   }
   lappend macro_boxes [$inst getBBox]

@@ -1,0 +1,83 @@
+# Layout settings by speed grade
+
+# Both grades carry the same keys in the same order, grouped by the stage
+# that reads them, so the two tables compare line by line.
+set grade_settings [dict create]
+
+dict set grade_settings standard {
+  released_pin_map       0
+  m5_strap_width         0.12
+  stacks_kept_on         {}
+  spares_at_sram_pins    0
+  arbiter_offsets        {-6.0 0.0 6.0}
+  design_in_patterns     {{*u_upscaler*rate_*q*}}
+  spare_ring_rows        2
+  map_clock_early        0
+}
+
+dict set grade_settings fast {
+  released_pin_map       1
+  m5_strap_width         0.216
+  stacks_kept_on         {u_map_store.* u_upscaler.u_border.*}
+  spares_at_sram_pins    1
+  arbiter_offsets        {-9.0 -3.0 3.0 9.0}
+  design_in_patterns     {{*u_upscaler*rate_*q*} {*u_input_queue*queue_count*}}
+  spare_ring_rows        4
+  map_clock_early        1
+}
+
+# Reasons for the 1.2 GHz grade's values
+#
+# released_pin_map (floorplan, detail_place). The placer sets each edge's
+# group by the netlist, and on the grade's own netlist it moved 629 of the
+# 634 pins by a track. The grade places every signal pin where the
+# released A0 has it (layout/pin_map.tcl), and its scan chains run to the
+# scan pins found there.
+#
+# m5_strap_width (power_grid). The border column's VDD current runs some
+# 10 um along the M5 straps over the macro to the nearest VDD strap on M8,
+# and the drop there reached 2.31% against the grade's 2.3% on run F8.
+# 0.216 um is the kit's next width up from 0.12 um.
+#
+# stacks_kept_on (power_grid). With about 15% more current the first
+# layout dropped 2.50% at the border column. The map banks and the border
+# memories along the north edge keep their M5-to-M8 stacks, so their M5
+# straps reach M8 directly. The tile banks and the staging SRAM lose them
+# as in the released grade, because with them the east channel beside the
+# staging SRAM came out over capacity in global routing.
+#
+# spares_at_sram_pins (place). In the grade's first layout the tree put a
+# leaf buffer and repair two hold buffers in the mouth of the channel
+# between the border column and the staging SRAM, 30 um from the nearest
+# spare, so a cluster goes beside every SRAM pin that no cluster reaches.
+# It would add one cluster to the released layout.
+#
+# arbiter_offsets, design_in_patterns (place). Change (a) takes four
+# inverters, and with three arbiter clusters the fourth came from a
+# cluster 20 um off, 17 ps short on the third layout. Change (a) also reads
+# the input queue's count, whose registers sit in the west band of port
+# registers and hold buffers with only 16 spare gates in reach (sixth
+# layout), so two clusters go there too.
+#
+# spare_ring_rows (place). The west inputs' hold buffers fill the port
+# band up to the ring, and a cluster there stood in a window 0.95 full on
+# the sixth and seventh layouts.
+#
+# map_clock_early (clock_tree). The trunk's delay buffers put the map
+# banks' clock after that of the AXI4-Lite registers feeding them, and at
+# FF each bank input needed 4.6 hold buffers (293 a bank against 195),
+# which filled the channel between the banks. Each bank's clock pin moves
+# to the input net of its leaf buffer, about 20 ps earlier at SS; the
+# writes into the banks had 158 ps of setup to give.
+
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "standard"}]
+if {![dict exists $grade_settings $grade]} {
+  error "grades: no layout settings for grade $grade"
+}
+if {[dict keys [dict get $grade_settings standard]] ne [dict keys [dict get $grade_settings fast]]} {
+  error "grades: the grades' settings differ in their keys"
+}
+
+proc grade_setting {key} {
+  return [dict get $::grade_settings $::grade $key]
+}
