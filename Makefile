@@ -305,11 +305,15 @@ hold-report: $(CHECK_NEEDS)
 		|| { tail -20 $(CHECKS_DIR)/hold_slack_histogram.log; echo "hold slack histogram not written"; exit 1; }
 	cat $(CHECKS_DIR)/hold_slack_histogram.rpt
 
-# global-route use against capacity, from the route guides (a picture and
-# a table by layer, not a check)
+# global-route use against capacity, per gcell edge, from the route guides
+# and the router's own capacity in its database (a picture and a table by
+# layer, not a check)
 routing-use: layout
-	python3 scripts/routing_use_map.py $(FINAL_DEF) $(LAYOUT_DIR)/7_global_route.guide $(LAYOUT_DIR)/7_routing_use.png \
-		| tee $(LAYOUT_DIR)/7_routing_use.txt
+	DATABASE=$(LAYOUT_DIR)/7_global_route.odb OUT=$(LAYOUT_DIR)/7_gcell_grid.txt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/gcell_grid.tcl > $(LAYOUT_DIR)/7_gcell_grid.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/7_gcell_grid.log; echo "gcell grid not read"; exit 1; }
+	python3 scripts/routing_use_map.py $(FINAL_DEF) $(LAYOUT_DIR)/7_global_route.guide $(LAYOUT_DIR)/7_gcell_grid.txt \
+		$(LAYOUT_DIR)/7_routing_use.png | tee $(LAYOUT_DIR)/7_routing_use.txt
 .PHONY: routing-use
 
 # the routed layout's timing against sign-off's, end by end, on the worst 50

@@ -1,19 +1,22 @@
 #!/usr/bin/env python3
-"""Picture of global-route use against capacity, per gcell, from the route guides.
+"""Picture of global-route use against the router's capacity, per gcell edge.
 
-A net counts once in a gcell for each signal layer whose guides cover it.
-The capacity of a gcell on a layer is the number of that layer's tracks that
-cross it in the preferred direction, less the layer adjustment that the
-global route sets. The left panel sums the horizontal layers (M2, M4, M6),
-the right one the vertical layers (M3, M5, M7). The colour goes from light
-grey at 0 % through yellow at 60 % to red at 100 %, in 5 % steps, and is
-magenta above 100 %. Macros are outlined in blue.
+A net uses the edge between two neighbouring gcells on a layer when one of
+its guides on that layer spans both in the layer's direction; a guide of a
+single gcell (pin access, a via stack) uses no edge. The capacity of an
+edge is what the router left free on it, from the gcell grid of the
+global-route database (scripts/gcell_grid.tcl), plus the guides' use: its
+tracks less those that blockages and the layer adjustments take. A gcell
+shows the edge to its east on horizontal layers and to its north on
+vertical ones. The left panel sums the horizontal layers (M2, M4, M6), the
+right one the vertical layers (M3, M5, M7). The colour goes from light grey
+at 0 % through yellow at 60 % to red at 100 %, in 5 % steps, and is magenta
+above 100 %. Macros are outlined in blue.
 """
 import argparse
 import bisect
 import math
 import os
-import re
 import struct
 import zlib
 
@@ -21,51 +24,50 @@ from layout_reader import Layout, fail
 
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 HORIZONTAL = {"M2", "M4", "M6"}
-ROUTE_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "layout", "global_route.tcl")
 
 parser = argparse.ArgumentParser()
-parser.add_argument("def_file", help="placed or routed DEF, for the outline, macros, tracks and gcell grid")
+parser.add_argument("def_file", help="placed or routed DEF, for the outline and macros")
 parser.add_argument("guides", help="guide file written by the global route")
+parser.add_argument("grid", help="tracks and usage of the global route's gcell grid (scripts/gcell_grid.tcl)")
 parser.add_argument("png", help="picture to write")
 parser.add_argument("--scale", type=float, default=2.0, help="pixels per micron")
-parser.add_argument("--route-script", default=ROUTE_SCRIPT, help="global route script with the layer adjustments")
 args = parser.parse_args()
 
 
-# Layer adjustments
-try:
-    route_text = open(args.route_script).read()
-except OSError as error:
-    fail(f"cannot read {args.route_script}: {error}")
-adjustment = {}
-for first, last, value in re.findall(r"^\s*set_global_routing_layer_adjustment\s+M(\d)(?:-M(\d))?\s+([\d.]+)", route_text, re.M):
-    for level in range(int(first), int(last or first) + 1):
-        adjustment[f"M{level}"] = float(value)
-missing = [layer for layer in SIGNAL_LAYERS if layer not in adjustment]
-if missing:
-    fail(f"{args.route_script}: no layer adjustment found for {', '.join(missing)}")
-
-
-# Outline, macros, tracks and gcell grid
+# Outline and macros
 layout = Layout(args.def_file)
 dbu = layout.dbu
 die_left, die_bottom, die_right, die_top = [round(value * dbu) for value in layout.die]
 macros = [comp["box"] for comp in layout.components.values() if comp["block"]]
 
-header = []
-with open(args.def_file) as def_file:
-    for line in def_file:
-        if line.startswith("COMPONENTS"):
-            break
-        header.append(line)
-header = "".join(header)
-tracks = {layer: {"X": set(), "Y": set()} for layer in SIGNAL_LAYERS}
-for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", header, re.M):
-    if layer in tracks:
-        tracks[layer][axis].update(range(int(start), int(start) + int(count) * int(step), int(step)))
-grid_lines = {"X": set(), "Y": set()}
-for axis, start, count, step in re.findall(r"^GCELLGRID ([XY]) (-?\d+) DO (\d+) STEP (\d+)", header, re.M):
-    grid_lines[axis].update(int(start) + k * int(step) for k in range(int(count)))
+
+# Router's gcell grid
+def read_grid(path):
+    lines = {}
+    tracks = {layer: {} for layer in SIGNAL_LAYERS}
+    usage = {layer: {} for layer in SIGNAL_LAYERS}
+    try:
+        grid_file = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with grid_file:
+        for line in grid_file:
+            fields = line.split()
+            if fields and fields[0] in ("columns", "rows"):
+                lines[fields[0]] = [int(value) for value in fields[1:]]
+            elif len(fields) > 3 and fields[0] in tracks and fields[2] in ("tracks", "usage"):
+                table = tracks if fields[2] == "tracks" else usage
+                table[fields[0]][int(fields[1])] = [int(value) for value in fields[3:]]
+    if set(lines) != {"columns", "rows"}:
+        fail(f"{path}: no gcell grid lines")
+    for layer in SIGNAL_LAYERS:
+        for table in (tracks, usage):
+            if sorted(table[layer]) != list(range(len(lines["rows"]))):
+                fail(f"{path}: rows missing on {layer}")
+    return lines, tracks, usage
+
+
+grid_lines, grid_tracks, grid_usage = read_grid(args.grid)
 
 
 # Guides
@@ -104,24 +106,10 @@ if not any(rectangles for net in nets for rectangles in net.values()):
     fail(f"{args.guides}: no guide on {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}")
 
 
-def gcell_bounds(axis, low, high):
-    """Lower edges of the gcells along one axis, and the far edge of the last."""
-    lines = sorted(line for line in grid_lines[axis] if low <= line < high)
-    if not lines:
-        # No grid in the DEF: the guides are whole gcells, so the narrowest
-        # one gives the step. The remainder at the far edge joins the last gcell.
-        index = 0 if axis == "X" else 1
-        step = min(rect[index + 2] - rect[index] for net in nets for layer in net.values() for rect in layer)
-        if step <= 0:
-            fail(f"{args.guides}: a guide of zero size")
-        lines = list(range(low, high - step + 1, step)) or [low]
-    if lines[0] != low:
-        lines.insert(0, low)
-    return lines + [high]
-
-
-x_bounds = gcell_bounds("X", die_left, die_right)
-y_bounds = gcell_bounds("Y", die_bottom, die_top)
+x_bounds = grid_lines["columns"] + [die_right]
+y_bounds = grid_lines["rows"] + [die_top]
+if x_bounds[0] != die_left or y_bounds[0] != die_bottom:
+    fail(f"{args.grid}: the gcell grid does not start at the die's corner")
 columns = len(x_bounds) - 1
 rows = len(y_bounds) - 1
 
@@ -132,40 +120,40 @@ def gcell_span(bounds, low, high):
     return first, last
 
 
-# Net count per gcell and layer
+# Nets per gcell edge and layer
+# A net counts once on an edge however many of its guides cross it.
 used = {layer: [0] * (columns * rows) for layer in SIGNAL_LAYERS}
 for net in nets:
     for layer, rectangles in net.items():
         if not rectangles:
             continue
-        covered = set()
+        crossed = set()
         for left, bottom, right, top in rectangles:
             first_column, last_column = gcell_span(x_bounds, left, right)
             first_row, last_row = gcell_span(y_bounds, bottom, top)
+            if layer in HORIZONTAL:
+                last_column -= 1
+            else:
+                last_row -= 1
             for row in range(first_row, last_row + 1):
-                covered.update(range(row * columns + first_column, row * columns + last_column + 1))
+                crossed.update(range(row * columns + first_column, row * columns + last_column + 1))
         counts = used[layer]
-        for cell in covered:
-            counts[cell] += 1
+        for edge in crossed:
+            counts[edge] += 1
 if not any(any(counts) for counts in used.values()):
-    fail(f"{args.guides}: no guide could be counted on the gcell grid")
+    fail(f"{args.guides}: no guide crosses a gcell edge")
 
 
-# Capacity per gcell and layer
-# Horizontal wires run along the Y tracks, so a horizontal layer's
-# capacity depends on the gcell row only and a vertical one's on the column.
+# Capacity per gcell edge and layer
 capacity = {}
+router_over = {}
 for layer in SIGNAL_LAYERS:
-    axis, bounds = ("Y", y_bounds) if layer in HORIZONTAL else ("X", x_bounds)
-    lines = sorted(tracks[layer][axis])
-    if not lines:
-        fail(f"{args.def_file}: no {axis} tracks on {layer}")
-    per_band = [(bisect.bisect_left(lines, bounds[k + 1]) - bisect.bisect_left(lines, bounds[k])) * (1 - adjustment[layer])
-                for k in range(len(bounds) - 1)]
-    if layer in HORIZONTAL:
-        capacity[layer] = [per_band[cell // columns] for cell in range(columns * rows)]
-    else:
-        capacity[layer] = per_band * rows
+    tracks = [value for row in range(rows) for value in grid_tracks[layer][row]]
+    usage = [value for row in range(rows) for value in grid_usage[layer][row]]
+    if len(tracks) != columns * rows:
+        fail(f"{args.grid}: {layer} has {len(tracks)} edges for {columns} x {rows} gcells")
+    capacity[layer] = [nets_on + track_count - used_tracks for nets_on, track_count, used_tracks in zip(used[layer], tracks, usage)]
+    router_over[layer] = sum(used_tracks > track_count for track_count, used_tracks in zip(tracks, usage))
 
 
 def ratio(nets_in, tracks_in):
@@ -193,11 +181,12 @@ def summary(name, use, nets_in, tracks_in):
 
 # Summary
 print(f"{len(nets)} nets, gcell grid {columns} x {rows}, gcell {(x_bounds[1] - x_bounds[0]) / dbu:.3f} x {(y_bounds[1] - y_bounds[0]) / dbu:.3f} um")
-print("adjustments " + ", ".join(f"{layer} {adjustment[layer]:.2f}" for layer in SIGNAL_LAYERS))
 print(f"{'layer':<9} {'mean%':>6} {'p99%':>6} {'>90%':>8} {'>100%':>9}")
 top_lines = []
+map_over = 0
 for layer in SIGNAL_LAYERS:
     use = [ratio(n, c) for n, c in zip(used[layer], capacity[layer])]
+    map_over += sum(value > 1.0 for value in use)
     top_lines += summary(layer, use, used[layer], capacity[layer])
 
 panels = []
@@ -211,6 +200,7 @@ for name, group in (("M2+M4+M6", [layer for layer in SIGNAL_LAYERS if layer in H
 print("top gcells: use, nets/tracks at centre (um)")
 for line in top_lines:
     print(line)
+print(f"edges over capacity: {map_over} by the guides, {sum(router_over.values())} by the router's usage")
 
 
 # Palette
