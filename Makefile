@@ -291,8 +291,9 @@ check-vt: $(CHECK_NEEDS)
 check-spares: $(CHECK_NEEDS)
 	python3 scripts/check_spares.py $(CHECK_LAYOUT)/final.def
 
-# hold buffers on each SRAM's inputs, and the hold slack at FF of the pins
-# that hold buffers drive (reports, not checks)
+# hold buffers on each SRAM's inputs, the hold slack at FF of the pins that
+# hold buffers drive and of the paths from the input ports (reports, not
+# checks)
 hold-report: $(CHECK_NEEDS)
 	mkdir -p $(CHECKS_DIR)
 	DATABASE=$(CHECK_LAYOUT)/final.odb REPORT=$(CHECKS_DIR)/macro_hold_buffers.rpt \
@@ -304,6 +305,10 @@ hold-report: $(CHECK_NEEDS)
 		$(PNR_TOOL) -exit -threads $(THREADS) scripts/hold_slack_histogram.tcl > $(CHECKS_DIR)/hold_slack_histogram.log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/hold_slack_histogram.log; echo "hold slack histogram not written"; exit 1; }
 	cat $(CHECKS_DIR)/hold_slack_histogram.rpt
+	DATABASE=$(CHECK_LAYOUT)/final.odb SDC_FUNC=constraints/func.sdc REPORT=$(CHECKS_DIR)/port_hold.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/port_hold.tcl > $(CHECKS_DIR)/port_hold.log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/port_hold.log; echo "port hold report not written"; exit 1; }
+	cat $(CHECKS_DIR)/port_hold.rpt
 
 # global-route use against capacity, per gcell edge, from the route guides
 # and the router's own capacity in its database (a picture and a table by

@@ -63,10 +63,11 @@ if {$view eq "layout"} {
   extract_own
   set scene [lsearch -inline -glob [lmap scene [sta::scenes] {$scene name}] $timed_corner]
 } else {
+  # Parasitics go in before the constraints, as in sign-off, because the
+  # port budgets count from a register that is picked on the clock arrivals
+  # when the constraints are read.
   set library_corners [list $timed_corner]
   source [file dirname [info script]]/../layout/platform.tcl
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FUNC)
   if {$view eq "signoff"} {
     read_spef [file join $::env(SIGNOFF) parasitics $process.spef]
   } elseif {$view eq "extracted"} {
@@ -74,6 +75,8 @@ if {$view eq "layout"} {
   } else {
     error "timing_correlation: VIEW is layout, extracted or signoff, not $view"
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
   set scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
 }
 
