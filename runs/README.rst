@@ -53,6 +53,8 @@ ad71e98  fast F8         own checks   +23.0 [5]_  0             +33.7       0 (0
 6c1110b  B0 rel. 1.3     sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``release.rst``, PASS
 6c1110b  fast A0 1.3     sign-off     +40.7       0             +12.8 (FF)  0 (0)          0 deck      23,491 [2]_  ``release.rst``, PASS
 6c1110b  fast B0 1.3     sign-off     +40.8       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
+e226941  rebuild         slack [6]_   +47.6       0             +10.4 (FF)  0 (0)                                   ``findings_1_3.rst``
+e226941  rebuild fast    slack [6]_   +40.7       0             +12.8 (FF)  0 (0)                                   ``findings_1_3.rst``
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
@@ -65,6 +67,9 @@ ad71e98  fast F8         own checks   +23.0 [5]_  0             +33.7       0 (0
 .. [3] the layout timed one corner at a time with the committed SDC on the
    kit's extraction, not the layout's two-corner session, whose worst setup
    end is B0's reserve path
+.. [6] sign-off's parasitics and slack checks alone, on layouts built
+   afresh from the grade settings table, whose final DEFs and B0 ECOs are
+   byte-identical to release 1.3's
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, which
 the sign-off command compares each run against.

@@ -249,9 +249,11 @@ clocks is 43.0 ps (1.1: 60.5). Static IR drop is 2.21% (15.5 mV, limit 3%).
 The first global route and the route after repair both end with no edge
 over capacity. ``routing_use_1_2.png`` shows the global route's use
 against capacity (``make routing-use``, M2, M4 and M6 on the left, M3, M5
-and M7 on the right): the busiest gcells are the pin-access layers M2 and
-M3 at cell pins, the channels beside the tile banks and the east edge by
-the staging SRAM. No pin stands
+and M7 on the right). Redrawn per gcell edge against the router's own
+capacity, its fullest edges are on M6 over tile banks 1 and 2, on M5 west
+of tile bank 0 and at the staging SRAM's east side; the first drawing's
+full M2 and M3 at cell pins came from counting pin and via gcells. No pin
+stands
 under a macro (``make check-floorplan``), and the densest 4 x 4 um window
 that holds spares is 0.757 at (255.2, 130.0) um (1.1: 0.847).
 

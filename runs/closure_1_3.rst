@@ -238,17 +238,22 @@ path, as intended.
 
 Clock arrivals at the ports (timer and session). Every setup end of the
 timer class of F4 starts at ``m_axi_awready``, and every hold end of the
-session class at a west or south input (``frag_*``, ``scan_in``). Their budgets
-count from the mean clock arrival at the port registers, which the
-constraints' helper works out in each session: one corner loaded, the
-layout tool puts it some 5 ps apart from sign-off's, and with both corners
-loaded the layout's session takes the slow corner's arrival for the fast
-one too, so it reads the inputs' hold at FF 10 ps better than one corner
-alone. The layout's 14 ps hold margin covers it (sign-off +9.4 ps at FF),
-but the session's reading is optimistic. Reading the port budgets one
-corner at a time in the layout is not done in this release: it would
-change the session of the released grade's stages too. On F9 no hold end
-of sign-off's worst 50 is a port path, and every one agrees within 2.3 ps.
+session class at a west or south input (``frag_*``, ``scan_in``). Their
+budgets count from the clock arrival of the register nearest the mean
+arrival at the port registers, which ``at_mean_arrival`` picks when the
+constraints are read. The stages read them before the routed parasitics and
+with both corners loaded (the correlation's one-corner views, too, read
+them first until the findings on release 1.3), so their register is picked
+on estimated arrivals and can arrive some ps later at FF than the one that
+sign-off picks on its SPEF at FF alone. Every input's hold at FF then reads
+that much better; each corner is still timed with its own arrivals. The
+layout's 14 ps hold margin covered the 10 ps of F4 (sign-off +9.4 ps at
+FF), but the session's reading is optimistic. On F9 no hold end of
+sign-off's worst 50 is a port path, and every one agrees within 2.3 ps. The
+record "Findings on release 1.3" gives the measurements on both released
+layouts and the reports that now read the ports as sign-off does; the
+stages are left as they are, because the change would move the released
+layouts.
 
 Power and IR
 ------------
@@ -287,22 +292,25 @@ Pictures
 --------
 
 ``layout_fast.png`` is F9's routed layout. ``routing_use_1_3_fast.png`` (F9) and
-``routing_use_1_2.png`` show the global route's use against capacity
-(``make routing-use``): horizontal layers on the left, vertical on the
-right, grey to red at 100% and magenta above. In both the channel between
-tile banks 1 and 2, the ring round the top of the tile banks and the east
-edge beside the staging SRAM run fullest; in the 1.2 GHz grade the east
-channel, where the W slice's registers stand, runs fuller still, and the
-read data of banks 0 and 1 crossing banks 1 and 2 on M6 show as stripes
-across them. No gcell edge is over capacity in either.
+``routing_use_1_2.png`` show the global route's use of each gcell edge
+against the capacity that the router left on it (``make routing-use``):
+horizontal layers on the left, vertical on the right, grey to red at 100%
+and magenta above. In both, M6 over tile banks 1 and 2, where it is the
+only horizontal layer, and the staging SRAM's east side run fullest, and
+the read data of banks 0 and 1 crossing banks 1 and 2 on M6 show as
+stripes across them. No gcell edge is over capacity in either, and no
+gcell shows magenta. The pictures first drawn for this release counted a
+net in every gcell that its guides covered, pin and via gcells included,
+against the tracks less the layer adjustment, and so showed gcells over
+100% that the router does not count (record "Findings on release 1.3").
 
 Open
 ----
 
 * The densest spare window is 0.826 against the 0.80 aim (F8 met it at
   0.798 but dropped 2.31%; F9's wider M5 straps moved the placement).
-* Port budgets read optimistic hold in the layout's two-corner session
-  (above).
+* Port budgets read optimistic hold in the layout's stages, whose
+  constraints are read before the routed parasitics (above).
 * The layout's extraction reads up to 12 ps of setup below sign-off's.
 
 Record runs
