@@ -292,8 +292,9 @@ check-vt: $(CHECK_NEEDS)
 check-spares: $(CHECK_NEEDS)
 	python3 scripts/check_spares.py $(CHECK_LAYOUT)/final.def
 
-# hold buffers on each SRAM's inputs, and the hold slack at FF of the pins
-# that hold buffers drive (reports, not checks)
+# hold buffers on each SRAM's inputs, the hold slack at FF of the pins that
+# hold buffers drive and of the paths from the input ports (reports, not
+# checks)
 hold-report: $(CHECK_NEEDS)
 	mkdir -p $(CHECKS_DIR)
 	DATABASE=$(CHECK_LAYOUT)/final.odb REPORT=$(CHECKS_DIR)/macro_hold_buffers.rpt \
@@ -305,12 +306,20 @@ hold-report: $(CHECK_NEEDS)
 		$(PNR_TOOL) -exit -threads $(THREADS) scripts/hold_slack_histogram.tcl > $(CHECKS_DIR)/hold_slack_histogram.log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/hold_slack_histogram.log; echo "hold slack histogram not written"; exit 1; }
 	cat $(CHECKS_DIR)/hold_slack_histogram.rpt
+	DATABASE=$(CHECK_LAYOUT)/final.odb SDC_FUNC=constraints/func.sdc REPORT=$(CHECKS_DIR)/port_hold.rpt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/port_hold.tcl > $(CHECKS_DIR)/port_hold.log 2>&1 \
+		|| { tail -20 $(CHECKS_DIR)/port_hold.log; echo "port hold report not written"; exit 1; }
+	cat $(CHECKS_DIR)/port_hold.rpt
 
-# global-route use against capacity, from the route guides (a picture and
-# a table by layer, not a check)
+# global-route use against capacity, per gcell edge, from the route guides
+# and the router's own capacity in its database (a picture and a table by
+# layer, not a check)
 routing-use: layout
-	python3 scripts/routing_use_map.py $(FINAL_DEF) $(LAYOUT_DIR)/7_global_route.guide $(LAYOUT_DIR)/7_routing_use.png \
-		| tee $(LAYOUT_DIR)/7_routing_use.txt
+	DATABASE=$(LAYOUT_DIR)/7_global_route.odb OUT=$(LAYOUT_DIR)/7_gcell_grid.txt \
+		$(PNR_TOOL) -exit -threads $(THREADS) scripts/gcell_grid.tcl > $(LAYOUT_DIR)/7_gcell_grid.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/7_gcell_grid.log; echo "gcell grid not read"; exit 1; }
+	python3 scripts/routing_use_map.py $(FINAL_DEF) $(LAYOUT_DIR)/7_global_route.guide $(LAYOUT_DIR)/7_gcell_grid.txt \
+		$(LAYOUT_DIR)/7_routing_use.png | tee $(LAYOUT_DIR)/7_routing_use.txt
 .PHONY: routing-use
 
 # the routed layout's timing against sign-off's, end by end, on the worst 50
