@@ -226,34 +226,55 @@ check-floorplan: placed-design
 	esac
 
 # continuous integration
-CI_TARGETS := tools-present rtl-lint signoff-bench synth place check-placed equivalence early check-floorplan
+# Each grade's checks run in three lanes side by side: the flow from lint
+# through the early sign-off, the bench with coverage, and the mutants.
+# The bench and the mutants read only the sources, so they start at once
+# and need not wait for the layout. Within a lane each target runs even
+# when an earlier one fails, so that every check reports.
+CI_FLOW := rtl-lint synth place check-placed equivalence early check-floorplan
+CI_LANES := flow bench
 ifeq ($(CI_MUTANTS),1)
-CI_TARGETS += signoff-mutants
+CI_LANES += mutants
 endif
-# The 1.2 GHz grade runs its own list beside the released grade's, in a
-# make of its own whose log follows at the end. Each target runs even when
-# an earlier one fails, so that every check reports.
-CI_FAST_TARGETS := rtl-lint signoff-bench synth place check-placed equivalence early check-floorplan
-CI_GRADE_TARGETS = $(if $(filter fast,$(GRADE)),$(CI_FAST_TARGETS),$(CI_TARGETS))
-ci-grade:
-	@start=$$(date +%s); failed=""; \
-	for target in $(CI_GRADE_TARGETS); do \
-		echo "=== $(GRADE) $$target"; \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present) $(CI_FLOW)
+CI_LANE_bench := signoff-bench
+CI_LANE_mutants := signoff-mutants
+CI_TARGETS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+# cores of each lane
+# The sign-off command builds one simulation model at a time on four
+# cores, so the bench and the mutants get eight to build their two models
+# at once. The early run times six mode and corner views, which six cores
+# take in one round.
+CI_CORES_flow ?= 6
+CI_CORES_bench ?= 8
+CI_CORES_mutants ?= 8
+
+CI_LANE ?= flow
+ci-lane:
+	@failed=""; \
+	for target in $(CI_LANE_$(CI_LANE)); do \
+		echo "=== $(GRADE) $$target"; start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$target THREADS=$(CI_CORES_$(CI_LANE)) || failed="$$failed $$target"; \
+		echo "=== $(GRADE) $$target took $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "ci of grade $(GRADE) took $$(( $$(date +%s) - start )) s"; \
-	test -z "$$failed" || { echo "ci of grade $(GRADE) failed:$$failed"; exit 1; }; \
-	echo "ci of grade $(GRADE): $(CI_GRADE_TARGETS) passed"
+	test -z "$$failed" || { echo "ci of grade $(GRADE), lane $(CI_LANE), failed:$$failed"; exit 1; }; \
+	echo "ci of grade $(GRADE), lane $(CI_LANE): $(strip $(CI_LANE_$(CI_LANE))) passed"
 ci:
-	@start=$$(date +%s); mkdir -p build/fast; \
-	$(MAKE) --no-print-directory GRADE=fast ci-grade > build/fast/ci.log 2>&1 & fast=$$!; \
-	$(MAKE) --no-print-directory GRADE=standard ci-grade; standard_status=$$?; \
-	wait $$fast; fast_status=$$?; \
-	cat build/fast/ci.log; \
+	@start=$$(date +%s); mkdir -p build/fast; pids=""; logs=""; \
+	for grade in standard fast; do \
+		for lane in $(CI_LANES); do \
+			log=build$$(test $$grade = fast && echo /fast || true)/ci-$$lane.log; logs="$$logs $$log"; \
+			$(MAKE) --no-print-directory GRADE=$$grade CI_LANE=$$lane ci-lane > $$log 2>&1 & pids="$$pids $$!"; \
+		done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $$logs; \
+	echo "=== times"; grep -h "^=== .* took " $$logs; \
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
-	test $$standard_status -eq 0 -a $$fast_status -eq 0 || { echo "ci failed"; exit 1; }; \
+	test $$failed -eq 0 || { echo "ci failed"; exit 1; }; \
 	echo "ci: both grades passed"
-.PHONY: ci-grade
+.PHONY: ci-lane
 ci-targets:
 	@echo $(CI_TARGETS)
 .PHONY: ci-targets
