@@ -272,7 +272,7 @@ ci:
 	cat $$logs; \
 	echo "=== times"; grep -h "^=== .* took " $$logs; \
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
-	test $$failed -eq 0 || { echo "ci failed"; exit 1; }; \
+	test $$failed -eq 0 || { grep -h "^ci of grade .* failed:" $$logs; echo "ci failed"; exit 1; }; \
 	echo "ci: both grades passed"
 .PHONY: ci-lane
 ci-targets:
