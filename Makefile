@@ -237,7 +237,7 @@ CI_LANES := flow bench
 ifeq ($(CI_MUTANTS),1)
 CI_LANES += mutants
 endif
-CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present) $(CI_FLOW)
+CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present b0-gates-faults c0-gates-faults) $(CI_FLOW)
 CI_LANE_bench := signoff-bench
 CI_LANE_mutants := signoff-mutants
 CI_TARGETS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
