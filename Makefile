@@ -470,7 +470,7 @@ b0-equivalence: $(STAMPS)/b0-logic.done b0-layout b0-synth
 
 # The bench on the patched sources
 b0-bench: b0-source
-	cd $(B0_SOURCE) && python3 scripts/run_bench.py --out $(BUILD_REAL)/b0/sim --threads $(THREADS)
+	cd $(B0_SOURCE) && python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD_REAL)/b0/sim --threads $(THREADS)
 .PHONY: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-bench b0-equivalence
 
 # Gate count on small netlists

@@ -65,9 +65,13 @@ c0-xor: c0-layout
 	$(PYTHON_EXE) scripts/xor_gds.py $(B0_LAYOUT)/tench_rop.gds $(C0_LAYOUT)/tench_rop.gds --top tench_rop --names B0 C0 \
 		--above --report $(C0_LAYOUT)/xor_b0.rpt | tail -2
 
-# The bench on the patched sources
+# The bench on the patched sources, and the counter test's long form
+# (FRAME_COUNT across its wrap, BRESP_COUNT past 0xFFFF), which is too long
+# for the netlist runs and so is not among the design file's runs
+C0_LONG_RUN := +test=c0_counters +seed=13 +counters=long
 c0-bench: c0-source
-	cd $(C0_SOURCE) && python3 scripts/run_bench.py --out $(BUILD_REAL)/c0/sim --threads $(THREADS)
+	cd $(C0_SOURCE) && python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD_REAL)/c0/sim \
+		--threads $(THREADS) --extra "$(C0_LONG_RUN)"
 .PHONY: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench
 
 # Sign-off and the own checks of B0, on C0

@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--extra", action="append", default=[], metavar="PLUSARGS",
+                    help="a run of the same bench beyond the design file's, such as an RTL-only long form")
 args = parser.parse_args()
 
 design = json.loads(pathlib.Path(args.design).read_text())
@@ -32,7 +34,8 @@ with open(out / "build.log", "w") as log:
         sys.exit(f"bench does not build; see {out / 'build.log'}")
 
 failed = []
-for index, plusargs in enumerate(bench["plusargs"]):
+runs = bench["plusargs"] + args.extra
+for index, plusargs in enumerate(runs):
     name = plusargs.replace("+", "").replace(" ", ",")
     command = [str(out / "obj" / "bench")] + plusargs.split() + [f"+period_ns={period}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
@@ -45,5 +48,5 @@ for index, plusargs in enumerate(bench["plusargs"]):
     if not passed:
         failed.append(name)
 
-print(f"{len(bench['plusargs']) - len(failed)} passed, {len(failed)} failed")
+print(f"{len(runs) - len(failed)} passed, {len(failed)} failed")
 sys.exit(1 if failed else 0)

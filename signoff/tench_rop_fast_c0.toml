@@ -191,8 +191,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# RTL-only checks of the clock gates, which reach into the design's
-# hierarchy and so cannot run on a netlist
+# RTL-only runs: the clock-gate checks, which reach into the design's
+# hierarchy, and the counter test's long form (FRAME_COUNT across its wrap,
+# BRESP_COUNT past 0xFFFF, about a million cycles), too long for netlists
 [[extra_bench]]
 top = "tench_tb"
 files = [
@@ -216,4 +217,4 @@ files = [
   "build/fast/c0/source/tb/tench_clock_gate_check.sv"
 ]
 inc = ["build/fast/c0/source/tb"]
-plusargs = ["+test=errors +seed=14"]
+plusargs = ["+test=errors +seed=14", "+test=c0_counters +seed=13 +counters=long"]
