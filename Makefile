@@ -413,7 +413,7 @@ $(B0_SYNTH)/tench_rop.v: $(STAMPS)/b0-synth.sig $(STAMPS)/b0-source.done
 	python3 scripts/cell_report.py $@ > $(B0_SYNTH)/cells.txt
 b0-synth: $(B0_SYNTH)/tench_rop.v
 
-$(eval $(call content_stamp,b0-layout,eco/b0.tcl layout/platform.tcl constraints/func.sdc scripts/stream_gds.py $(STAMPS)/layout-final.sig,$(TOOL_VERSIONS) $(GRADE_SETTINGS)))
+$(eval $(call content_stamp,b0-layout,eco/b0.tcl eco/spare_procs.tcl layout/platform.tcl constraints/func.sdc scripts/stream_gds.py $(STAMPS)/layout-final.sig,$(TOOL_VERSIONS) $(GRADE_SETTINGS)))
 $(STAMPS)/b0-layout.done: $(STAMPS)/b0-layout.sig $(STAMPS)/layout-final.done
 	rm -rf $(B0_LAYOUT)
 	mkdir -p $(B0_LAYOUT)
@@ -447,7 +447,7 @@ b0-xor: b0-layout
 # gives the hints, and the spare flop takes the name of the register that it
 # holds (eco/b0_registers.txt). The routed netlist rests on sign-off's equiv.
 B0_LOGIC := $(B0_DIR)/logic
-$(eval $(call content_stamp,b0-logic,eco/b0.tcl layout/platform.tcl constraints/func.sdc $(STAMPS)/layout-$(CI_LAST_STAGE).sig,$(TOOL_VERSIONS) $(GRADE_SETTINGS)))
+$(eval $(call content_stamp,b0-logic,eco/b0.tcl eco/spare_procs.tcl layout/platform.tcl constraints/func.sdc $(STAMPS)/layout-$(CI_LAST_STAGE).sig,$(TOOL_VERSIONS) $(GRADE_SETTINGS)))
 $(STAMPS)/b0-logic.done: $(STAMPS)/b0-logic.sig $(STAMPS)/layout-$(CI_LAST_STAGE).done
 	rm -rf $(B0_LOGIC)
 	mkdir -p $(B0_LOGIC)

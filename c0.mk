@@ -26,7 +26,7 @@ $(C0_SYNTH)/tench_rop.v: $(STAMPS)/c0-synth.sig $(STAMPS)/c0-source.done
 c0-synth: $(C0_SYNTH)/tench_rop.v
 
 # The ECO on B0's final database
-C0_ECO_SCRIPTS := eco/c0.tcl eco/c0_procs.tcl
+C0_ECO_SCRIPTS := eco/c0.tcl eco/c0_procs.tcl eco/spare_procs.tcl
 $(eval $(call content_stamp,c0-layout,$(C0_ECO_SCRIPTS) layout/platform.tcl constraints/func.sdc scripts/stream_gds.py $(STAMPS)/b0-layout.sig,$(TOOL_VERSIONS) $(GRADE_SETTINGS)))
 $(STAMPS)/c0-layout.done: $(STAMPS)/c0-layout.sig $(STAMPS)/b0-layout.done
 	rm -rf $(C0_LAYOUT)

@@ -12,75 +12,15 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
-
-# The database keeps the brackets of a name escaped.
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-proc find_inst {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "b0: no instance $name in A0"
-  }
-  return $inst
-}
-# Registers keep their RTL name, followed by the kind of flop that
-# synthesis mapped, such as $_DFFE_PP_
-proc find_register {name} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[string first "[db_name $name]\$" [$inst getName]] == 0} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "b0: [llength $found] registers named $name in A0"
-  }
-  return [lindex $found 0]
-}
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "b0: [$inst getName] drives no net"
-}
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
+set eco_stepping b0
+source [file dirname [info script]]/spare_procs.tcl
 
 # Signals
 # A register's value is taken from its QN net, or from an inverter or
 # buffer behind it, whichever of the right polarity drives nearest the
 # gate that reads it. Each candidate is listed once with its polarity.
-proc copies_of {net polarity} {
-  set found [list [list $net $polarity]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]] || ![regexp {^(INV|BUF)x} $master]} {
-      continue
-    }
-    set next [expr {[string match INV* $master] ? -$polarity : $polarity}]
-    lappend found {*}[copies_of [output_net $inst] $next]
-  }
-  return $found
-}
-proc register_copies {name} {
-  set inst [find_register $name]
-  set qn [$inst findITerm QN]
-  if {$qn eq "NULL"} {
-    error "b0: register $name has no QN"
-  }
-  return [copies_of [$qn getNet] -1]
+proc named_copies {name} {
+  return [register_copies [find_register $name]]
 }
 proc buffer_copies {name} {
   return [copies_of [output_net [find_inst $name]] 1]
@@ -123,63 +63,6 @@ proc take_spare {kind near} {
 }
 
 # Wiring
-# Each input either takes a net or, given as a list of candidates with
-# their polarity, the nearest candidate of the polarity asked for.
-set touched [dict create]
-set used {}
-proc touch {net} {
-  if {$net ne "NULL"} {
-    dict set ::touched [$net getName] $net
-  }
-}
-proc nearest_copy {candidates polarity near} {
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net sign
-    if {$sign != $polarity} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    set d [distance [centre $driver] $near]
-    if {$best eq "" || $d < $best_distance} {
-      set best $net
-      set best_distance $d
-    }
-  }
-  if {$best eq ""} {
-    error "b0: no copy of polarity $polarity among [llength $candidates] candidates"
-  }
-  return $best
-}
-# Spares, their tie nets and the kept buffers are dont_touch, which also
-# refuses a new connection, so it is lifted for each change and set again.
-proc connect_pin {inst pin source} {
-  if {[llength $source] == 2 && [string is integer [lindex $source 1]]} {
-    set source [nearest_copy [lindex $source 0] [lindex $source 1] [centre $inst]]
-  }
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  set held [list $inst $source]
-  if {$old ne "NULL"} {
-    lappend held $old
-  }
-  set kept [lmap object $held {$object isDoNotTouch}]
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
-  touch $old
-  $iterm disconnect
-  $iterm connect $source
-  touch $source
-  foreach object $held keep $kept {
-    $object setDoNotTouch $keep
-  }
-}
 proc gate {kind name near inputs} {
   set inst [take_spare $kind $near]
   set net [odb::dbNet_create $::block b0_$name]
@@ -211,7 +94,7 @@ dict lappend spares OAI21 $final_gate
 set enables {}
 set waiting {}
 for {set bank 0} {$bank < 4} {incr bank} {
-  set enable_copies [register_copies "u_upscaler.req_en_q\[$bank\]"]
+  set enable_copies [named_copies "u_upscaler.req_en_q\[$bank\]"]
   lappend enables [gate INV enable_$bank $near [dict create A [list $enable_copies -1]]]
   lappend waiting [buffer_copies "u_tile_store.g_bank_port\[$bank\].u_write_waiting.u_buffer"]
 }
@@ -221,7 +104,7 @@ set pair_23 [gate AO22 write_conflict_23 $near [dict create \
   A1 [lindex $enables 2] A2 [list [lindex $waiting 2] 1] B1 [lindex $enables 3] B2 [list [lindex $waiting 3] 1]]]
 set count {}
 foreach bit {1 2 3} {
-  dict set count $bit [register_copies "u_input_queue.queue_count\[$bit\]"]
+  dict set count $bit [named_copies "u_input_queue.queue_count\[$bit\]"]
 }
 set queue_high [gate OAI21 queue_high $near [dict create \
   A1 [list [dict get $count 2] -1] A2 [list [dict get $count 1] -1] B [list [dict get $count 3] -1]]]
@@ -233,7 +116,7 @@ set used_a [llength $used]
 # seam = active && rate == full && |(has_side && rate_side == quarter);
 # flag <= !rst && (flag || seam), in a spare flop whose QN holds !flag.
 proc reg {name} {
-  return [register_copies "u_upscaler.$name"]
+  return [named_copies "u_upscaler.$name"]
 }
 set rate_sources [list [reg {rate_q[0]}] [reg {rate_q[1]}]]
 set rate_centre {0 0}
@@ -250,12 +133,12 @@ set side_b [gate AO22 seam_right_down $near [dict create \
   A1 [list [reg has_right_q] 1] A2 [list [reg {rate_right_q[1]}] 1] \
   B1 [list [reg has_down_q] 1] B2 [list [reg {rate_down_q[1]}] 1]]]
 set no_side [gate NOR2 seam_no_side $near [dict create A $side_a B $side_b]]
-set active [register_copies u_upscaler.region_active_q]
+set active [named_copies u_upscaler.region_active_q]
 set side_active [gate NOR2 seam_side_active $near [dict create A $no_side B [list $active -1]]]
 set full_rate [gate NOR2 seam_full_rate $near [dict create \
   A [list [lindex $rate_sources 1] 1] B [list [lindex $rate_sources 0] 1]]]
 set no_seam [gate NAND2 seam_none $near [dict create A $side_active B $full_rate]]
-set reset [register_copies u_clock_reset.u_core_reset_sync.second_stage]
+set reset [named_copies u_clock_reset.u_core_reset_sync.second_stage]
 set next_flag [gate AOI21 seam_flag_next $near [dict create A1 $flag_low A2 $no_seam B [list $reset 1]]]
 connect_pin $flop D $next_flag
 lappend used [list seam_flag_register [$flop getName] [[$flop getMaster] getName]]
@@ -280,23 +163,4 @@ if {[info exists ::env(B0_LOGIC_ONLY)]} {
 }
 
 # Routing of the touched nets alone
-global_route -start_incremental
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(OUT_DIR)/b0_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-
-write_db $::env(OUT_DIR)/final.odb
-write_def $::env(OUT_DIR)/final.def
-write_verilog -remove_cells [list $tap_master FILLER*] $::env(OUT_DIR)/final.v
-set out [open $::env(OUT_DIR)/nets_rerouted.txt w]
-puts $out [join [lsort [dict keys $touched]] \n]
-close $out
-
-set top_name [$block getName]
-exec klayout -zz -r [file dirname [info script]]/../scripts/stream_gds.py -rd def_file=$::env(OUT_DIR)/final.def \
-  -rd gds_file=$::env(OUT_DIR)/$top_name.gds -rd top_name=$top_name >& $::env(OUT_DIR)/final_gds.log
-puts [exec tail -1 $::env(OUT_DIR)/final_gds.log]
+route_touched $::env(OUT_DIR)

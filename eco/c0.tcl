@@ -50,23 +50,4 @@ close $report
 puts "c0: [llength $used] spare cells wired, [dict size $touched] nets touched"
 
 # Routing of the touched nets alone
-global_route -start_incremental
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(OUT_DIR)/c0_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-
-write_db $::env(OUT_DIR)/final.odb
-write_def $::env(OUT_DIR)/final.def
-write_verilog -remove_cells [list $tap_master FILLER*] $::env(OUT_DIR)/final.v
-set out [open $::env(OUT_DIR)/nets_rerouted.txt w]
-puts $out [join [lsort [dict keys $touched]] \n]
-close $out
-
-set top_name [$block getName]
-exec klayout -zz -r [file dirname [info script]]/../scripts/stream_gds.py -rd def_file=$::env(OUT_DIR)/final.def \
-  -rd gds_file=$::env(OUT_DIR)/$top_name.gds -rd top_name=$top_name >& $::env(OUT_DIR)/final_gds.log
-puts [exec tail -1 $::env(OUT_DIR)/final_gds.log]
+route_touched $::env(OUT_DIR)

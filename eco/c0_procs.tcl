@@ -10,25 +10,9 @@ set c0_counters {
 }
 set c0_counter_prefix u_frame_ctrl
 
-# The database keeps the brackets of a name escaped.
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-# Registers keep their RTL name, followed by the kind of flop that
-# synthesis mapped, such as $_SDFFE_PP0P_
-proc find_register {name} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string first "[db_name $name]\$" [$inst getName]] == 0} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "c0: [llength $found] registers named $name"
-  }
-  return [lindex $found 0]
-}
+set eco_stepping c0
+source [file dirname [info script]]/spare_procs.tcl
+
 # The 16 count registers of a counter, bit by bit
 proc counter_registers {name} {
   set registers [dict create]
@@ -37,53 +21,9 @@ proc counter_registers {name} {
   }
   return $registers
 }
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "c0: [$inst getName] drives no net"
-}
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 proc centre_um {inst} {
   return [lmap value [centre $inst] {format %.3f [um $value]}]
 }
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# A register's value in either polarity: its QN net, and the nets of the
-# inverters and buffers that synthesis and repair put behind it, each with
-# its polarity (1 for the register's value, -1 for its complement). Spare
-# cells wired by an earlier stepping are not followed.
-proc copies_of {net polarity} {
-  set found [list [list $net $polarity]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]] || ![regexp {^(INV|BUF)x} $master]} {
-      continue
-    }
-    set next [expr {[string match INV* $master] ? -$polarity : $polarity}]
-    lappend found {*}[copies_of [output_net $inst] $next]
-  }
-  return $found
-}
-proc register_copies {inst} {
-  set qn [$inst findITerm QN]
-  if {$qn eq "NULL"} {
-    error "c0: register [$inst getName] has no QN"
-  }
-  return [copies_of [$qn getNet] -1]
-}
-
 # The combinational cone that feeds the D pins of a list of registers,
 # as a dict of instance names; it stops at registers and macros.
 proc next_state_cone {registers} {
@@ -174,38 +114,6 @@ proc take_spare {kinds near} {
   return $best
 }
 
-# Wiring
-# Spares, their tie nets and kept cells are dont_touch, which also refuses a
-# new connection, so it is lifted for each connection and set again.
-set touched [dict create]
-set used {}
-proc touch {net} {
-  if {$net ne "NULL"} {
-    dict set ::touched [$net getName] $net
-  }
-}
-proc connect_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "c0: [$inst getName] has no pin $pin"
-  }
-  set old [$iterm getNet]
-  set held [list $inst $net]
-  if {$old ne "NULL"} {
-    lappend held $old
-  }
-  set kept [lmap object $held {$object isDoNotTouch}]
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
-  touch $old
-  $iterm disconnect
-  $iterm connect $net
-  touch $net
-  foreach object $held keep $kept {
-    $object setDoNotTouch $keep
-  }
-}
 proc midpoint {points} {
   set x 0
   set y 0
@@ -276,24 +184,6 @@ proc tie_high {counter near} {
 }
 set tie_high [dict create]
 
-# The enable's copy tree: for each net, its polarity and the net it was
-# copied from
-proc copy_tree {net polarity parent tree} {
-  dict set tree [$net getName] [list $net $polarity $parent]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]] || ![regexp {^(INV|BUF)x} $master]} {
-      continue
-    }
-    set next [expr {[string match INV* $master] ? -$polarity : $polarity}]
-    set tree [copy_tree [output_net $inst] $next [$net getName] $tree]
-  }
-  return $tree
-}
 proc below {tree name ancestor} {
   while {$name ne ""} {
     if {$name eq $ancestor} {
