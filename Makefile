@@ -474,21 +474,25 @@ b0-bench: b0-source
 .PHONY: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-bench b0-equivalence
 
 # Gate count on small netlists
-# The passing netlist must pass, and every other netlist of the folder must
-# fail (exit 1) with the FAIL line given in its "// expect:" header.
+# The passing netlist must pass. Each patch in the folder makes a copy of it
+# that must fail (exit 1) with the FAIL line given in the copy's
+# "// expect:" header.
 define gate_faults
 	python3 scripts/count_eco_gates.py --stepping $(1) $(2)/$(3) $(2)/$(4)
-	@failed=""; \
-	for case in $(filter-out $(2)/$(3) $(2)/$(4),$(wildcard $(2)/*.v)); do \
+	@rm -rf $(BUILD_REAL)/gate_faults/$(1); mkdir -p $(BUILD_REAL)/gate_faults/$(1); \
+	failed=""; \
+	for fault in $(wildcard $(2)/*.patch); do \
+		case=$(BUILD_REAL)/gate_faults/$(1)/$$(basename $$fault .patch).v; \
+		patch -s --fuzz=0 -o $$case $(2)/$(4) $$fault || { failed="$$failed $$fault"; continue; }; \
 		expected=$$(sed -n 's|^// expect: ||p' $$case); \
 		status=0; \
 		output=$$(python3 scripts/count_eco_gates.py --stepping $(1) $(2)/$(3) $$case) || status=$$?; \
 		if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -qxF -- "$$expected" <<< "$$output"; then \
-			echo "$$case: $$expected"; \
+			echo "$$fault: $$expected"; \
 		else \
-			echo "$$case: exit $$status, expected: $$expected"; \
+			echo "$$fault: exit $$status, expected: $$expected"; \
 			grep -E '^(FAIL|PASS|ERROR)' <<< "$$output" || true; \
-			failed="$$failed $$case"; \
+			failed="$$failed $$fault"; \
 		fi; \
 	done; \
 	test -z "$$failed" || { echo "gate count not failed as expected:$$failed"; exit 1; }
