@@ -148,7 +148,7 @@ sound.
 ====  ============================================  =========  ====================================================  ========================================
 id    failing case                                  severity   fix                                                   covered by
 ====  ============================================  =========  ====================================================  ========================================
-C1    with saturation, per-frame differences of a   serious    saturation serves totals since ``rst_n`` compared     the ``saturate`` bench test;
+C1    with saturation, per-frame differences of a   serious    saturation serves totals since ``rst_n`` compared     the ``c0_counters`` bench test;
       count go wrong: at 100 drops a frame the                 with zero; the interface document says that two       interface document, "Counters"
       difference reads 35 in frame 656 and 0 after             readings' difference is exact only while the later
                                                                one is below 0xFFFF, and ``FRAME_COUNT`` wraps
