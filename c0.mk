@@ -46,12 +46,19 @@ c0-supply: b0-layout
 		|| { tail -20 $(C0_DIR)/survey.log; echo "C0 survey failed"; exit 1; }
 	python3 scripts/c0_supply.py $(GRADE)=$(C0_DIR)/survey.tsv
 
-# Slack of the paths that C0 creates, in both modes
-c0-timing: c0-layout
+# Slack of the paths that C0 creates, in both modes, and the worst of them
+# beside the margins that B0's new paths keep
+c0-timing: c0-layout b0-timing
 	DATABASE=$(C0_LAYOUT)/final.odb OUT_DIR=$(C0_LAYOUT) SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc \
 		$(PNR_TOOL) -exit -threads $(THREADS) eco/c0_timing.tcl > $(C0_LAYOUT)/c0_timing.log 2>&1 \
 		|| { tail -60 $(C0_LAYOUT)/c0_timing.log; echo "C0 paths miss or are untimed"; exit 1; }
 	cat $(C0_LAYOUT)/c0_timing.rpt
+	awk '{ if (setup == "" || $$4 < setup) setup = $$4; if (hold == "" || $$6 < hold) hold = $$6 } \
+		END { printf "B0 new paths, worst: setup SS %s ps, hold FF %s ps (func)\n", setup, hold }' $(B0_LAYOUT)/b0_timing.rpt
+	awk 'NR > 1 { if (setup == "" || $$3 < setup) setup = $$3; if (hold == "" || $$4 < hold) hold = $$4; \
+		if (shift_hold == "" || $$6 < shift_hold) shift_hold = $$6 } \
+		END { printf "C0 new paths, worst: setup SS %s ps, hold FF %s ps (func); hold FF %s ps (shift)\n", setup, hold, shift_hold }' \
+		$(C0_LAYOUT)/c0_timing.rpt
 
 # Gates and flops of each counter, the masks through M1 against A0, and the
 # metal layers that differ from B0
