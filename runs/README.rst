@@ -55,6 +55,12 @@ ad71e98  fast F8         own checks   +23.0 [5]_  0             +33.7       0 (0
 6c1110b  fast B0 1.3     sign-off     +40.8       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
 e226941  rebuild         slack [6]_   +47.6       0             +10.4 (FF)  0 (0)                                   ``findings_1_3.rst``
 e226941  rebuild fast    slack [6]_   +40.7       0             +12.8 (FF)  0 (0)                                   ``findings_1_3.rst``
+(none)   C0 trial comb.  trial [7]_   -42.6       0             +88.2 (FF)                                          ``stepping_c0.rst``
+(none)   C0 trial 1.06   trial [7]_   +153.9      0             +71.4 (FF)                                          ``stepping_c0.rst``
+(none)   C0 trial reg.   trial [7]_   +66.0       0             +79.3 (FF)                                          ``stepping_c0.rst``
+(none)   C0 first ECO    routed [7]_  +48.8       0                                                                 ``stepping_c0.rst``
+e445d61  C0 ECO          routed [7]_  +273.9      0             +53.5 (FF)                                          ``stepping_c0.rst``
+e445d61  fast C0 ECO     routed [7]_  +108.0      0             +55.6 (FF)                                          ``stepping_c0.rst``
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
@@ -67,6 +73,12 @@ e226941  rebuild fast    slack [6]_   +40.7       0             +12.8 (FF)  0 (0
 .. [3] the layout timed one corner at a time with the committed SDC on the
    kit's extraction, not the layout's two-corner session, whose worst setup
    end is B0's reserve path
+.. [7] C0's new paths alone (trials: ``eco/c0_trial.tcl`` on global-route
+   parasitics; routed: ``make c0-timing``), in the 1.2 GHz grade unless the
+   row says 1.06 or is C0 ECO; rows without a commit ran on working copies
+   of ``eco/c0_procs.tcl``, the first two with a combinational detect, the
+   next two with the registered detect before the gate's spares were taken
+   first
 .. [6] sign-off's parasitics and slack checks alone, on layouts built
    afresh from the grade settings table, whose final DEFs and B0 ECOs are
    byte-identical to release 1.3's

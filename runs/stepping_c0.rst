@@ -98,7 +98,17 @@ grade    counter   detect                        worst setup, SS  worst hold, FF
 1.2 GHz  drop      registered bits 15:1          +118.2 ps        +86.3 ps
 1.2 GHz  error     registered bits 15:1          +105.9 ps        +89.6 ps
 1.2 GHz  bresp     registered bits 15:1          +66.0 ps         +79.3 ps
+1.2 GHz  drop      registered, gate first        +154.1 ps        +66.6 ps
+1.2 GHz  error     registered, gate first        +140.2 ps        +68.9 ps
+1.2 GHz  bresp     registered, gate first        +45.2 ps         +71.4 ps
 =======  ========  ============================  ===============  ==============
+
+The last three rows are the committed ``eco/c0_trial.tcl`` (commit 22ed9d8
+onwards); the rows above them ran on working copies, as told below. The
+trial wires one counter alone, so its spares differ from the whole ECO's,
+and it reads global-route estimates: for the response counter, whose
+enable crosses about 100 um of the core, the routed ECO read +108.0 ps
+where this trial read +45.2 ps.
 
 The combinational detect misses at 833 ps. Its worst path runs from
 ``drop_count[2]`` through the four tree levels (about 390 ps with the
@@ -110,8 +120,10 @@ the gated enable. The RTL patch has the same register, and both grades take
 it, since the patch is shared; at 1.06 GHz the combinational detect would
 have met.
 
-The trial also showed the gate's place mattering more than the tree's. In
-the first whole ECO the trees took the nearest OAI21s as NOR2s first, and
+The registered trial and the first whole ECO ran on a working copy in
+which the trees took their spares before the gate did. They showed the
+gate's place mattering more than the tree's: in that ECO the trees took
+the nearest OAI21s as NOR2s first, and
 the response counter's gate landed 25 um from its loads: +48.8 ps at SS
 after routing. Taking each counter's flop, OAI21 and inverter first,
 nearest the enable's loads, gave +108.0 ps, and that is what
