@@ -61,6 +61,8 @@ e226941  rebuild fast    slack [6]_   +40.7       0             +12.8 (FF)  0 (0
 (none)   C0 first ECO    routed [7]_  +48.8       0                                                                 ``stepping_c0.rst``
 e445d61  C0 ECO          routed [7]_  +273.9      0             +53.5 (FF)                                          ``stepping_c0.rst``
 e445d61  fast C0 ECO     routed [7]_  +108.0      0             +55.6 (FF)                                          ``stepping_c0.rst``
+e445d61  C0 record       sign-off     +47.5       0             +10.3 (FF)                 0 deck                   ``stepping_c0.rst``, PASS
+e445d61  fast C0 record  sign-off     +40.7       0             +12.8 (FF)                 0 deck                   ``stepping_c0.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

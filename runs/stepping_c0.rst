@@ -356,3 +356,47 @@ and its long form ends ``BENCH FAIL (18 errors)``, among them
 Sign-off
 --------
 
+``make c0-signoff SIGNOFF_FLAGS=--record`` for each grade ran on a clean
+clone of e445d61, whose build folder started empty (``make layout
+b0-layout c0-layout c0-source c0-synth`` for both grades first; every final
+DEF came out as above, C0 md5 56710b47... and 95a6f0d0...). One sign-off
+ran at a time::
+
+    SIGNOFF PASS tench_rop-c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tench_rop_fast-c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+They took 45 min 12 s and 38 min 39 s; the first shared the machine with a
+CI run. Their figures are the C0 rows of ``runs/signoff.csv``:
+
+========================  ==============  ==============
+figure                    1.06 GHz C0     1.2 GHz C0
+========================  ==============  ==============
+setup slack, SS           +47.5 ps        +40.7 ps
+hold slack, FF            +10.3 ps        +12.8 ps
+power on the workload     100.3 mW        114.6 mW
+wire length               687,918 um      688,908 um
+synthesized cells         62,703          64,504
+========================  ==============  ==============
+
+The worst ends are A0's, as B0's were: C0's own paths keep over 100 ps at
+SS. Sign-off's ``equiv`` proved each final netlist equal to the synthesized
+RTL patched by B0 and C0, with scan held off (scan outputs not compared);
+``gatesim`` ran the design file's runs, the short form of ``c0_counters``
+among them, on both netlists from three random starts and from all ones;
+``frozen`` and ``goals`` passed with 0 cells added, removed, resized and
+moved. In the same clone ``make c0-checks`` passed in both grades:
+``c0-timing``, ``c0-gates``, ``c0-xor``, ``c0-bench`` (13 runs, the long
+form included), ``check-clock`` (insertion 258.1 and 274.2 ps, skew 43.1
+ps in the 1.06 GHz grade), ``check-scan``, ``check-xprop``, ``check-vt``
+and ``check-spares`` (C0 leaves every spare in place, so the densest
+window stays 0.757 and 0.826).
+
+What was not run
+----------------
+
+The equivalence checker is not run on C0 (``tools/README.rst``), and the
+netlist runs leave out the two long behaviours named under Bench. The
+1.2 GHz grade's design file does not carry B0's own tests (``b0_arbiter``
+and ``b0_seam_flag``), as before; they were run by hand on that grade's C0
+sources and passed, but the bench is at its limit of 12 runs, so they stay
+out of it.
