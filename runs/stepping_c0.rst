@@ -267,7 +267,7 @@ inverter and the OAI21 that gates it (``enable_value`` or ``enable``,
 grades (at most 20 and one), 2 or 3 rewired enable loads each, 0 cells
 added, removed or resized, and 71 spares in use against B0's 17. The tree
 gates lie up to 30 um from their registers, which the tree's whole cycle
-pays for; the flop, OAI21 and inverter of each counter lie within 18 um.
+pays for; the flop, OAI21 and inverter of each counter lie within 14.2 um.
 ``make c0-gates-faults`` shows the count failing on a 21-gate counter, two
 flops, a reused B0 spare, a load outside the cone, a rewired design cell
 and a spare that belongs to no counter.
