@@ -545,8 +545,8 @@ On the spares, each counter takes one flop and 17 gates, against a budget of
 The enable's loads inside the counter's next-state cone move to the gated
 net. Loads outside the cone, such as the scan input of the next flop on the
 chain, keep the ungated net. Where repair has buffered the enable, the ECO
-cuts at the copy whose cone loads lie nearest the counter (in the 1.2 GHz
-grade the response enable's register stands about 100 um from its counter).
+cuts at the copy whose cone loads lie nearest the counter (in both
+grades the response enable's register stands about 100 um from its counter).
 
 Spares and timing
 ~~~~~~~~~~~~~~~~~
