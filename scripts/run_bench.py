@@ -25,7 +25,11 @@ build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-s
          "-o", "bench"]
 if bench.get("timescale"):
     build += ["--timescale", bench["timescale"]]
-for folder in design.get("inc", []) + bench.get("inc", []):
+# Include files are also looked for beside the bench's own files, as the
+# sign-off command's runner does; a design file may name no include folder.
+folders = design.get("inc", []) + bench.get("inc", [])
+folders += sorted({str(pathlib.Path(path).parent) for path in bench["files"]} - set(folders))
+for folder in folders:
     build.append(f"-I{folder}")
 build += [f"+define+{name}" for name in design.get("defines", [])]
 build += design["files"] + bench["files"]
