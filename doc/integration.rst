@@ -26,8 +26,8 @@ every signal pin on the same side, at the same position and on the same
 layer. ``make pin-map`` compares the abstract of every revision of both
 grades with the 1.06 GHz grade's A0, pin by pin (side, layer and every
 shape), and checks that a copy with one pin moved by a track fails; in the
-hand-off run of release 1.3 all four abstracts of A0 and B0 matched on all
-636 pins. The chip can
+hand-off run of release 1.4 all six abstracts of A0, B0 and C0 matched on
+all 636 pins. The chip can
 therefore take either grade into the same row slot without a change of its
 own floorplan or grid, but the timing models, netlists and SPEF files differ
 and must come from the grade's own folder. At the W port the 1.2 GHz grade

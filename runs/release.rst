@@ -1,3 +1,95 @@
+Release 1.4
+===========
+
+Release 1.4 is commit 84e2091. ``make signoff SIGNOFF_FLAGS=--release
+THREADS=14`` ran from a clean clone of that commit with an empty build
+folder. It built both grades side by side and ran one sign-off command at
+a time: for each grade A0's sign-off and own checks, B0's and then C0's
+patches, ECO, sign-off and own checks, and at the end each grade's hand-off
+views of all three revisions and the pin map of all six abstracts. The
+target exited 2 after 163 min 34 s of wall time on 15 cores, on one own
+check of the 1.2 GHz grade's B0, told below. The
+final DEFs are byte-identical to those of release 1.3 and of C0's record
+runs: 1.06 GHz A0 md5 2eadb07b..., B0 da39f5ab..., C0 56710b47...;
+1.2 GHz A0 5d25c829..., B0 ed769464..., C0 95a6f0d0....
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS tench_rop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop-c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop_fast-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop_fast-c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each compared its figures with ``runs/signoff.csv`` (record 21 of 21, 24
+of 24, 24 of 24, 21 of 21, 21 of 21 and 21 of 21 items passed).
+
+==============  ========  ========  ========
+configuration   setup SS  hold FF   power
+==============  ========  ========  ========
+1.06 GHz A0     +47.6     +10.4     100.3 mW
+1.06 GHz B0     +47.6     +10.5     100.3 mW
+1.06 GHz C0     +47.5     +10.3     100.3 mW
+1.2 GHz A0      +40.7     +12.8     114.7 mW
+1.2 GHz B0      +40.8     +12.8     114.6 mW
+1.2 GHz C0      +40.7     +12.8     114.6 mW
+==============  ========  ========  ========
+
+Own checks
+----------
+
+Every own check of the 1.06 GHz grade passed, and every own check of the
+1.2 GHz grade but one (lines of ``build/signoff.log`` and
+``build/fast/signoff.log``)::
+
+    signoff of grade standard: a0-signoff a0-checks b0-signoff b0-checks c0-signoff c0-checks passed
+    signoff of grade fast failed: b0-checks
+    B0 checks failed: b0-bench
+
+The failing check is ``make GRADE=fast b0-bench``, which runs the bench of
+B0's patched sources through ``scripts/run_bench.py``::
+
+    cd build/fast/b0/source && python3 scripts/run_bench.py --design design_fast.json --out /work/rel14/build/fast/b0/sim --threads 14
+    bench does not build; see /work/rel14/build/fast/b0/sim/build.log
+    %Error: tb/tench_tb.sv:1566:12: Cannot find include file: 'tench_tb_b0.svh'
+
+Release 1.4 made the target run the grade's own design file; before, it
+ran ``design.json`` in both grades, so release 1.3's "every own check
+passed" for the 1.2 GHz grade's B0 bench rested on the 1.06 GHz grade's
+design file. ``design_fast.json`` names no include folder, and B0's bench
+patch puts its test in an include file beside the bench, which sign-off's
+own runner finds (its bench and gatesim checks of ``tench_rop_fast-b0``
+passed in this run) but ``run_bench.py`` did not. Commit 03e781e makes
+``run_bench.py`` look beside the bench's files too. With it, on this
+release clone's sources, ``make GRADE=fast b0-bench`` passes (B0_BENCH_LINE),
+and so it did on the working tree (12 of 12) and for the 1.06 GHz grade (12
+of 12). The release commit itself still fails that check, so the 1.2 GHz
+grade's B0 own bench is not passed by the release run; all six sign-off
+verdicts are.
+
+C0's own checks in both grades::
+
+    counter drop (16 registers, enable u_lookup.count_drop$_SDFF_PP0_): 2 enable loads rewired, 17 gates (at most 20), 1 flops (at most 1)
+    counter error (16 registers, enable u_lookup.count_error$_SDFF_PP0_): 3 enable loads rewired, 17 gates (at most 20), 1 flops (at most 1)
+    counter bresp (16 registers, enable u_axi_writer.response_error$_SDFF_PP0_): 3 enable loads rewired, 17 gates (at most 20), 1 flops (at most 1)
+    PASS 41 layers through M1 equal
+
+(the 1.2 GHz grade's error counter rewires 2 loads). The hand-off views of
+all six passed the corner-order check (1,372 tables each; 47,510, 47,510
+and 47,504 points in the 1.06 GHz grade's A0, B0 and C0, 49,286 in each of
+the 1.2 GHz grade's), and the pin map::
+
+    check_pin_map: PASS 636 pins equal in side, position and layer, size 262.656 x 164.16 um; east 350, north 106, south 22, west 158
+    check_pin_map: FAIL 1 differences over 636 pins
+    pin map: every abstract matches the released A0, and a moved pin fails
+
+(five abstracts passed, and the copy with ``m_axi_wready`` moved by a track
+failed).
+
 Release 1.3
 ===========
 
