@@ -65,7 +65,7 @@ patch puts its test in an include file beside the bench, which sign-off's
 own runner finds (its bench and gatesim checks of ``tench_rop_fast-b0``
 passed in this run) but ``run_bench.py`` did not. Commit 03e781e makes
 ``run_bench.py`` look beside the bench's files too. With it, on this
-release clone's sources, ``make GRADE=fast b0-bench`` passes (B0_BENCH_LINE),
+release clone's sources, ``make GRADE=fast b0-bench`` passes (12 of 12 runs),
 and so it did on the working tree (12 of 12) and for the 1.06 GHz grade (12
 of 12). The release commit itself still fails that check, so the 1.2 GHz
 grade's B0 own bench is not passed by the release run; all six sign-off
