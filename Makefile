@@ -72,8 +72,8 @@ all: synth
 help:
 	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report clock-correlation"
 	@echo "        timing-correlation routing-use handoff-grades pin-map; GRADE=standard or fast picks the grade"
-	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-equivalence b0-bench"
-	@echo "C0: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench"
+	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-equivalence b0-bench b0-netlist-bench"
+	@echo "C0: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench c0-netlist-bench c0-netlist-bench-fault"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
 
 # content stamps
@@ -471,7 +471,17 @@ b0-equivalence: $(STAMPS)/b0-logic.done b0-layout b0-synth
 # The bench on the patched sources
 b0-bench: b0-source
 	cd $(B0_SOURCE) && python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD_REAL)/b0/sim --threads $(THREADS)
-.PHONY: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-bench b0-equivalence
+
+# B0's own tests on B0's final netlist. Sign-off runs the design file's runs
+# on the netlists, and the 1.2 GHz grade's design file, at its twelve runs,
+# holds neither of these two; on the 1.06 GHz grade they repeat two of
+# sign-off's netlist runs.
+B0_NETLIST_RUNS := --run "+test=same_word,b0_arbiter +seed=2" --run "+test=registers,b0_seam_flag +seed=6"
+netlist_bench = cd $(1) && python3 $(CURDIR)/scripts/netlist_bench.py --design $(DESIGN_FILE) --netlist $(2) \
+	--out $(3) --simulator "$(GATESIM)" $(4)
+b0-netlist-bench: b0-layout b0-source
+	$(call netlist_bench,$(B0_SOURCE),$(BUILD_REAL)/b0/layout/final.v,$(BUILD_REAL)/checks/b0/netlist_bench,$(B0_NETLIST_RUNS))
+.PHONY: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-bench b0-netlist-bench b0-equivalence
 
 # Gate count on small netlists
 # The passing netlist must pass. Each patch in the folder makes a copy of it
@@ -554,7 +564,7 @@ b0-signoff: b0-layout b0-synth b0-source
 	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_B0_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 b0-checks: b0-layout
 	@failed=""; \
-	for check in b0-equivalence b0-timing b0-gates b0-xor b0-bench check-clock check-scan check-xprop check-vt check-spares; do \
+	for check in b0-equivalence b0-timing b0-gates b0-xor b0-bench b0-netlist-bench check-clock check-scan check-xprop check-vt check-spares; do \
 		$(MAKE) --no-print-directory $$check CHECK_REV=b0 || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "B0 checks failed:$$failed"; exit 1; }

@@ -73,13 +73,23 @@ c0-xor: c0-layout
 		--above --report $(C0_LAYOUT)/xor_b0.rpt | tail -2
 
 # The bench on the patched sources, and the counter test's long form
-# (FRAME_COUNT across its wrap, BRESP_COUNT past 0xFFFF), which is too long
-# for the netlist runs and so is not among the design file's runs
+# (FRAME_COUNT across its wrap, BRESP_COUNT past 0xFFFF), which would add a
+# million cycles to each of sign-off's netlist runs and so is not among the
+# design file's runs
 C0_LONG_RUN := +test=c0_counters +seed=13 +counters=long
 c0-bench: c0-source
 	cd $(C0_SOURCE) && python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD_REAL)/c0/sim \
 		--threads $(THREADS) --extra "$(C0_LONG_RUN)"
-.PHONY: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench
+
+# The long form and B0's own tests on C0's final netlist; the long form must
+# fail on B0's final netlist
+c0-netlist-bench: c0-layout c0-source
+	$(call netlist_bench,$(C0_SOURCE),$(BUILD_REAL)/c0/layout/final.v,$(BUILD_REAL)/checks/c0/netlist_bench,\
+		$(B0_NETLIST_RUNS) --run "$(C0_LONG_RUN)")
+c0-netlist-bench-fault: b0-layout c0-source
+	$(call netlist_bench,$(C0_SOURCE),$(BUILD_REAL)/b0/layout/final.v,$(BUILD_REAL)/checks/c0/netlist_bench_fault,\
+		--run "$(C0_LONG_RUN)" --expect fail)
+.PHONY: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench c0-netlist-bench c0-netlist-bench-fault
 
 # Sign-off and the own checks of B0, on C0
 SIGNOFF_C0_CONFIG := signoff/$(SIGNOFF_NAME)_c0.toml
@@ -87,7 +97,7 @@ c0-signoff: c0-layout c0-synth c0-source
 	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_C0_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 c0-checks: c0-layout
 	@failed=""; \
-	for check in c0-timing c0-gates c0-xor c0-bench check-clock check-scan check-xprop check-vt check-spares; do \
+	for check in c0-timing c0-gates c0-xor c0-bench c0-netlist-bench c0-netlist-bench-fault check-clock check-scan check-xprop check-vt check-spares; do \
 		$(MAKE) --no-print-directory $$check CHECK_REV=c0 || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "C0 checks failed:$$failed"; exit 1; }

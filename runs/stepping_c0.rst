@@ -336,12 +336,40 @@ across its wrap and ``BRESP_COUNT`` through 65,535 error responses and 514
 more. Sign-off runs the design file's runs on the RTL and again on the
 synthesized and final netlists (``gatesim``), so only the short form is
 there; the long form runs on the RTL in ``make c0-bench`` and in the
-configurations' extra bench. The netlist runs therefore leave out the wrap
-of ``FRAME_COUNT`` (65,536 frame ends, about 425,000 cycles) and the
-saturation of ``BRESP_COUNT`` (about 550,000 cycles), which together would
-add about a million cycles to each of the eight netlist runs; those two rest
-on sign-off's equivalence of the final netlist with the patched RTL. C0
+configurations' extra bench. Sign-off's netlist runs therefore leave out
+the wrap of ``FRAME_COUNT`` (65,536 frame ends, about 425,000 cycles) and
+the saturation of ``BRESP_COUNT`` (about 550,000 cycles), which together
+would add about a million cycles to each of the eight netlist runs. C0
 does not touch ``FRAME_COUNT``'s logic.
+
+Since release 1.4's record runs, ``make c0-netlist-bench`` runs the long
+form on C0's final netlist itself (``scripts/netlist_bench.py``: the
+design file's bench with the kit's cell models, timing paths off, one run
+at a time), together with B0's two own tests, and ``make
+c0-netlist-bench-fault`` runs the long form on B0's final netlist, where it
+must fail; both are among C0's own checks. ``make b0-netlist-bench`` runs
+B0's two tests on B0's final netlist, for the 1.2 GHz grade whose design
+file does not hold them. Run by hand (one thread) on the final netlists of
+builds whose DEFs are those above (B0 da39f5ab... and ed769464..., C0
+56710b47... and 95a6f0d0...)::
+
+    1.06 GHz C0   pass  +test=same_word,b0_arbiter +seed=2           (11 s)
+                  pass  +test=registers,b0_seam_flag +seed=6         (12 s)
+                  pass  +test=c0_counters +seed=13 +counters=long    (104 s)
+    1.06 GHz B0   FAIL  +test=c0_counters +seed=13 +counters=long    (125 s)
+                  ERROR ... cycle=470042: DROP_COUNT with FRAME_COUNT at 0xFFFE
+                  and 2 more frame ends: reads 00000000, expected 0000ffff
+                  BENCH FAIL (10 errors), as it must
+    1.2 GHz C0    pass  +test=same_word,b0_arbiter +seed=2           (11 s)
+                  pass  +test=registers,b0_seam_flag +seed=6         (12 s)
+                  pass  +test=c0_counters +seed=13 +counters=long    (126 s)
+    1.2 GHz B0    pass  +test=same_word,b0_arbiter +seed=2           (20 s)
+                  pass  +test=registers,b0_seam_flag +seed=6         (20 s)
+
+On the netlist the long form runs 1,023,652 cycles, against 1,009,712 on
+the RTL: the two simulators draw different random fragments from the same
+seed (126,068 against 126,118 quads); the AXI writes (66,306), the error
+responses (66,049) and the checks (66,434) are the same.
 
 On B0's RTL (B0's patches and C0's bench patch, without C0's RTL patch) the
 test fails, as it must::
@@ -394,9 +422,11 @@ window stays 0.757 and 0.826).
 What was not run
 ----------------
 
-The equivalence checker is not run on C0 (``tools/README.rst``), and the
-netlist runs leave out the two long behaviours named under Bench. The
-1.2 GHz grade's design file does not carry B0's own tests (``b0_arbiter``
-and ``b0_seam_flag``), as before; they were run by hand on that grade's C0
-sources and passed, but the bench is at its limit of 12 runs, so they stay
-out of it.
+The equivalence checker is not run on C0 (``tools/README.rst``), and
+sign-off's netlist runs leave out the two long behaviours named under
+Bench; ``make c0-netlist-bench`` runs them on the final netlists, outside
+sign-off. The 1.2 GHz grade's design file does not carry B0's own tests
+(``b0_arbiter`` and ``b0_seam_flag``), as before, since the bench is at its
+limit of 12 runs; they pass on that grade's RTL and on its B0 and C0 final
+netlists (``make b0-netlist-bench`` and ``c0-netlist-bench``), but not
+inside sign-off.
