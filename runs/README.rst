@@ -63,12 +63,18 @@ e445d61  C0 ECO          routed [7]_  +273.9      0             +53.5 (FF)      
 e445d61  fast C0 ECO     routed [7]_  +108.0      0             +55.6 (FF)                                          ``stepping_c0.rst``
 e445d61  C0 record       sign-off     +47.5       0             +10.3 (FF)                 0 deck                   ``stepping_c0.rst``, PASS
 e445d61  fast C0 record  sign-off     +40.7       0             +12.8 (FF)                 0 deck                   ``stepping_c0.rst``, PASS
-84e2091  A0 rel. 1.4     sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``release.rst``, PASS
-84e2091  B0 rel. 1.4     sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``release.rst``, PASS
-84e2091  C0 rel. 1.4     sign-off     +47.5       0             +10.3 (FF)                 0 deck                   ``release.rst``, PASS
-84e2091  fast A0 1.4     sign-off     +40.7       0             +12.8 (FF)  0 (0)          0 deck      23,490 [2]_  ``release.rst``, PASS
-84e2091  fast B0 1.4     sign-off     +40.8       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
-84e2091  fast C0 1.4     sign-off     +40.7       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
+84e2091  A0 1.4 run 1    sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``release.rst``, PASS
+84e2091  B0 1.4 run 1    sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``release.rst``, PASS
+84e2091  C0 1.4 run 1    sign-off     +47.5       0             +10.3 (FF)                 0 deck                   ``release.rst``, PASS
+84e2091  fast A0 run 1   sign-off     +40.7       0             +12.8 (FF)  0 (0)          0 deck      23,490 [2]_  ``release.rst``, PASS
+84e2091  fast B0 run 1   sign-off     +40.8       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
+84e2091  fast C0 run 1   sign-off     +40.7       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
+3acc07a  A0 rel. 1.4     sign-off     +47.6       0             +10.4 (FF)  0 (0)          0 deck      23,138 [2]_  ``release.rst``, PASS
+3acc07a  B0 rel. 1.4     sign-off     +47.6       0             +10.5 (FF)                 0 deck                   ``release.rst``, PASS
+3acc07a  C0 rel. 1.4     sign-off     +47.5       0             +10.3 (FF)                 0 deck                   ``release.rst``, PASS
+3acc07a  fast A0 1.4     sign-off     +40.7       0             +12.8 (FF)  0 (0)          0 deck      23,490 [2]_  ``release.rst``, PASS
+3acc07a  fast B0 1.4     sign-off     +40.8       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
+3acc07a  fast C0 1.4     sign-off     +40.7       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

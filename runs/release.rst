@@ -1,7 +1,96 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit 84e2091. ``make signoff SIGNOFF_FLAGS=--release
+Release 1.4 is commit 3acc07a. ``make signoff SIGNOFF_FLAGS=--release
+THREADS=14`` ran from a clean clone of that commit with an empty build
+folder and **exited 0 after 156 min 45 s** of wall time on 15 cores (peak
+resident memory 14.8 GB). It built both grades side by side and ran one
+sign-off command at a time: for each grade A0's sign-off and own checks,
+B0's and then C0's patches, ECO, sign-off and own checks, and at the end
+each grade's hand-off views of all three revisions and the pin map of all
+six abstracts. Against the first release run of 1.4 (84e2091, below), the
+commit carries the fix of ``scripts/run_bench.py`` (03e781e) and the
+netlist bench (``scripts/netlist_bench.py``: ``b0-netlist-bench`` among
+B0's own checks, ``c0-netlist-bench`` and ``c0-netlist-bench-fault``
+among C0's); nothing that the layouts read changed. The final DEFs are
+byte-identical to those of release 1.3, of C0's record runs and of the
+first run: 1.06 GHz A0 md5 2eadb07b..., B0 da39f5ab..., C0 56710b47...;
+1.2 GHz A0 5d25c829..., B0 ed769464..., C0 95a6f0d0....
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS tench_rop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop-c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop_fast-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tench_rop_fast-c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each compared its figures with ``runs/signoff.csv`` (record 21 of 21, 24
+of 24, 24 of 24, 21 of 21, 21 of 21 and 21 of 21 items passed). The
+figures equal the first run's to the tenth of a picosecond and milliwatt:
+
+==============  ========  ========  ========
+configuration   setup SS  hold FF   power
+==============  ========  ========  ========
+1.06 GHz A0     +47.6     +10.4     100.3 mW
+1.06 GHz B0     +47.6     +10.5     100.3 mW
+1.06 GHz C0     +47.5     +10.3     100.3 mW
+1.2 GHz A0      +40.7     +12.8     114.7 mW
+1.2 GHz B0      +40.8     +12.8     114.6 mW
+1.2 GHz C0      +40.7     +12.8     114.6 mW
+==============  ========  ========  ========
+
+Own checks
+----------
+
+Every own check of both grades passed (lines of ``build/signoff.log`` and
+``build/fast/signoff.log``)::
+
+    signoff of grade standard: a0-signoff a0-checks b0-signoff b0-checks c0-signoff c0-checks passed
+    signoff of grade fast: a0-signoff a0-checks b0-signoff b0-checks c0-signoff c0-checks passed
+
+Among them: the 1.2 GHz grade's B0 bench (12 of 12 runs), which failed in
+the first run; the new paths of B0 (worst setup SS / hold FF: 1.06 GHz
++93.5 / +42.9 ps, 1.2 GHz +94.6 / +59.0 ps) and of C0 (1.06 GHz +273.9 /
++53.5 ps, 1.2 GHz +108.0 / +55.6 ps, shift hold as func); C0's gate count
+(17 gates and 1 flop a counter in both grades); the XOR (41 of 41 layers
+through M1 equal for B0 and C0 against A0 in both grades; 12 of 67 layers
+above M1 differ between B0 and C0). The netlist bench on the final
+netlists, 14 threads a run::
+
+    1.06 GHz B0   pass  +test=same_word,b0_arbiter +seed=2           (8 s)
+                  pass  +test=registers,b0_seam_flag +seed=6         (8 s)
+    1.06 GHz C0   pass  the same two                                 (6 s, 6 s)
+                  pass  +test=c0_counters +seed=13 +counters=long    (58 s)
+    1.06 GHz B0   FAIL  +test=c0_counters +seed=13 +counters=long    (43 s)
+                  BENCH FAIL (10 errors), as it must
+    1.2 GHz B0    pass  the two B0 tests                             (7 s, 8 s)
+    1.2 GHz C0    pass  the two B0 tests                             (4 s, 5 s)
+                  pass  +test=c0_counters +seed=13 +counters=long    (41 s)
+    1.2 GHz B0    FAIL  +test=c0_counters +seed=13 +counters=long    (39 s)
+                  BENCH FAIL (10 errors), as it must
+
+The hand-off views of all six passed the corner-order check (1,372 tables
+each; 47,510, 47,510 and 47,504 points in the 1.06 GHz grade's A0, B0 and
+C0, 49,286 in each of the 1.2 GHz grade's); each corner's model is written
+in a session of its own. The pin map::
+
+    check_pin_map: PASS 636 pins equal in side, position and layer, size 262.656 x 164.16 um; east 350, north 106, south 22, west 158
+    check_pin_map: FAIL 1 differences over 636 pins
+    pin map: every abstract matches the released A0, and a moved pin fails
+
+(five abstracts passed, and the copy with ``m_axi_wready`` moved by a track
+failed).
+
+First release run (84e2091)
+---------------------------
+
+
+The first release run was of commit 84e2091. ``make signoff SIGNOFF_FLAGS=--release
 THREADS=14`` ran from a clean clone of that commit with an empty build
 folder. It built both grades side by side and ran one sign-off command at
 a time: for each grade A0's sign-off and own checks, B0's and then C0's
@@ -13,8 +102,8 @@ final DEFs are byte-identical to those of release 1.3 and of C0's record
 runs: 1.06 GHz A0 md5 2eadb07b..., B0 da39f5ab..., C0 56710b47...;
 1.2 GHz A0 5d25c829..., B0 ed769464..., C0 95a6f0d0....
 
-Verdicts
---------
+Verdicts of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -39,8 +128,8 @@ configuration   setup SS  hold FF   power
 1.2 GHz C0      +40.7     +12.8     114.6 mW
 ==============  ========  ========  ========
 
-Own checks
-----------
+Own checks of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every own check of the 1.06 GHz grade passed, and every own check of the
 1.2 GHz grade but one (lines of ``build/signoff.log`` and
@@ -67,7 +156,7 @@ passed in this run) but ``run_bench.py`` did not. Commit 03e781e makes
 ``run_bench.py`` look beside the bench's files too. With it, on this
 release clone's sources, ``make GRADE=fast b0-bench`` passes (12 of 12 runs),
 and so it did on the working tree (12 of 12) and for the 1.06 GHz grade (12
-of 12). The release commit itself still fails that check, so the 1.2 GHz
+of 12). That commit itself still fails the check, so the 1.2 GHz
 grade's B0 own bench is not passed by the release run; all six sign-off
 verdicts are.
 

@@ -349,7 +349,8 @@ at a time), together with B0's two own tests, and ``make
 c0-netlist-bench-fault`` runs the long form on B0's final netlist, where it
 must fail; both are among C0's own checks. ``make b0-netlist-bench`` runs
 B0's two tests on B0's final netlist, for the 1.2 GHz grade whose design
-file does not hold them. Run by hand (one thread) on the final netlists of
+file does not hold them; all passed in release 1.4's run
+(``runs/release.rst``). Run by hand (one thread) on the final netlists of
 builds whose DEFs are those above (B0 da39f5ab... and ed769464..., C0
 56710b47... and 95a6f0d0...)::
 
