@@ -38,9 +38,21 @@ CLK_PERIOD_PS := 833
 GRADE_FOLDER := /fast
 SIGNOFF_NAME := tench_rop_fast
 B0_RESERVE_SDC := constraints/b0_reserve_fast.sdc
+else ifeq ($(GRADE),square)
+# The derivative for a square slot: the 1.06 GHz grade with C0's function.
+# Its sources are the copy that B0's and C0's patches make (c0-source);
+# B0's change is synthesized logic there, so no spare reserve is kept.
+DESIGN_FILE := design.json
+CLK_PERIOD_PS := 943
+GRADE_FOLDER := /square
+SIGNOFF_NAME := tench_rop_square
+B0_RESERVE_SDC :=
 else
-$(error GRADE is standard or fast, not $(GRADE))
+$(error GRADE is standard, fast or square, not $(GRADE))
 endif
+# grades side by side in CI and sign-off, each in its build folder
+ALL_GRADES := standard fast square
+grade_folder = build$$(test $$grade = standard || echo /$$grade)
 # Every SDC of the project reads the core period from here, and the layout
 # stages read the grade.
 export CLK_PERIOD_PS
@@ -55,6 +67,26 @@ RTL_DEFINES := $(call design_list,.get("defines", []))
 MISSING_RTL := $(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES))
 
 include tools/tools.mk
+
+# Stepping patches, and the sources that a grade builds from
+# The released grades build from rtl/. The derivative builds from the copy
+# that B0's and C0's patches make in its build folder, which c0-source
+# writes, so its lint, bench, synthesis and sign-off wait for that copy.
+B0_PATCHES := eco/apply.sh eco/b0_rtl.patch eco/b0_tb.patch
+C0_PATCHES := $(B0_PATCHES) eco/c0_rtl.patch eco/c0_tb.patch
+C0_LONG_RUN := +test=c0_counters +seed=13 +counters=long
+ifeq ($(GRADE),square)
+SOURCE_PREFIX = $(BUILD)/c0/source/
+SOURCE_READY = $(STAMPS)/c0-source.done
+SOURCE_PATCHES := $(C0_PATCHES)
+BENCH_EXTRA := --extra "$(C0_LONG_RUN)"
+else
+SOURCE_PREFIX :=
+SOURCE_READY :=
+SOURCE_PATCHES :=
+BENCH_EXTRA :=
+endif
+GRADE_RTL = $(addprefix $(SOURCE_PREFIX),$(RTL_FILES))
 
 # build folder
 # On a work machine build/ links to the cache; in CI and a release it
@@ -92,18 +124,19 @@ rtl-present:
 # lint
 LINT_MODELS := $(addprefix tb/macros/,BUFx2_ASAP7_75t_R.sv ICGx1_ASAP7_75t_R.sv INVx1_ASAP7_75t_R.sv \
 	AO22x1_ASAP7_75t_R.sv tench_sram_model.sv fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_64x256.sv)
-$(eval $(call content_stamp,lint,$(RTL_FILES) $(LINT_MODELS),lanes=$(UPSCALE_LANES) defines=$(RTL_DEFINES)))
-$(STAMPS)/lint.done: $(STAMPS)/lint.sig | rtl-present
+$(eval $(call content_stamp,lint,$(RTL_FILES) $(LINT_MODELS) $(SOURCE_PATCHES),lanes=$(UPSCALE_LANES) defines=$(RTL_DEFINES)))
+$(STAMPS)/lint.done: $(STAMPS)/lint.sig $(SOURCE_READY) | rtl-present
 	verilator --lint-only -Wall --top-module tench_rop $(if $(UPSCALE_LANES),-GUPSCALE_LANES=$(UPSCALE_LANES)) $(addprefix +define+,$(RTL_DEFINES)) \
-		$(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/verilator.log
+		$(addprefix -v ,$(LINT_MODELS)) $(GRADE_RTL) 2>&1 | tee $(BUILD)/lint/verilator.log
 	touch $@
 rtl-lint: $(STAMPS)/lint.done
 
 # testbench in Verilator
 BENCH_FILES := $(call design_list,["bench"]["files"])
-$(eval $(call content_stamp,sim,$(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE) scripts/run_bench.py,threads=$(THREADS)))
-$(STAMPS)/sim.done: $(STAMPS)/sim.sig | rtl-present
-	python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD)/sim --threads $(THREADS)
+$(eval $(call content_stamp,sim,$(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE) scripts/run_bench.py $(SOURCE_PATCHES),threads=$(THREADS)))
+$(STAMPS)/sim.done: $(STAMPS)/sim.sig $(SOURCE_READY) | rtl-present
+	$(if $(SOURCE_PREFIX),cd $(SOURCE_PREFIX) && )python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD_REAL)/sim \
+		--threads $(THREADS) $(BENCH_EXTRA)
 	touch $@
 sim: $(STAMPS)/sim.done
 
@@ -124,11 +157,11 @@ $(IMPL_SDC_FUNC): $(IMPL_SDC_SOURCES)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tench_rop.v
 SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(IMPL_SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(TOOL_VERSIONS) $(GRADE_SETTINGS)))
-$(SYNTH_NETLIST): $(STAMPS)/synth.sig | rtl-present $(IMPL_SDC_FUNC)
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(IMPL_SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk $(SOURCE_PATCHES),$(SYNTH_SETTINGS) $(TOOL_VERSIONS) $(GRADE_SETTINGS)))
+$(SYNTH_NETLIST): $(STAMPS)/synth.sig $(SOURCE_READY) | rtl-present $(IMPL_SDC_FUNC)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
-	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	cp $(GRADE_RTL) $(SYNTH_DIR)/rtl/
 	$(call synth_run,$(SYNTH_DIR)) || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	python3 scripts/cell_report.py $@ > $(SYNTH_DIR)/cells.txt
@@ -209,11 +242,11 @@ equivalence: $(STAMPS)/equivalence.done
 # sign-off command
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_B0_CONFIG := signoff/$(SIGNOFF_NAME)_b0.toml
-signoff-bench:
+signoff-bench: $(SOURCE_READY)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
-signoff-mutants:
+signoff-mutants: $(SOURCE_READY)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out $(BUILD)/signoff-mutants
-early: placed-design
+early: placed-design $(SOURCE_READY)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # floorplan and scan targets
@@ -262,10 +295,11 @@ ci-lane:
 	test -z "$$failed" || { echo "ci of grade $(GRADE), lane $(CI_LANE), failed:$$failed"; exit 1; }; \
 	echo "ci of grade $(GRADE), lane $(CI_LANE): $(strip $(CI_LANE_$(CI_LANE))) passed"
 ci:
-	@start=$$(date +%s); mkdir -p build/fast; pids=""; logs=""; \
-	for grade in standard fast; do \
+	@start=$$(date +%s); pids=""; logs=""; \
+	for grade in $(ALL_GRADES); do \
+		mkdir -p $(grade_folder); \
 		for lane in $(CI_LANES); do \
-			log=build$$(test $$grade = fast && echo /fast || true)/ci-$$lane.log; logs="$$logs $$log"; \
+			log=$(grade_folder)/ci-$$lane.log; logs="$$logs $$log"; \
 			$(MAKE) --no-print-directory GRADE=$$grade CI_LANE=$$lane ci-lane > $$log 2>&1 & pids="$$pids $$!"; \
 		done; \
 	done; \
@@ -274,7 +308,7 @@ ci:
 	echo "=== times"; grep -h "^=== .* took " $$logs; \
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0 || { grep -h "^ci of grade .* failed:" $$logs; echo "ci failed"; exit 1; }; \
-	echo "ci: both grades passed"
+	echo "ci: grades $(ALL_GRADES) passed"
 .PHONY: ci-lane
 ci-targets:
 	@echo $(CI_TARGETS)
@@ -394,7 +428,6 @@ check-b0: layout
 B0_DIR := $(BUILD)/b0
 B0_SOURCE := $(B0_DIR)/source
 B0_LAYOUT := $(B0_DIR)/layout
-B0_PATCHES := eco/apply.sh eco/b0_rtl.patch eco/b0_tb.patch
 $(eval $(call content_stamp,b0-source,$(B0_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv tb/*.svh) $(DESIGN_FILE) scripts/run_bench.py scripts/rebase_design.py,))
 $(STAMPS)/b0-source.done: $(STAMPS)/b0-source.sig
 	bash eco/apply.sh $(B0_SOURCE)
@@ -514,16 +547,26 @@ include c0.mk
 # Every step runs even when an earlier one fails, and the target fails at
 # the end if any did. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
+# The derivative has no stepping of its own yet: its own checks stand in for
+# B0's design-in check, and add the counter test's long form on its final
+# netlist and the timing correlation against its sign-off run.
+ifeq ($(GRADE),square)
+SIGNOFF_STEPS := a0-signoff a0-checks
+A0_CHECKS := check-floorplan check-clock clock-correlation check-scan check-xprop check-vt check-spares \
+	square-netlist-bench timing-correlation
+else
 SIGNOFF_STEPS := a0-signoff a0-checks b0-signoff b0-checks c0-signoff c0-checks
-SIGNOFF_GRADES ?= standard fast
+A0_CHECKS := check-floorplan check-clock clock-correlation check-scan check-xprop check-vt check-spares check-b0
+endif
+SIGNOFF_GRADES ?= $(ALL_GRADES)
 # The grades run side by side, each in a make of its own with its log under
 # its build folder, but one sign-off command at a time: each takes this lock.
 SIGNOFF_LOCK := build/signoff.lock
 signoff:
 	@start=$$(date +%s); pids=""; \
 	for grade in $(SIGNOFF_GRADES); do \
-		folder=build$$(test $$grade = fast && echo /fast || true); mkdir -p $$folder; \
-		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $$folder/signoff.log 2>&1 & pids="$$pids $$!"; \
+		mkdir -p $(grade_folder); \
+		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $(grade_folder)/signoff.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=""; index=1; \
 	for pid in $$pids; do \
@@ -531,13 +574,14 @@ signoff:
 		wait $$pid || failed="$$failed $$grade"; \
 	done; \
 	for grade in $(SIGNOFF_GRADES); do \
-		echo "=== grade $$grade"; cat build$$(test $$grade = fast && echo /fast || true)/signoff.log; \
+		echo "=== grade $$grade"; cat $(grade_folder)/signoff.log; \
 	done; \
 	echo "=== hand-off views and pin map"; \
 	for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade handoff || failed="$$failed handoff-$$grade"; \
 	done; \
-	if [ "$(words $(SIGNOFF_GRADES))" -eq 2 ]; then $(MAKE) --no-print-directory pin-map || failed="$$failed pin-map"; fi; \
+	if [ "$(filter standard fast,$(SIGNOFF_GRADES))" = "standard fast" ]; then $(MAKE) --no-print-directory pin-map || failed="$$failed pin-map"; fi; \
+	if [ -n "$(filter square,$(SIGNOFF_GRADES))" ]; then $(MAKE) --no-print-directory GRADE=square pin-map-square || failed="$$failed pin-map-square"; fi; \
 	echo "signoff took $$(( $$(date +%s) - start )) s"; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }; \
 	echo "signoff: grades $(SIGNOFF_GRADES) and the hand-off passed"
@@ -550,13 +594,13 @@ signoff-grade:
 	test -z "$$failed" || { echo "signoff of grade $(GRADE) failed:$$failed"; exit 1; }; \
 	echo "signoff of grade $(GRADE): $(SIGNOFF_STEPS) passed"
 .PHONY: signoff-grade
-a0-signoff: layout check-placed equivalence
+a0-signoff: layout check-placed equivalence $(SOURCE_READY)
 	@test -f $(FINAL_DEF) || { echo "no routed design: layout/stages.txt ends at '$(lastword $(STAGES))', which writes no $(FINAL_DEF)"; exit 1; }
 	@test -f $(FINAL_GDS) || { echo "no GDS: $(FINAL_GDS) is not written by any layout stage yet"; exit 1; }
 	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 a0-checks: layout
 	@failed=""; \
-	for check in check-floorplan check-clock clock-correlation check-scan check-xprop check-vt check-spares check-b0; do \
+	for check in $(A0_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_REV=a0 || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "A0 checks failed:$$failed"; exit 1; }

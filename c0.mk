@@ -6,7 +6,6 @@
 C0_DIR := $(BUILD)/c0
 C0_SOURCE := $(C0_DIR)/source
 C0_LAYOUT := $(C0_DIR)/layout
-C0_PATCHES := $(B0_PATCHES) eco/c0_rtl.patch eco/c0_tb.patch
 $(eval $(call content_stamp,c0-source,$(C0_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv tb/*.svh) $(DESIGN_FILE) scripts/run_bench.py scripts/rebase_design.py,))
 $(STAMPS)/c0-source.done: $(STAMPS)/c0-source.sig
 	bash eco/apply.sh $(C0_SOURCE) c0
@@ -76,7 +75,6 @@ c0-xor: c0-layout
 # (FRAME_COUNT across its wrap, BRESP_COUNT past 0xFFFF), which would add a
 # million cycles to each of sign-off's netlist runs and so is not among the
 # design file's runs
-C0_LONG_RUN := +test=c0_counters +seed=13 +counters=long
 c0-bench: c0-source
 	cd $(C0_SOURCE) && python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD_REAL)/c0/sim \
 		--threads $(THREADS) --extra "$(C0_LONG_RUN)"

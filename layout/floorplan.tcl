@@ -23,24 +23,33 @@ foreach inst [$block getInsts] {
 }
 
 # Core outline
-# Frozen at RTL freeze. The core was sized once, from the first synthesis at
-# freeze, for 52% of cells and macros in a 1.6:1 rectangle (the
-# specification's floorplan section gives the derivation): its height is a
-# multiple of 2.16 um, which holds whole rows (0.27 um) and puts the M4 pins
-# of a macro flush with the north edge on the M4 tracks, and the margins
-# round the core keep the die at 1.6:1 too. Later netlists only report the
+# The released outline (row) was frozen at RTL freeze. The core was sized
+# once, from the first synthesis at freeze, for 52% of cells and macros in
+# a 1.6:1 rectangle (the specification's floorplan section gives the
+# derivation): its height is a multiple of 2.16 um, which holds whole rows
+# (0.27 um) and puts the M4 pins of a macro flush with the north edge on the
+# M4 tracks, and the margins round the core keep the die at 1.6:1 too.
+# The derivative's outline (square) was sized the same way, once, from its
+# own first synthesis (9,237.6 um2 of cells and 11,748.6 um2 of macros):
+# 40,358 um2 at 52% is a square of 200.89 um, and 93 rows of 2.16 um give
+# 200.88 um both ways; a ring of 2.16 um on every side makes the die 205.2
+# um square, inside the slot's 207.6 um. Later netlists only report the
 # utilization they reach in it.
 set site_width 0.054
-set core_width 255.744
-set core_height 159.840
-set margin_x 3.456
-set margin_y 2.160
+# core width and height, margins at the sides and at top and bottom (um)
+set outlines [dict create \
+  row    {255.744 159.840 3.456 2.160} \
+  square {200.880 200.880 2.160 2.160}]
+set outline [grade_setting outline]
+lassign [dict get $outlines $outline] core_width core_height margin_x margin_y
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
+set die_width [expr {$core_right + $margin_x}]
+set die_height [expr {$core_top + $margin_y}]
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -76,7 +85,12 @@ if {[llength $tile_banks] != 4 || [llength $map_banks] != 2 || [llength $border_
 
 proc width_of {inst} { return [um [[$inst getMaster] getWidth]] }
 proc height_of {inst} { return [um [[$inst getMaster] getHeight]] }
-proc on_sites {x} { return [expr {$::core_left + $::site_width * round(($x - $::core_left) / $::site_width)}] }
+proc on_sites {x {left ""}} {
+  if {$left eq ""} {
+    set left $::core_left
+  }
+  return [expr {$left + $::site_width * round(($x - $left) / $::site_width)}]
+}
 
 # Placing a macro
 # The location is the lower left corner of the turned macro. R0 has the pins
@@ -98,16 +112,25 @@ proc place_at {inst x y orient} {
 # the other banks along the south edge, where only M6 runs over a macro,
 # and global routing overflowed there. Turned, the read data leave at the
 # top, beside the rows above the banks where the readers are.
+# Both outlines place them by the same rule; the left edges of a core are
+# also what the derivative maps the released scan pins by.
 set tile_channel 20.0
 set pair_gap 12.0
 set clock_keepout 30.0
 set tile_width [width_of [lindex $tile_banks 0]]
-set x [on_sites [expr {$core_left + max($clock_keepout + 4.0, 0.16 * $core_width)}]]
-foreach inst $tile_banks orient {R180 MX R180 MX} space [list $tile_channel $pair_gap $tile_channel 0] {
-  place_at $inst $x $core_bottom $orient
-  set x [on_sites [expr {$x + $tile_width + $space}]]
+proc tile_bank_lefts {left width} {
+  set x [on_sites [expr {$left + max($::clock_keepout + 4.0, 0.16 * $width)}] $left]
+  set lefts {}
+  foreach space [list $::tile_channel $::pair_gap $::tile_channel 0] {
+    lappend lefts $x
+    set x [on_sites [expr {$x + $::tile_width + $space}] $left]
+  }
+  return [list $lefts $x]
 }
-set tile_right $x
+lassign [tile_bank_lefts $core_left $core_width] tile_lefts tile_right
+foreach inst $tile_banks orient {R180 MX R180 MX} x $tile_lefts {
+  place_at $inst $x $core_bottom $orient
+}
 set tile_top [expr {$core_bottom + [height_of [lindex $tile_banks 0]]}]
 
 # Staging SRAM in the northeast corner
@@ -136,23 +159,42 @@ foreach inst [lreverse $border_rows] orient {R0 MY R0 MY} space [list $back_gap 
 set border_left $x
 set border_bottom [expr {$core_top - $row_height}]
 
-# Map banks in the northwest corner, facing one channel
+# Map banks in the northwest corner
+# In the row slot they stand side by side facing one channel. The square's
+# north row has no room for that (map banks with their channel 43.4 um,
+# AXI4-Lite pin gap, border memories and staging SRAM about 218 um against
+# 200.9 um), so there they stand one above the other on the west edge, both
+# with their pins to the east, towards the lookup.
 set map_channel 10.0
 set map_width [width_of [lindex $map_banks 0]]
 set map_height [height_of [lindex $map_banks 0]]
-place_at [lindex $map_banks 0] $core_left [expr {$core_top - $map_height}] MY
-set map1_x [on_sites [expr {$core_left + $map_width + $map_channel}]]
-place_at [lindex $map_banks 1] $map1_x [expr {$core_top - $map_height}] R0
-set map_right [expr {$map1_x + $map_width}]
+if {$outline eq "square"} {
+  place_at [lindex $map_banks 0] $core_left [expr {$core_top - $map_height}] MY
+  place_at [lindex $map_banks 1] $core_left [expr {$core_top - 2 * $map_height}] MY
+  set map_right [expr {$core_left + $map_width}]
+  set map_bottom [expr {$core_top - 2 * $map_height}]
+} else {
+  place_at [lindex $map_banks 0] $core_left [expr {$core_top - $map_height}] MY
+  set map1_x [on_sites [expr {$core_left + $map_width + $map_channel}]]
+  place_at [lindex $map_banks 1] $map1_x [expr {$core_top - $map_height}] R0
+  set map_right [expr {$map1_x + $map_width}]
+  set map_bottom [expr {$core_top - $map_height}]
+}
 
 # Room left between the macro groups
-# The AXI4-Lite pins need the gap on the north edge, the wiring from the
-# tile banks to the upscaler the one above the banks, and the upscaler the
-# room east of the banks, under the border column.
+# The AXI4-Lite pins need the gap on the north edge (106 pins at two M5
+# tracks take 10.2 um), the wiring from the tile banks to the upscaler the
+# band above the banks, and, in the row slot, the upscaler the room east of
+# the banks, under the border column.
 set lite_gap [expr {$border_left - $map_right}]
 set upscaler_gap [expr {$border_bottom - $tile_top}]
 puts [format "floorplan: AXI4-Lite gap %.2f um on the north edge, %.2f um between tile banks and border rows" $lite_gap $upscaler_gap]
-if {$lite_gap < 8.0 || $upscaler_gap < 10.0 || $tile_right > $column_x} {
+if {$outline eq "square"} {
+  set misfit [expr {$lite_gap < 10.2 || $upscaler_gap < 10.0 || $map_bottom < $tile_top || $tile_right > $core_right}]
+} else {
+  set misfit [expr {$lite_gap < 8.0 || $upscaler_gap < 10.0 || $tile_right > $column_x}]
+}
+if {$misfit} {
   error "floorplan: the macro groups do not fit this core"
 }
 
@@ -190,7 +232,9 @@ foreach pair {{0 1} {2 3}} {
   set east [[lindex $border_rows [lindex $pair 1]] getBBox]
   channel_mouth [um [$west xMax]] [um [$east xMin]] $border_bottom -1
 }
-channel_mouth [um [[[lindex $map_banks 0] getBBox] xMax]] $map1_x $border_bottom -1
+if {$outline ne "square"} {
+  channel_mouth [um [[[lindex $map_banks 0] getBBox] xMax]] $map1_x $border_bottom -1
+}
 channel_mouth [expr {$staging_x + [width_of $staging]}] $core_right $staging_bottom -1
 
 # Rows clear of the macros
@@ -208,21 +252,30 @@ proc ports_like {pattern} {
   }
   return [lsort -dictionary $names]
 }
-# A grade on the released pin map places every signal pin from
-# layout/pin_map.tcl; otherwise the placer sets each edge's group.
-if {[grade_setting released_pin_map]} {
-  source [file dirname [info script]]/pin_map.tcl
+proc place_mapped_pins {pins} {
   set mapped [dict create]
-  foreach pin $released_pins {
+  foreach pin $pins {
     lassign $pin name layer x y width height
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
     dict set mapped $name 1
   }
-  foreach bterm [$block getBTerms] {
+  foreach bterm [$::block getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $mapped [$bterm getName]]} {
       error "floorplan: port [$bterm getName] is not in the released pin map"
     }
   }
+}
+# A grade on the released pin map places every signal pin from
+# layout/pin_map.tcl; the derivative places the same pins in the same order
+# along the same edges, moved to its own edges (square_pins); otherwise the
+# placer sets each edge's group.
+if {$outline eq "square"} {
+  source [file dirname [info script]]/pin_map.tcl
+  source [file dirname [info script]]/square_pins.tcl
+  place_mapped_pins [square_pins $released_pins]
+} elseif {[grade_setting released_pin_map]} {
+  source [file dirname [info script]]/pin_map.tcl
+  place_mapped_pins $released_pins
 } else {
   set corner_ports {clk lite_phase rst_n s_axil_aresetn}
   set_io_pin_constraint -pin_names $corner_ports -region bottom:1.5-8 -group -order
@@ -246,6 +299,9 @@ puts $report [format "macro_area_um2 %.3f" $macro_area]
 puts $report [format "core_um %.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
 puts $report [format "utilization_pct %.2f" [expr {100 * $utilization}]]
 puts $report [format "aspect_ratio %.4f" [expr {$core_width / $core_height}]]
+if {$outline eq "square"} {
+  puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+}
 set tech [[ord::get_db] getTech]
 puts $report "routing_layers_signal [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
 foreach inst [lsort -command by_name $macros] {

@@ -1,10 +1,12 @@
 # Layout settings by speed grade
 
-# Both grades carry the same keys in the same order, grouped by the stage
-# that reads them, so the two tables compare line by line.
+# Every grade carries the same keys in the same order, grouped by the stage
+# that reads them, so the tables compare line by line. The derivative for
+# the square slot (square) is the 1.06 GHz grade on its own floorplan.
 set grade_settings [dict create]
 
 dict set grade_settings standard {
+  outline                row
   released_pin_map       0
   m5_strap_width         0.12
   stacks_kept_on         {}
@@ -13,9 +15,12 @@ dict set grade_settings standard {
   design_in_patterns     {{*u_upscaler*rate_*q*}}
   spare_ring_rows        2
   map_clock_early        0
+  b0_grant_reserve       1
+  ports_after_extraction 0
 }
 
 dict set grade_settings fast {
+  outline                row
   released_pin_map       1
   m5_strap_width         0.216
   stacks_kept_on         {u_map_store.* u_upscaler.u_border.*}
@@ -24,6 +29,22 @@ dict set grade_settings fast {
   design_in_patterns     {{*u_upscaler*rate_*q*} {*u_input_queue*queue_count*}}
   spare_ring_rows        4
   map_clock_early        1
+  b0_grant_reserve       1
+  ports_after_extraction 0
+}
+
+dict set grade_settings square {
+  outline                square
+  released_pin_map       1
+  m5_strap_width         0.216
+  stacks_kept_on         {u_map_store.* u_upscaler.u_border.*}
+  spares_at_sram_pins    1
+  arbiter_offsets        {}
+  design_in_patterns     {}
+  spare_ring_rows        2
+  map_clock_early        0
+  b0_grant_reserve       0
+  ports_after_extraction 1
 }
 
 # Reasons for the 1.2 GHz grade's values
@@ -74,8 +95,10 @@ set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "standard"}]
 if {![dict exists $grade_settings $grade]} {
   error "grades: no layout settings for grade $grade"
 }
-if {[dict keys [dict get $grade_settings standard]] ne [dict keys [dict get $grade_settings fast]]} {
-  error "grades: the grades' settings differ in their keys"
+foreach other [dict keys $grade_settings] {
+  if {[dict keys [dict get $grade_settings standard]] ne [dict keys [dict get $grade_settings $other]]} {
+    error "grades: the settings of grades standard and $other differ in their keys"
+  }
 }
 
 proc grade_setting {key} {

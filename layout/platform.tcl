@@ -115,9 +115,12 @@ proc read_modes_after_tree {} {
   # tile banks' address and enable pins, which therefore keeps 150 ps of
   # setup slack at SS (scripts/check_b0.py). The repairs hold it to the
   # period less that much; with estimates that foretell extraction it came
-  # out at 143.2 ps without this bound.
-  set_max_delay [expr {[get_property [get_clocks clk] period] - 150}] -from [get_cells u_lookup.g_*] \
-    -to [get_pins {u_tile_store.g_bank_port*u_bank.u_macro/addr_in* u_tile_store.g_bank_port*u_bank.u_macro/ce_in u_tile_store.g_bank_port*u_bank.u_macro/we_in}]
+  # out at 143.2 ps without this bound. The derivative synthesizes B0's
+  # change and keeps no such reserve.
+  if {[grade_setting b0_grant_reserve]} {
+    set_max_delay [expr {[get_property [get_clocks clk] period] - 150}] -from [get_cells u_lookup.g_*] \
+      -to [get_pins {u_tile_store.g_bank_port*u_bank.u_macro/addr_in* u_tile_store.g_bank_port*u_bank.u_macro/ce_in u_tile_store.g_bank_port*u_bank.u_macro/we_in}]
+  }
   foreach {from to} {clk clk_lite clk_lite clk} {
     set_clock_uncertainty -setup 60 -from [get_clocks $from] -to [get_clocks $to]
     set_clock_uncertainty -hold 8 -from [get_clocks $from] -to [get_clocks $to]
