@@ -14,6 +14,9 @@ parser.add_argument("def_file", nargs="?", default=os.environ.get("PLACED_DEF", 
                     help="placed DEF")
 parser.add_argument("floorplan_report", nargs="?", default=os.path.join(build, "1_floorplan.rpt"),
                     help="the floorplan stage's report")
+parser.add_argument("--grade", default=os.environ.get("GRADE", "standard"), choices=("standard", "fast", "square"))
+parser.add_argument("--pin-map", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "layout", "pin_map.tcl"),
+                    help="the released grade's pins, whose order along each edge the derivative keeps")
 args = parser.parse_args()
 
 layout = Layout(args.def_file)
@@ -27,10 +30,36 @@ failures = []
 utilization = float(report.get("utilization_pct", "nan"))
 if not abs(utilization - 52.0) <= 1.0:
     failures.append(f"utilization at the floorplan {utilization:.2f}%, not 52% +- 1")
-for name, box in (("die", layout.die), ("core", layout.core)):
-    ratio = (box[2] - box[0]) / (box[3] - box[1])
-    if not abs(ratio - 1.6) <= 0.016:
-        failures.append(f"{name} ratio {ratio:.4f}, not 1.6 +- 1%")
+if args.grade != "square":
+    for name, box in (("die", layout.die), ("core", layout.core)):
+        ratio = (box[2] - box[0]) / (box[3] - box[1])
+        if not abs(ratio - 1.6) <= 0.016:
+            failures.append(f"{name} ratio {ratio:.4f}, not 1.6 +- 1%")
+
+# Square outline
+# The derivative's core is frozen at 200.88 um square. The slot is a square
+# of 43,118 um2, so each side of the die must also stay under the slot's
+# 207.6 um: a die of 206.6 x 208.6 um is within 1% of square and under the
+# area, yet overhangs the slot.
+if args.grade == "square":
+    tolerance = 1.5 / layout.dbu
+    core_width = layout.core[2] - layout.core[0]
+    core_height = layout.core[3] - layout.core[1]
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    if abs(core_width - 200.88) > tolerance or abs(core_height - 200.88) > tolerance:
+        failures.append(f"core {core_width:.3f} x {core_height:.3f} um, not the frozen 200.880 um square")
+    if abs(core_height - 2.16 * round(core_height / 2.16)) > tolerance:
+        failures.append(f"core height {core_height:.3f} um, not a multiple of 2.16 um")
+    for name, width, height in (("die", die_width, die_height), ("core", core_width, core_height)):
+        ratio = width / height
+        if not 0.99 <= ratio <= 1.01:
+            failures.append(f"{name} ratio {ratio:.4f}, not square within 1%")
+    if die_width * die_height > 43118.0:
+        failures.append(f"die area {die_width * die_height:.1f} um2, over the slot's 43118 um2")
+    for name, side in (("width", die_width), ("height", die_height)):
+        if side > 207.6:
+            failures.append(f"die {name} {side:.3f} um, over the slot's side of 207.6 um")
 
 # Pin sides by prefix
 die_left, die_bottom, die_right, die_top = layout.die
@@ -55,6 +84,51 @@ for name, pin in layout.pins.items():
         failures.append(f"pin {name} on the {edge} edge, not {wanted}")
     if pin["layer"] and not re.fullmatch(r"M[2-7]", pin["layer"]):
         failures.append(f"pin {name} on {pin['layer']}, outside M2 to M7")
+
+# Pin order along each edge
+# The derivative keeps the released order of the pins along every edge,
+# counted from the south on the west and east edges and from the west on
+# the north and south edges. The released map lies on the row slot's die.
+if args.grade == "square":
+    try:
+        released_map = open(args.pin_map).read()
+    except OSError as error:
+        fail(f"cannot read {args.pin_map}: {error}")
+    released_pins = re.findall(r"\{(\S+) (M\d+) (-?[\d.]+) (-?[\d.]+) [\d.]+ [\d.]+\}", released_map)
+    if "set released_pins {" not in released_map or not released_pins:
+        fail(f"{args.pin_map} holds no released pin map")
+    released_width, released_height = 262.656, 164.160
+    released_order = {"west": [], "east": [], "south": [], "north": []}
+    for name, layer, x, y in released_pins:
+        x, y = float(x), float(y)
+        edge = ("west" if x < 0.1 else "east" if x > released_width - 0.1
+                else "south" if y < 0.1 else "north" if y > released_height - 0.1 else None)
+        if edge is None:
+            fail(f"released pin {name} at ({x:.3f}, {y:.3f}) lies on no edge of the row slot's die")
+        released_order[edge].append((y if edge in ("west", "east") else x, name))
+    placed_order = {"west": [], "east": [], "south": [], "north": []}
+    for name, pin in layout.pins.items():
+        if name.split("[")[0] in ("VDD", "VSS"):
+            continue
+        x, y = pin["x"], pin["y"]
+        edge = ("west" if abs(x - die_left) < 0.5 else "east" if abs(x - die_right) < 0.5
+                else "south" if abs(y - die_bottom) < 0.5 else "north" if abs(y - die_top) < 0.5 else None)
+        if edge is not None:
+            placed_order[edge].append((y if edge in ("west", "east") else x, name))
+    for edge, start in (("west", "south"), ("east", "south"), ("south", "west"), ("north", "west")):
+        wanted = [name for position, name in sorted(released_order[edge])]
+        placed = sorted(placed_order[edge])
+        shared = [(a, b) for (position_a, a), (position_b, b) in zip(placed, placed[1:]) if position_a == position_b]
+        for a, b in shared:
+            failures.append(f"pins {a} and {b} share one place on the {edge} edge")
+        placed = [name for position, name in placed]
+        if placed == wanted:
+            continue
+        index = next((index for index, (a, b) in enumerate(zip(placed, wanted)) if a != b), None)
+        if index is None:
+            failures.append(f"{edge} edge holds {len(placed)} pins, the released order {len(wanted)}")
+        else:
+            failures.append(f"{edge} pin {index + 1} from the {start} is {placed[index]}, the released order has {wanted[index]}")
 
 # Macros: orientation, flush with a core edge, clear of the clock entry
 clock = layout.pins.get("clk")
