@@ -103,7 +103,8 @@ all: synth
 
 help:
 	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report clock-correlation"
-	@echo "        timing-correlation routing-use handoff-grades pin-map; GRADE=standard or fast picks the grade"
+	@echo "        timing-correlation routing-use handoff-grades pin-map; GRADE=standard, fast or square picks the grade"
+	@echo "square: check-floorplan-faults pin-map-square"
 	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-equivalence b0-bench b0-netlist-bench"
 	@echo "C0: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench c0-netlist-bench c0-netlist-bench-fault"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"
@@ -259,6 +260,44 @@ check-floorplan: placed-design
 		*) bash $$script ;; \
 	esac
 
+# the floorplan check seen failing on the derivative
+# Each faulty copy of the derivative's placed DEF and floorplan report must
+# fail the check with exactly one FAIL line that the placed design does not
+# give. The die of 206.6 x 208.6 um is within 1% of square and under the
+# slot's area, so only its height over the slot's side can fail it.
+FLOORPLAN_FAULTS_DIR := $(BUILD)/floorplan_faults
+FLOORPLAN_FAULT_die := --die 206.6 208.6
+FLOORPLAN_EXPECT_die := FAIL die height 208.600 um, over the slot's side of 207.6 um
+FLOORPLAN_FAULT_order := --swap 'frag_cmd[0]' 'frag_cmd[1]'
+FLOORPLAN_EXPECT_order := FAIL west pin 1 from the south is frag_cmd[1], the released order has frag_cmd[0]
+define floorplan_fault
+	python3 scripts/floorplan_fault.py $(PLACED_DEF) $(LAYOUT_DIR)/1_floorplan.rpt $(FLOORPLAN_FAULTS_DIR)/$(1) $(FLOORPLAN_FAULT_$(1))
+	@status=0; \
+	python3 scripts/check_floorplan.py --grade square $(FLOORPLAN_FAULTS_DIR)/$(1)/5_placed.def $(FLOORPLAN_FAULTS_DIR)/$(1)/1_floorplan.rpt \
+		> $(FLOORPLAN_FAULTS_DIR)/$(1).txt || status=$$?; \
+	added=$$(comm -13 <(grep '^FAIL' $(FLOORPLAN_FAULTS_DIR)/placed.txt | sort || true) \
+		<(grep '^FAIL' $(FLOORPLAN_FAULTS_DIR)/$(1).txt | sort || true)); \
+	if [ $$status -eq 1 ] && [ "$$added" = "$(FLOORPLAN_EXPECT_$(1))" ]; then \
+		echo "$(1): $$added"; \
+	else \
+		echo "$(1): exit $$status, new FAIL lines: $${added:-none}; expected: $(FLOORPLAN_EXPECT_$(1))"; exit 1; \
+	fi
+endef
+check-floorplan-faults: placed-design
+	@test "$(GRADE)" = square || { echo "check-floorplan-faults holds the square outline: run it with GRADE=square"; exit 1; }
+	rm -rf $(FLOORPLAN_FAULTS_DIR)
+	mkdir -p $(FLOORPLAN_FAULTS_DIR)
+	@status=0; \
+	python3 scripts/check_floorplan.py --grade square $(PLACED_DEF) $(LAYOUT_DIR)/1_floorplan.rpt \
+		> $(FLOORPLAN_FAULTS_DIR)/placed.txt || status=$$?; \
+	grep -q '^chain lengths' $(FLOORPLAN_FAULTS_DIR)/placed.txt && [ $$status -le 1 ] \
+		|| { cat $(FLOORPLAN_FAULTS_DIR)/placed.txt; echo "floorplan check did not run through on $(PLACED_DEF)"; exit 1; }
+	@sed -n 's/^\(PASS\|FAIL\)/placed design: &/p' $(FLOORPLAN_FAULTS_DIR)/placed.txt
+	$(call floorplan_fault,die)
+	$(call floorplan_fault,order)
+	@echo "floorplan check: a die taller than the slot and two swapped west pins fail"
+.PHONY: check-floorplan-faults
+
 # continuous integration
 # Each grade's checks run in three lanes side by side: the flow from lint
 # through the early sign-off, the bench with coverage, and the mutants.
@@ -270,7 +309,8 @@ CI_LANES := flow bench
 ifeq ($(CI_MUTANTS),1)
 CI_LANES += mutants
 endif
-CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present b0-gates-faults c0-gates-faults) $(CI_FLOW)
+CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present b0-gates-faults c0-gates-faults) $(CI_FLOW) \
+	$(if $(filter square,$(GRADE)),check-floorplan-faults)
 CI_LANE_bench := signoff-bench
 CI_LANE_mutants := signoff-mutants
 CI_TARGETS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
