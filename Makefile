@@ -177,7 +177,10 @@ STAGE_TABLE := $(shell test -f layout/stages.txt && sed -e 's/\#.*//' layout/sta
 STAGES := $(foreach row,$(STAGE_TABLE),$(word 1,$(subst :, ,$(row))))
 stage_script = $(word 2,$(subst :, ,$(filter $(1):%,$(STAGE_TABLE))))
 stage_output = $(word 3,$(subst :, ,$(filter $(1):%,$(STAGE_TABLE))))
-LAYOUT_HELPERS := $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) layout/picture.tcl layout/handoff.tcl,$(wildcard layout/*.tcl))
+# The derivative's pin map is only the reference of its abstract's check,
+# written from its final DEF, and no stage reads it.
+LAYOUT_HELPERS := $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) layout/picture.tcl layout/handoff.tcl \
+	layout/pin_map_square.tcl,$(wildcard layout/*.tcl))
 CI_LAST_STAGE ?= detail_place
 CI_LAST_INDEX := $(shell echo $(STAGES) | tr ' ' '\n' | grep -n -x '$(CI_LAST_STAGE)' | cut -d: -f1)
 CI_STAGES := $(if $(CI_LAST_INDEX),$(wordlist 1,$(CI_LAST_INDEX),$(STAGES)))

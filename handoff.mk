@@ -61,3 +61,30 @@ pin-map:
 		|| { echo "pin map check passed a moved pin"; exit 1; }
 	@echo "pin map: every abstract matches the released A0, and a moved pin fails"
 .PHONY: handoff-grades pin-map
+
+# The derivative's pin map
+# The square derivative has a footprint of its own, kept as
+# layout/pin_map_square.tcl, which scripts/write_pin_map.py --grade square
+# writes from its A0's final DEF. Its A0 abstract must match that map in
+# size and in every signal pin, and a copy with one pin moved by a track
+# must fail on that pin alone.
+SQUARE_PIN_MAP := layout/pin_map_square.tcl
+SQUARE_PIN_FAULT := $(BUILD)/pin_map_fault
+pin-map-square:
+	@test "$(GRADE)" = square || { echo "pin-map-square checks the derivative's abstract: run it with GRADE=square"; exit 1; }
+	@test -f $(SQUARE_PIN_MAP) || { echo "$(SQUARE_PIN_MAP) is missing: write it from the derivative's final DEF with"; \
+		echo "  python3 scripts/write_pin_map.py --grade square build/square/layout/final.def $(SQUARE_PIN_MAP)"; \
+		echo "and commit it"; exit 1; }
+	python3 scripts/check_pin_map.py $(SQUARE_PIN_MAP) $(HANDOFF_DIR)/A0/$(HANDOFF_TOP).lef
+	rm -rf $(SQUARE_PIN_FAULT)
+	mkdir -p $(SQUARE_PIN_FAULT)
+	python3 scripts/move_lef_pin.py $(HANDOFF_DIR)/A0/$(HANDOFF_TOP).lef $(SQUARE_PIN_FAULT)/moved.lef --pin m_axi_wready
+	@status=0; \
+	python3 scripts/check_pin_map.py $(SQUARE_PIN_MAP) $(SQUARE_PIN_FAULT)/moved.lef > $(SQUARE_PIN_FAULT)/check.txt || status=$$?; \
+	cat $(SQUARE_PIN_FAULT)/check.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^  pin m_axi_wready ' $(SQUARE_PIN_FAULT)/check.txt \
+		|| ! grep -q '^check_pin_map: FAIL 1 differences' $(SQUARE_PIN_FAULT)/check.txt; then \
+		echo "pin map check did not fail on m_axi_wready alone in the moved-pin copy"; exit 1; \
+	fi
+	@echo "pin map of the derivative: its A0 abstract matches $(SQUARE_PIN_MAP), and a moved pin fails"
+.PHONY: pin-map-square
