@@ -263,9 +263,9 @@ proc enable_loads {net inverted} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)x} $master -> kind] && ![$inst isDoNotTouch]} {
+    if {[regexp {^(BUF|INV|CKINVDC)x} $master -> kind] && ![$inst isDoNotTouch]} {
       set output [[$inst findITerm Y] getNet]
-      lappend found {*}[enable_loads $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      lappend found {*}[enable_loads $output [expr {$kind ne "BUF" ? !$inverted : $inverted}]]
       lappend ::old_buffers $inst
       lappend ::old_nets $output
     } elseif {$inverted} {

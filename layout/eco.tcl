@@ -3,7 +3,6 @@
 set input_database $::env(BUILD_DIR)/8_detail_route.odb
 set library_corners {slow fast}
 source [file dirname [info script]]/platform.tcl
-read_modes_after_tree
 
 set block [ord::get_db_block]
 proc extract {name} {
@@ -12,7 +11,21 @@ proc extract {name} {
   read_spef $::env(BUILD_DIR)/$name.spef
 }
 
-extract 9_eco_before
+# Port budgets after extraction
+# The budgets count from the clock arrival of a register that is picked
+# when the constraints are read. Read before the parasitics, as the
+# released grades do, the pick rests on estimated arrivals and can differ
+# from sign-off's, which reads its parasitics first; at FF that moved every
+# input's hold by up to 3.3 ps. The derivative reads the routed parasitics
+# first, and again once the modes exist.
+if {[grade_setting ports_after_extraction]} {
+  extract 9_eco_before
+  read_modes_after_tree
+  read_spef $::env(BUILD_DIR)/9_eco_before.spef
+} else {
+  read_modes_after_tree
+  extract 9_eco_before
+}
 set worst [report_slack eco "on the routed database"]
 
 # Slew of the scan enable tree

@@ -112,14 +112,18 @@ proc place_at {inst x y orient} {
 # the other banks along the south edge, where only M6 runs over a macro,
 # and global routing overflowed there. Turned, the read data leave at the
 # top, beside the rows above the banks where the readers are.
-# Both outlines place them by the same rule; the left edges of a core are
-# also what the derivative maps the released scan pins by.
+# Both outlines place them by the same rule: the first bank starts 16% of
+# the core's width in, and at least 34 um east of the clock pin, which
+# stands within 8 um of the die's southwest corner. The row slot's width
+# decides there, the square's clock pin. The banks' left edges in a core
+# are also what the derivative maps the released scan pins by.
 set tile_channel 20.0
 set pair_gap 12.0
 set clock_keepout 30.0
+set clock_pin_reach 8.0
 set tile_width [width_of [lindex $tile_banks 0]]
 proc tile_bank_lefts {left width} {
-  set x [on_sites [expr {$left + max($::clock_keepout + 4.0, 0.16 * $width)}] $left]
+  set x [on_sites [expr {max($::clock_pin_reach + $::clock_keepout + 4.0, $left + 0.16 * $width)}] $left]
   set lefts {}
   foreach space [list $::tile_channel $::pair_gap $::tile_channel 0] {
     lappend lefts $x
@@ -159,20 +163,30 @@ foreach inst [lreverse $border_rows] orient {R0 MY R0 MY} space [list $back_gap 
 set border_left $x
 set border_bottom [expr {$core_top - $row_height}]
 
-# Map banks in the northwest corner
-# In the row slot they stand side by side facing one channel. The square's
-# north row has no room for that (map banks with their channel 43.4 um,
-# AXI4-Lite pin gap, border memories and staging SRAM about 218 um against
-# 200.9 um), so there they stand one above the other on the west edge, both
-# with their pins to the east, towards the lookup.
+# Map banks
+# In the row slot they stand side by side in the northwest corner, facing
+# one channel. The square's north row has no room for that (map banks with
+# their channel 43.4 um, AXI4-Lite pin gap, border memories and staging
+# SRAM about 218 um against 200.9 um), so there they stand one above the
+# other on the west edge, both with their pins to the east, towards the
+# lookup: in the northwest corner (north_west), or low on the edge beside
+# the tile banks (west_low), where the lookup between them and the tile
+# banks' arbiter is shortest. The low stack keeps the clock entry's 30 um
+# and a few microns more.
 set map_channel 10.0
 set map_width [width_of [lindex $map_banks 0]]
 set map_height [height_of [lindex $map_banks 0]]
-if {$outline eq "square"} {
-  place_at [lindex $map_banks 0] $core_left [expr {$core_top - $map_height}] MY
-  place_at [lindex $map_banks 1] $core_left [expr {$core_top - 2 * $map_height}] MY
-  set map_right [expr {$core_left + $map_width}]
+set map_place [grade_setting map_banks]
+if {$map_place eq "north_west"} {
   set map_bottom [expr {$core_top - 2 * $map_height}]
+} elseif {$map_place eq "west_low"} {
+  set map_bottom [expr {$core_bottom + 2.16 * ceil(($clock_keepout + 4.0) / 2.16)}]
+}
+if {$outline eq "square"} {
+  place_at [lindex $map_banks 0] $core_left [expr {$map_bottom + $map_height}] MY
+  place_at [lindex $map_banks 1] $core_left $map_bottom MY
+  set map_right [expr {$core_left + $map_width}]
+  set map_top [expr {$map_bottom + 2 * $map_height}]
 } else {
   place_at [lindex $map_banks 0] $core_left [expr {$core_top - $map_height}] MY
   set map1_x [on_sites [expr {$core_left + $map_width + $map_channel}]]
@@ -190,7 +204,8 @@ set lite_gap [expr {$border_left - $map_right}]
 set upscaler_gap [expr {$border_bottom - $tile_top}]
 puts [format "floorplan: AXI4-Lite gap %.2f um on the north edge, %.2f um between tile banks and border rows" $lite_gap $upscaler_gap]
 if {$outline eq "square"} {
-  set misfit [expr {$lite_gap < 10.2 || $upscaler_gap < 10.0 || $map_bottom < $tile_top || $tile_right > $core_right}]
+  set misfit [expr {$lite_gap < 10.2 || $upscaler_gap < 10.0 || $tile_right > $core_right || $map_top > $core_top ||
+    $map_right + 4.0 > [lindex $tile_lefts 0] || ($map_top > $border_bottom && $map_right > $border_left - 10.2)}]
 } else {
   set misfit [expr {$lite_gap < 8.0 || $upscaler_gap < 10.0 || $tile_right > $column_x}]
 }

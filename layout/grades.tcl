@@ -7,10 +7,12 @@ set grade_settings [dict create]
 
 dict set grade_settings standard {
   outline                row
+  map_banks              side_by_side
   released_pin_map       0
   m5_strap_width         0.12
   stacks_kept_on         {}
   spares_at_sram_pins    0
+  kept_buffers_fixed     1
   arbiter_offsets        {-6.0 0.0 6.0}
   design_in_patterns     {{*u_upscaler*rate_*q*}}
   spare_ring_rows        2
@@ -21,10 +23,12 @@ dict set grade_settings standard {
 
 dict set grade_settings fast {
   outline                row
+  map_banks              side_by_side
   released_pin_map       1
   m5_strap_width         0.216
   stacks_kept_on         {u_map_store.* u_upscaler.u_border.*}
   spares_at_sram_pins    1
+  kept_buffers_fixed     1
   arbiter_offsets        {-9.0 -3.0 3.0 9.0}
   design_in_patterns     {{*u_upscaler*rate_*q*} {*u_input_queue*queue_count*}}
   spare_ring_rows        4
@@ -35,10 +39,12 @@ dict set grade_settings fast {
 
 dict set grade_settings square {
   outline                square
+  map_banks              north_west
   released_pin_map       1
   m5_strap_width         0.216
   stacks_kept_on         {u_map_store.* u_upscaler.u_border.*}
   spares_at_sram_pins    1
+  kept_buffers_fixed     0
   arbiter_offsets        {}
   design_in_patterns     {}
   spare_ring_rows        2

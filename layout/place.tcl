@@ -102,17 +102,21 @@ puts "place: [llength $arbiter_cells] cells of the queue counter and bank arbite
 
 # Kept buffers
 # Stepping B0 rewires the inputs of these buffers, which the RTL ties to a
-# constant; without dont_touch the timing-driven placer removes them.
-set kept_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match "*.u_buffer" [$inst getName]] && [string match "BUF*" [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    lappend kept_buffers [$inst getName]
+# constant; without dont_touch the timing-driven placer removes them. The
+# derivative carries B0's change in its RTL, where these buffers drive real
+# logic on the grant path, so there the repairs may size or remove them.
+if {[grade_setting kept_buffers_fixed]} {
+  set kept_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match "*.u_buffer" [$inst getName]] && [string match "BUF*" [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend kept_buffers [$inst getName]
+    }
   }
-}
-puts "place: [llength $kept_buffers] kept buffers set dont_touch"
-if {[llength $kept_buffers] == 0} {
-  error "place: no kept buffer (tench_keep_buffer) found in the netlist"
+  puts "place: [llength $kept_buffers] kept buffers set dont_touch"
+  if {[llength $kept_buffers] == 0} {
+    error "place: no kept buffer (tench_keep_buffer) found in the netlist"
+  }
 }
 
 # Global placement

@@ -2,8 +2,8 @@
 #
 # Every signal pin stays on its released edge and layer, in the released
 # order along that edge, at positions chosen for the square's edges:
-#   west   the fragment pins keep their heights, which lie below the
-#          stacked map banks;
+#   west   the fragment pins keep their heights where these lie below the
+#          stacked map banks, and otherwise start just above them;
 #   east   the AXI4 pins move up with the core's top edge, so that the W
 #          pins keep their place beside the staging SRAM;
 #   north  the AXI4-Lite pins move as one group to the middle of the gap
@@ -12,7 +12,7 @@
 #          southwest corner, and each scan pin keeps its place within the
 #          same gap between tile banks, scaled to the gap's new width.
 # Needs the floorplan's outlines, outline, die and core edges, tile_bank_lefts,
-# tile_width, map_right and border_left.
+# tile_width, the map banks' edges and border_left.
 
 proc on_track {value} {
   # M4 (west and east) and M5 (north and south) pins: offset 12 nm, pitch 48 nm
@@ -43,11 +43,21 @@ proc square_pins {released} {
   }
 
   set placed {}
-  # west: same heights, below the map banks and clear of the corner
+  # west: same heights where they fit below the map banks, else the group
+  # starts 4 um above them
+  set ys [lmap pin [dict get $by_edge west] {lindex $pin 3}]
+  set lowest [tcl::mathfunc::min {*}$ys]
+  set highest [tcl::mathfunc::max {*}$ys]
+  if {$highest < $::map_bottom - 3.0} {
+    set lift 0.0
+  } else {
+    set lift [expr {[on_track [expr {$::map_top + 4.0}]] - $lowest}]
+  }
   foreach pin [dict get $by_edge west] {
     lassign $pin name layer x y width height
-    if {$y > $::map_bottom - 3.0 || $y < $::core_bottom + 12.0} {
-      error "square_pins: west pin $name at $y um is not below the map banks"
+    set y [expr {$y + $lift}]
+    if {($y > $::map_bottom - 3.0 && $y < $::map_top + 3.0) || $y < $::core_bottom + 12.0 || $y > $::core_top - 3.0} {
+      error "square_pins: west pin $name at $y um is beside the map banks or a corner"
     }
     lappend placed [list $name $layer $x $y $width $height]
   }
