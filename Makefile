@@ -104,7 +104,7 @@ all: synth
 help:
 	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report clock-correlation"
 	@echo "        timing-correlation routing-use handoff-grades pin-map; GRADE=standard, fast or square picks the grade"
-	@echo "square: check-floorplan-faults pin-map-square"
+	@echo "square: check-floorplan-faults pin-map-square square-netlist-bench"
 	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-equivalence b0-bench b0-netlist-bench"
 	@echo "C0: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench c0-netlist-bench c0-netlist-bench-fault"
 	@echo "settings: THREADS=$(THREADS) UPSCALE_LANES=$(UPSCALE_LANES) CI_MUTANTS=$(CI_MUTANTS)"

@@ -84,10 +84,15 @@ c0-bench: c0-source
 c0-netlist-bench: c0-layout c0-source
 	$(call netlist_bench,$(C0_SOURCE),$(BUILD_REAL)/c0/layout/final.v,$(BUILD_REAL)/checks/c0/netlist_bench,\
 		$(B0_NETLIST_RUNS) --run "$(C0_LONG_RUN)")
+# The derivative carries C0's function: the same runs on its final netlist
+square-netlist-bench: layout c0-source
+	$(call netlist_bench,$(C0_SOURCE),$(BUILD_REAL)/layout/final.v,$(BUILD_REAL)/checks/a0/netlist_bench,\
+		$(B0_NETLIST_RUNS) --run "$(C0_LONG_RUN)")
 c0-netlist-bench-fault: b0-layout c0-source
 	$(call netlist_bench,$(C0_SOURCE),$(BUILD_REAL)/b0/layout/final.v,$(BUILD_REAL)/checks/c0/netlist_bench_fault,\
 		--run "$(C0_LONG_RUN)" --expect fail)
-.PHONY: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench c0-netlist-bench c0-netlist-bench-fault
+.PHONY: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench c0-netlist-bench c0-netlist-bench-fault \
+	square-netlist-bench
 
 # Sign-off and the own checks of B0, on C0
 SIGNOFF_C0_CONFIG := signoff/$(SIGNOFF_NAME)_c0.toml

@@ -33,10 +33,16 @@ define handoff_views
 	python3 scripts/check_corner_order.py $(2) --top $(HANDOFF_TOP)
 endef
 
+# The derivative has one revision so far.
+ifeq ($(GRADE),square)
+handoff: layout
+	$(call handoff_views,$(LAYOUT_DIR),$(HANDOFF_DIR)/A0)
+else
 handoff: layout b0-layout c0-layout
 	$(call handoff_views,$(LAYOUT_DIR),$(HANDOFF_DIR)/A0)
 	$(call handoff_views,$(B0_LAYOUT),$(HANDOFF_DIR)/B0)
 	$(call handoff_views,$(C0_LAYOUT),$(HANDOFF_DIR)/C0)
+endif
 .PHONY: handoff
 
 # Both grades and the pin map
