@@ -51,6 +51,12 @@ equiv_job = python3 $(EQUIV_JOB_SCRIPT) --folder $(1) --libs "$(EQUIV_LIBS) $(SR
 # netlist of a placed database, without physical-only cells
 netlist_run = DATABASE=$(1) NETLIST_OUT=$(2) $(PNR_TOOL) -exit -threads $(THREADS) scripts/write_netlist.tcl > $(3) 2>&1
 
+# reference model self-test, built as the testbench is
+# $(1) is its folder, $(2) the model sources
+MODEL_SIM_VERSION := $(shell verilator --version 2>&1 | head -1)
+model_selftest_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tench_model_selftest \
+	--Mdir $(1)/obj -j $(THREADS) -o selftest $(2) > $(1)/build.log 2>&1
+
 # four-state simulation
 sim4_run = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3)
 # Gate-level runs take the kit's cell models with their timing paths off;
