@@ -102,8 +102,8 @@ BUILD_REAL := $(realpath $(BUILD))
 all: synth
 
 help:
-	@echo "targets: rtl-lint sim synth floorplan place layout check-placed equivalence early ci signoff handoff hold-report clock-correlation"
-	@echo "        timing-correlation routing-use handoff-grades pin-map; GRADE=standard, fast or square picks the grade"
+	@echo "targets: rtl-lint sim model-selftest model-selftest-fault synth floorplan place layout check-placed equivalence early ci signoff"
+	@echo "        handoff hold-report clock-correlation timing-correlation routing-use handoff-grades pin-map; GRADE=standard, fast or square picks the grade"
 	@echo "square: check-floorplan-faults pin-map-square square-netlist-bench"
 	@echo "B0: b0-source b0-synth b0-layout b0-timing b0-gates b0-gates-faults b0-xor b0-equivalence b0-bench b0-netlist-bench"
 	@echo "C0: c0-source c0-synth c0-layout c0-supply c0-timing c0-gates c0-gates-faults c0-xor c0-bench c0-netlist-bench c0-netlist-bench-fault"
@@ -140,6 +140,56 @@ $(STAMPS)/sim.done: $(STAMPS)/sim.sig $(SOURCE_READY) | rtl-present
 		--threads $(THREADS) $(BENCH_EXTRA)
 	touch $@
 sim: $(STAMPS)/sim.done
+
+# reference model self-test
+# It passes only with its pass line and no error line. Each patch in
+# tests/cases/model_selftest breaks a copy of the model, and the self-test
+# must then fail with the check that the copy's "// expect:" line names.
+MODEL_DIR := $(BUILD)/model
+MODEL_SOURCES := model/tench_model_pkg.sv model/tench_model_selftest.sv
+MODEL_FAULTS := $(wildcard tests/cases/model_selftest/*.patch)
+MODEL_PASS := MODEL SELFTEST PASS
+$(eval $(call content_stamp,model-selftest,$(MODEL_SOURCES) tools/tools.mk,$(MODEL_SIM_VERSION)))
+$(STAMPS)/model-selftest.done: $(STAMPS)/model-selftest.sig
+	rm -rf $(MODEL_DIR)/selftest
+	mkdir -p $(MODEL_DIR)/selftest
+	$(call model_selftest_build,$(MODEL_DIR)/selftest,$(MODEL_SOURCES)) \
+		|| { tail -20 $(MODEL_DIR)/selftest/build.log; echo "model self-test does not build"; exit 1; }
+	status=0; $(MODEL_DIR)/selftest/obj/selftest > $(MODEL_DIR)/selftest/selftest.log 2>&1 || status=$$?; \
+		test $$status -eq 0 || { tail -5 $(MODEL_DIR)/selftest/selftest.log; echo "model self-test exits $$status"; exit 1; }
+	! grep -i -E "error|fail" $(MODEL_DIR)/selftest/selftest.log || { echo "model self-test reports an error"; exit 1; }
+	grep -x "$(MODEL_PASS)" $(MODEL_DIR)/selftest/selftest.log || { echo "model self-test gives no pass line"; exit 1; }
+	head -1 $(MODEL_DIR)/selftest/selftest.log
+	touch $@
+model-selftest: $(STAMPS)/model-selftest.done
+
+$(eval $(call content_stamp,model-selftest-fault,$(MODEL_SOURCES) $(MODEL_FAULTS) tools/tools.mk,$(MODEL_SIM_VERSION)))
+$(STAMPS)/model-selftest-fault.done: $(STAMPS)/model-selftest-fault.sig
+	@test -n "$(MODEL_FAULTS)" || { echo "no fault case in tests/cases/model_selftest"; exit 1; }
+	@failed=""; \
+	for fault in $(MODEL_FAULTS); do \
+		folder=$(MODEL_DIR)/faults/$$(basename $$fault .patch); \
+		rm -rf $$folder; mkdir -p $$folder; \
+		patch -s --fuzz=0 -o $$folder/tench_model_pkg.sv model/tench_model_pkg.sv $$fault || { failed="$$failed $$fault"; continue; }; \
+		expected=$$(sed -n 's|^// expect: ||p' $$folder/tench_model_pkg.sv); \
+		if ! $(call model_selftest_build,$$folder,$$folder/tench_model_pkg.sv model/tench_model_selftest.sv); then \
+			tail -20 $$folder/build.log; echo "$$fault: model copy does not build"; failed="$$failed $$fault"; continue; \
+		fi; \
+		status=0; \
+		$$folder/obj/selftest > $$folder/selftest.log 2>&1 || status=$$?; \
+		if [ $$status -ne 0 ] && [ -n "$$expected" ] && grep -qF -- "$$expected" $$folder/selftest.log \
+			&& ! grep -qx "$(MODEL_PASS)" $$folder/selftest.log; then \
+			echo "$$fault: exit $$status, $$expected"; \
+		else \
+			echo "$$fault: exit $$status, expected: $$expected"; \
+			tail -5 $$folder/selftest.log; \
+			failed="$$failed $$fault"; \
+		fi; \
+	done; \
+	test -z "$$failed" || { echo "model self-test not failed as expected:$$failed"; exit 1; }
+	touch $@
+model-selftest-fault: $(STAMPS)/model-selftest-fault.done
+.PHONY: model-selftest model-selftest-fault
 
 # implementation constraints
 # Synthesis and layout read the functional constraints with the margins
@@ -312,7 +362,7 @@ CI_LANES := flow bench
 ifeq ($(CI_MUTANTS),1)
 CI_LANES += mutants
 endif
-CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present b0-gates-faults c0-gates-faults) $(CI_FLOW) \
+CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present model-selftest model-selftest-fault b0-gates-faults c0-gates-faults) $(CI_FLOW) \
 	$(if $(filter square,$(GRADE)),check-floorplan-faults)
 CI_LANE_bench := signoff-bench
 CI_LANE_mutants := signoff-mutants
