@@ -370,3 +370,26 @@
        "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
        "+test=resets +seed=40 +verilator+rand+reset+2 +verilator+seed+40",
        "+test=errors +seed=9",
+--- a/design_fast.json
++++ b/design_fast.json
+@@ -73,17 +73,17 @@
+       "tb/tench_axi_slave.sv",
+       "tb/tench_tb.sv"
+     ],
+-    "inc": [],
++    "inc": ["tb"],
+     "data": [],
+     "seconds": 40,
+     "timescale": "1ns/1ps",
+     "plusargs": [
+       "+test=workload +seed=1",
+-      "+test=same_word +seed=2",
++      "+test=same_word,b0_arbiter +seed=2",
+       "+test=seams +seed=3",
+       "+test=swap +seed=4",
+       "+test=backpressure +seed=5",
+-      "+test=registers +seed=6",
++      "+test=registers,b0_seam_flag +seed=6",
+       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+       "+test=resets +seed=40 +verilator+rand+reset+2 +verilator+seed+40",
+       "+test=errors +seed=9",

@@ -12,20 +12,11 @@ index da882bc..3c67555 100644
        "+test=random +seed=11",
        "+test=wide +seed=12"
 diff --git a/design_fast.json b/design_fast.json
-index 552d0e4..604d315 100644
+index 400ad17..2d669c7 100644
 --- a/design_fast.json
 +++ b/design_fast.json
-@@ -73,7 +73,7 @@
-       "tb/tench_axi_slave.sv",
-       "tb/tench_tb.sv"
-     ],
--    "inc": [],
-+    "inc": ["tb"],
-     "data": [],
-     "seconds": 40,
-     "timescale": "1ns/1ps",
 @@ -86,7 +86,7 @@
-       "+test=registers +seed=6",
+       "+test=registers,b0_seam_flag +seed=6",
        "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
        "+test=resets +seed=40 +verilator+rand+reset+2 +verilator+seed+40",
 -      "+test=errors +seed=9",
