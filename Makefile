@@ -598,10 +598,9 @@ b0-equivalence: $(STAMPS)/b0-logic.done b0-layout b0-synth
 b0-bench: b0-source
 	cd $(B0_SOURCE) && python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD_REAL)/b0/sim --threads $(THREADS)
 
-# B0's own tests on B0's final netlist. Sign-off runs the design file's runs
-# on the netlists, and the 1.2 GHz grade's design file, at its twelve runs,
-# holds neither of these two; on the 1.06 GHz grade they repeat two of
-# sign-off's netlist runs.
+# B0's own tests on B0's final netlist, in four states. B0's bench patch puts
+# them into two of the twelve runs of both grades' design files, so sign-off
+# runs them on the netlists as well and these repeat two of its runs.
 B0_NETLIST_RUNS := --run "+test=same_word,b0_arbiter +seed=2" --run "+test=registers,b0_seam_flag +seed=6"
 netlist_bench = cd $(1) && python3 $(CURDIR)/scripts/netlist_bench.py --design $(DESIGN_FILE) --netlist $(2) \
 	--out $(3) --simulator "$(GATESIM)" $(4)

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Runs of the block's bench on a final netlist, beyond the design file's.
+"""Runs of the block's bench on a final netlist, apart from sign-off's.
 
-Sign-off simulates the design file's runs on the netlists. This runs other
-runs of the same bench on a netlist: tests that a grade's design file does
-not hold, and long forms too long for the design file. The bench's files come
+Sign-off simulates the design file's runs on the netlists. This runs long
+forms of the same bench that are too long for the design file, and repeats
+some of the design file's runs in four states. The bench's files come
 from the design file of a stepping's sources (the folder it is run in); its
 models of kit cells are left out, since the netlist takes the kit's own.
 
