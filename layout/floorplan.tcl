@@ -176,17 +176,20 @@ set border_bottom [expr {$core_top - $row_height}]
 set map_channel 10.0
 set map_width [width_of [lindex $map_banks 0]]
 set map_height [height_of [lindex $map_banks 0]]
+# Stacked banks keep two halos apart: abutted, their M4 supply stripes
+# along the shared edge broke the M4 spacing rule.
 set map_place [grade_setting map_banks]
+set map_stack_gap 2.16
 if {$map_place eq "north_west"} {
-  set map_bottom [expr {$core_top - 2 * $map_height}]
+  set map_bottom [expr {$core_top - 2 * $map_height - $map_stack_gap}]
 } elseif {$map_place eq "west_low"} {
   set map_bottom [expr {$core_bottom + 2.16 * ceil(($clock_keepout + 4.0) / 2.16)}]
 }
 if {$outline eq "square"} {
-  place_at [lindex $map_banks 0] $core_left [expr {$map_bottom + $map_height}] MY
+  place_at [lindex $map_banks 0] $core_left [expr {$map_bottom + $map_height + $map_stack_gap}] MY
   place_at [lindex $map_banks 1] $core_left $map_bottom MY
   set map_right [expr {$core_left + $map_width}]
-  set map_top [expr {$map_bottom + 2 * $map_height}]
+  set map_top [expr {$map_bottom + 2 * $map_height + $map_stack_gap}]
 } else {
   place_at [lindex $map_banks 0] $core_left [expr {$core_top - $map_height}] MY
   set map1_x [on_sites [expr {$core_left + $map_width + $map_channel}]]

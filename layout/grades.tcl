@@ -12,6 +12,8 @@ dict set grade_settings standard {
   m5_strap_width         0.12
   stacks_kept_on         {}
   spares_at_sram_pins    0
+  spare_edge_inset       0.0
+  spares_in_macro_gaps   0
   kept_buffers_fixed     1
   arbiter_offsets        {-6.0 0.0 6.0}
   design_in_patterns     {{*u_upscaler*rate_*q*}}
@@ -28,6 +30,8 @@ dict set grade_settings fast {
   m5_strap_width         0.216
   stacks_kept_on         {u_map_store.* u_upscaler.u_border.*}
   spares_at_sram_pins    1
+  spare_edge_inset       0.0
+  spares_in_macro_gaps   0
   kept_buffers_fixed     1
   arbiter_offsets        {-9.0 -3.0 3.0 9.0}
   design_in_patterns     {{*u_upscaler*rate_*q*} {*u_input_queue*queue_count*}}
@@ -39,15 +43,17 @@ dict set grade_settings fast {
 
 dict set grade_settings square {
   outline                square
-  map_banks              north_west
+  map_banks              west_low
   released_pin_map       1
   m5_strap_width         0.216
   stacks_kept_on         {u_map_store.* u_upscaler.u_border.*}
   spares_at_sram_pins    1
+  spare_edge_inset       9.0
+  spares_in_macro_gaps   1
   kept_buffers_fixed     0
   arbiter_offsets        {}
   design_in_patterns     {}
-  spare_ring_rows        2
+  spare_ring_rows        4
   map_clock_early        0
   b0_grant_reserve       0
   ports_after_extraction 1
@@ -96,6 +102,47 @@ dict set grade_settings square {
 # which filled the channel between the banks. Each bank's clock pin moves
 # to the input net of its leaf buffer, about 20 ps earlier at SS; the
 # writes into the banks had 158 ps of setup to give.
+
+# Reasons for the square derivative's values
+#
+# outline, map_banks (floorplan). The square outline is sized in the
+# floorplan stage. The map banks stand low on the west edge, beside the
+# tile banks, so that the lookup between them and the tile banks' arbiter
+# is short; placed with the northwest stack of the plan's first floorplan,
+# the worst setup at SS was -138.8 ps and the total -1,030.7 ps, against
+# -40.7 and -320.9 ps low on the edge, both with no overflow after global
+# routing (the derivative's record has both trials).
+#
+# released_pin_map (detail_place). The floorplan places every pin from the
+# released pin map, moved to the square's edges (layout/square_pins.tcl),
+# and the scan chains run to the scan pins found there.
+#
+# m5_strap_width, stacks_kept_on (power_grid). The derivative draws the
+# row slot's power on the same area and is held to 2.3% a rail, while the
+# released grid dropped 2.21% in the row slot, so it takes the 1.2 GHz
+# grade's grid from the first layout.
+#
+# spares_at_sram_pins, spares_in_macro_gaps, spare_ring_rows (place).
+# Clusters beside SRAM pins that no cluster reaches, as in the 1.2 GHz
+# grade, so that the leaf buffers and hold buffers that later stages put at
+# the pins stay within reach. Without B0's clusters in the tile banks'
+# arbiter gap no grid point fell in it, and the first layout's last hold
+# repair put three buffers there, 28.5 um from the nearest spare flop and
+# out of reach of every other type, so a gap that no grid point falls in
+# gets clusters of its own. The same layout's west port band filled a
+# window with a cluster to 0.918, as in the 1.2 GHz grade: the rings round
+# the clusters are four rows deep as there, and the grid's outer clusters
+# stand at least 9 um in from the core's edges (spare_edge_inset), out of
+# the band of port registers, input buffers and their hold buffers at the
+# fragment pins, where the first column's clusters stood 6.3 um in.
+#
+# kept_buffers_fixed, arbiter_offsets, design_in_patterns (place) and
+# b0_grant_reserve (every stage after the tree). B0's change is in the
+# derivative's RTL, so it needs neither design-in clusters nor the grant's
+# reserve, and its kept buffers drive real logic on the grant path.
+#
+# ports_after_extraction (eco). The port budgets' reference register is
+# picked after the routed parasitics are read, as sign-off picks it.
 
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "standard"}]
 if {![dict exists $grade_settings $grade]} {

@@ -235,13 +235,67 @@ set columns [expr {int(ceil(($core_right - $core_left) / $pitch))}]
 set rows [expr {int(ceil(($core_top - $core_bottom) / $pitch))}]
 set step_x [expr {($core_right - $core_left) / $columns}]
 set step_y [expr {($core_top - $core_bottom) / $rows}]
+# A grade may keep the grid's outer clusters a few microns further in
+# (spare_edge_inset), out of the bands of port buffers and registers along
+# the pin edges.
+set inset [grade_setting spare_edge_inset]
 set spares {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$core_left + ($column + 0.5) * $step_x}]
     set y [expr {$core_bottom + ($row + 0.5) * $step_y}]
+    set x [expr {min(max($x, $core_left + $inset), $core_right - $inset)}]
+    set y [expr {min(max($y, $core_bottom + $inset), $core_top - $inset)}]
     if {![in_macro $x $y 3.0]} {
       lappend spares {*}[spare_cluster $x $y $spare_vt]
+    }
+  }
+}
+
+# Gaps between macros that no grid point falls in get a cluster on each
+# grid row, so that cells put there after placement (hold buffers in the
+# tile banks' arbiter gap, in the derivative's first layout) have spares
+# in reach.
+if {[grade_setting spares_in_macro_gaps]} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$core_bottom + ($row + 0.5) * $step_y}]
+    set gaps {}
+    set start ""
+    for {set x [expr {$core_left + 0.25}]} {$x < $core_right} {set x [expr {$x + 0.5}]} {
+      if {![in_macro $x $y 3.0]} {
+        if {$start eq ""} {
+          set start $x
+        }
+        set end $x
+      } elseif {$start ne ""} {
+        lappend gaps [list $start $end]
+        set start ""
+      }
+    }
+    if {$start ne ""} {
+      lappend gaps [list $start $end]
+    }
+    foreach gap $gaps {
+      lassign $gap left right
+      set reached 0
+      foreach center $cluster_centers {
+        lassign $center cx cy
+        if {$cx >= $left - 0.5 && $cx <= $right + 0.5 && abs($cy - $y) < $step_y / 2} {
+          set reached 1
+        }
+      }
+      if {!$reached} {
+        set x [expr {($left + $right) / 2}]
+        set members [spare_cluster $x $y $spare_vt]
+        lappend spares {*}$members
+        # legalization keeps cells out of the arbiter region unless they
+        # are of its group
+        if {$x > $arbiter_left && $x < $arbiter_right && $y > $arbiter_bottom && $y < $arbiter_top} {
+          foreach inst $members {
+            $arbiter_group addInst $inst
+          }
+        }
+      }
     }
   }
 }
