@@ -134,7 +134,7 @@ rtl-lint: $(STAMPS)/lint.done
 
 # testbench in Verilator
 BENCH_FILES := $(call design_list,["bench"]["files"])
-$(eval $(call content_stamp,sim,$(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE) scripts/run_bench.py $(SOURCE_PATCHES),threads=$(THREADS)))
+$(eval $(call content_stamp,sim,$(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE) scripts/run_bench.py $(SOURCE_PATCHES),threads=$(THREADS)$(if $(BENCH_EXTRA), extra=$(BENCH_EXTRA))))
 $(STAMPS)/sim.done: $(STAMPS)/sim.sig $(SOURCE_READY) | rtl-present
 	$(if $(SOURCE_PREFIX),cd $(SOURCE_PREFIX) && )python3 scripts/run_bench.py --design $(DESIGN_FILE) --out $(BUILD_REAL)/sim \
 		--threads $(THREADS) $(BENCH_EXTRA)
@@ -364,7 +364,12 @@ CI_LANES += mutants
 endif
 CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present model-selftest model-selftest-fault b0-gates-faults c0-gates-faults) $(CI_FLOW) \
 	$(if $(filter square,$(GRADE)),check-floorplan-faults)
-CI_LANE_bench := signoff-bench
+# The derivative's configuration adds the counter test's long form (about
+# a million cycles) to sign-off's bench, which took 28 min in CI, so its
+# bench lane runs the design file's runs on the patched sources with the
+# project's runner, and make signoff runs the rest.
+CI_LANE_bench = $(if $(filter square,$(GRADE)),sim,signoff-bench)
+CI_ARGS_bench = $(if $(filter square,$(GRADE)),BENCH_EXTRA=)
 CI_LANE_mutants := signoff-mutants
 CI_TARGETS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
@@ -382,13 +387,21 @@ ci-lane:
 	@failed=""; \
 	for target in $(CI_LANE_$(CI_LANE)); do \
 		echo "=== $(GRADE) $$target"; start=$$(date +%s); \
-		$(MAKE) --no-print-directory $$target THREADS=$(CI_CORES_$(CI_LANE)) || failed="$$failed $$target"; \
+		$(MAKE) --no-print-directory $$target THREADS=$(CI_CORES_$(CI_LANE)) $(CI_ARGS_$(CI_LANE)) || failed="$$failed $$target"; \
 		echo "=== $(GRADE) $$target took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	test -z "$$failed" || { echo "ci of grade $(GRADE), lane $(CI_LANE), failed:$$failed"; exit 1; }; \
 	echo "ci of grade $(GRADE), lane $(CI_LANE): $(strip $(CI_LANE_$(CI_LANE))) passed"
+# The derivative's lanes all read its patched sources, which are made once
+# before the lanes start: made by three lanes at once, their content stamp
+# collided.
+ci-sources: $(SOURCE_READY)
+	@echo "sources of grade $(GRADE) ready"
 ci:
 	@start=$$(date +%s); pids=""; logs=""; \
+	for grade in $(ALL_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade ci-sources || exit 1; \
+	done; \
 	for grade in $(ALL_GRADES); do \
 		mkdir -p $(grade_folder); \
 		for lane in $(CI_LANES); do \
@@ -402,7 +415,7 @@ ci:
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0 || { grep -h "^ci of grade .* failed:" $$logs; echo "ci failed"; exit 1; }; \
 	echo "ci: grades $(ALL_GRADES) passed"
-.PHONY: ci-lane
+.PHONY: ci-lane ci-sources
 ci-targets:
 	@echo $(CI_TARGETS)
 .PHONY: ci-targets

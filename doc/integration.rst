@@ -8,7 +8,8 @@ SRAM macros inside. The function is in the Tench-ROP specification and the
 ports and registers in the Tench-ROP interface. The block comes in two
 revisions in each grade, A0 and the metal-only steppings B0 and C0, whose
 views are delivered side by side, and in two speed grades, whose views are
-delivered apart.
+delivered apart. A derivative of the 1.06 GHz grade for a square slot has a
+footprint of its own (Derivative for a square slot, below).
 
 Speed grades
 ------------
@@ -438,3 +439,113 @@ The views of C0 go to ``build/handoff/C0/`` and ``build/fast/handoff/C0/``
 with the same cell and file names. Software can tell C0 from B0 only by a
 count that stays at 0xFFFF.
 
+Derivative for a square slot
+----------------------------
+
+For a GPU that places its four backend slices in a 2x2 block, the block
+comes as a derivative for a square slot with the row slot's area. It is the
+1.06 GHz grade with C0's function on a floorplan of its own, built by
+``make GRADE=square`` into ``build/square`` and signed off as
+``tench_rop_square`` (specification, Derivative for a square slot). The
+ports, registers, clocks, resets, port budgets and SDC files are those of
+the 1.06 GHz grade, and the cell keeps the name ``tench_rop``. Only the
+footprint differs, so a slot must take the views that were built for its
+shape. The derivative's views will be built in ``build/square/handoff/``
+with the file names of the table in Views.
+
+Footprint
+~~~~~~~~~
+
+=======================  ===================================  ===================================
+figure                   row slot                             square slot
+=======================  ===================================  ===================================
+slot                     1.6:1, 43,118 um2                    207.6 um a side, 43,118 um2
+die                      262.656 x 164.160 um, 43,118 um2     205.2 x 205.2 um, 42,107 um2
+core                     255.744 x 159.840 um                 200.88 x 200.88 um
+core inset               3.456 um west and east, 2.16 um      2.16 um on every side
+                         north and south
+signal pins              634, on M4 west and east, M5 north   the same
+                         and south
+=======================  ===================================  ===================================
+
+Pins
+~~~~
+
+The derivative has the same pins as the row slot, on the same edges and
+layers and in the same order along each edge, with the same shapes and
+the same 0.096 um pitch within each group but the scan chains'. Only the
+positions along the edges change. The fragment pins keep their heights,
+the AXI4 pins rise by 41.04 um with the core's top edge, the AXI4-Lite
+group moves into the gap between the map banks and the border memories,
+and the scan pins keep their places within the gaps between the tile banks.
+Positions are pin centres from the lower left corner of each outline.
+
+=======  ===========================================  =====  ========================  ========================
+edge     ports                                        layer  row slot (um)             square slot (um)
+=======  ===========================================  =====  ========================  ========================
+south    ``clk``, ``lite_phase``, ``rst_n``,          M5     x 7.692 to 7.980          x 7.692 to 7.980
+         ``s_axil_aresetn``, in that order
+south    ``scan_in[k]``, ``scan_out[k]``              M5     x 15.468 to 253.404       x 12.588 to 200.556
+south    ``scan_en``, ``scan_mode``                   M5     x 170.508 and 171.372     x 158.700 and 159.132
+west     ``frag_*``                                   M4     y 94.380 to 109.260       y 94.380 to 109.260
+north    ``s_axil_*`` but ``s_axil_aresetn``          M5     x 54.252 to 64.332        x 23.484 to 33.564
+east     ``m_axi_aw*``                                M4     y 97.548 to 102.732       y 138.588 to 143.772
+east     ``m_axi_b*``                                 M4     y 102.828 to 103.116      y 143.868 to 144.156
+east     ``m_axi_w*``                                 M4     y 113.868 to 141.708      y 154.908 to 182.748
+=======  ===========================================  =====  ========================  ========================
+
+In the square the scan pins stand here, each chain's pins again on
+stretches of the south edge that no tile bank covers:
+
+=====  ======================  =======================
+chain  ``scan_in[k]``, x (um)  ``scan_out[k]``, x (um)
+=====  ======================  =======================
+0      12.588                  16.476
+1      25.452                  55.884
+2      56.412                  92.604
+3      92.988                  121.356
+4      132.396                 156.588
+5      163.932                 169.404
+6      178.188                 182.844
+7      189.708                 200.556
+=====  ======================  =======================
+
+These positions are those that ``layout/square_pins.tcl`` gives in the
+first floorplan. Once the first routed layout exists, the pin map of the
+derivative's abstract is committed as ``layout/pin_map_square.tcl``, and
+``make GRADE=square pin-map-square`` compares the hand-off abstract with it
+pin by pin, as ``make pin-map`` does for the row slot.
+
+Supply and current
+~~~~~~~~~~~~~~~~~~
+
+The supply pins are straps 1.6 um wide on M8 and M9 at the row slot's
+pitch of 20 um, counted from the square's core corner. In the first layout
+of the derivative they stand here:
+
+======  =====  ==========  =====  =====================================
+net     layer  direction   count  centres (um)
+======  =====  ==========  =====  =====================================
+VSS     M9     vertical    10     x = 6.16 + 20 k, y 2.151 to 203.049
+VDD     M9     vertical    10     x = 16.16 + 20 k, y 2.151 to 203.049
+VSS     M8     horizontal  10     y = 10.16 + 20 k, x 2.16 to 203.04
+VDD     M8     horizontal  10     y = 20.16 + 20 k, x 2.16 to 203.04
+======  =====  ==========  =====  =====================================
+
+The block's share of the 3% from the bumps is 2.3% a rail in the square
+slot too, and its locked limits hold it there. Current per slice at 0.70 V,
+on the bench's workload:
+
+=====================  ==================  ==================  ==================
+figure                 1.06 GHz, row slot  1.2 GHz, row slot   square slot
+=====================  ==================  ==================  ==================
+power                  100.3 mW            114.7 mW            @@FIGURE: derivative's power on the bench's workload at sign-off@@
+current per slice      about 143 mA        about 164 mA        @@FIGURE: derivative's current per slice at 0.70 V@@
+static IR drop         2.09% VDD,          1.77% VDD,          @@FIGURE: derivative's static IR drop on VDD and VSS at sign-off@@
+                       2.21% VSS           1.44% VSS
+=====================  ==================  ==================  ==================
+
+The square slot's logic and clock are those of the 1.06 GHz grade with
+B0's and C0's few dozen gates, so its power is expected near the row
+slot's. The figures will come from its sign-off run and, like the row
+slot's, are estimates.

@@ -885,6 +885,277 @@ beside it, and the kept accept buffer takes the read's valid in place of a
 constant, so that both halves of B0's path are timed in A0.
 
 
+Derivative for a square slot
+----------------------------
+
+The next GPU places its four backend slices in a 2x2 block, so each slice
+gets a square slot with the area of the row slot, 43,118 um2, or 207.6 um a
+side. The derivative is a new full-mask die of the 1.06 GHz grade for that
+slot. It carries C0's function, so software sees one register map on every
+part. Its RTL is A0's frozen RTL with B0's and C0's RTL patches applied to a
+copy, as the steppings' builds do, and its bench is the locked testbench
+with their bench patches applied. No RTL file changes, and the released
+grades build as before.
+
+==========================  ===================================================
+item                        derivative
+==========================  ===================================================
+build                       ``make GRADE=square ...``, folder ``build/square``
+sources                     the patched copy in ``build/square/c0/source``
+sign-off configuration      ``tench_rop_square``, with its own locked limits
+ports, clocks and resets    those of the released block, top module and
+                            modes included
+==========================  ===================================================
+
+Every target of the 1.06 GHz grade holds unchanged: the two periods, both
+modes, the port budgets, the clock entry, insertion and skew, the SLVT
+share, routing on M2 to M7, the spare plan, the throughput and the two
+latencies. Two limits are the derivative's own. Static IR drop is held to
+2.3% a rail, the block's share of the 3% (integration notes, Supply and IR
+drop), as in the 1.2 GHz grade, because the chip's grid adds its own drop.
+The die must be square, with its sides within 1% of each other, its area at
+most 43,118 um2 and each side at most 207.6 um, the slot's side. The area
+limit alone would pass a die that overhangs the slot: 206.6 x 208.6 um is
+43,097 um2 at a ratio of 1.0097.
+
+Outline
+~~~~~~~
+
+The core was sized once, from the derivative's own first synthesis, at 52%
+of cells and macros, as the released outline was at RTL freeze.
+
+======================  ===============
+first synthesis         figure
+======================  ===============
+standard cells          61,945
+registers               14,668
+cell area               9,237.6 um2
+macros                  12, 11,748.6 um2
+======================  ===============
+
+At 52% the core needs (9,237.6 + 11,748.6) / 0.52 = 40,358 um2, a square of
+200.89 um. As in the row slot the height must be a multiple of 2.16 um,
+which holds whole rows of 0.27 um and puts the M4 pins of a macro that is
+flush with the north edge on the M4 tracks. 93 x 2.16 um gives 200.88 um,
+and the width is the same 200.88 um, or 3,720 sites of 0.054 um. A margin of
+2.16 um on every side makes the die 205.2 um square.
+
+=======  ==================  ============  ===========
+outline  width x height      area          utilization
+=======  ==================  ============  ===========
+core     200.880 x 200.880   40,352.8 um2  52.01%
+die      205.200 x 205.200   42,107 um2
+=======  ==================  ============  ===========
+
+The die's ratio is 1.000, and it stays 2.4 um inside the slot's side and
+1,011 um2 under its area. The released outline keeps 3.456 um of margin at
+its west and east sides. With that margin the square's die would be
+207.792 um wide, over the slot's side, which is why the derivative has
+2.16 um on all four sides.
+
+Floorplan of the square
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The released north row does not fit the square. From west to east it needs:
+
+===========================================================  ===========
+north row as released                                        width (um)
+===========================================================  ===========
+map banks side by side with their channel                    43.4
+AXI4-Lite pin gap, at least (106 pins at two M5 tracks)      10.2
+border rows and column with their channels and gaps          117.6
+staging SRAM with its channel to the east edge               47.3
+total                                                        about 218
+===========================================================  ===========
+
+That is about 18 um more than the core's 200.88 um. The map banks are
+therefore stacked on the west edge in the northwest corner, and the north
+row holds the map column (16.72 um, with its halo beside it), an AXI4-Lite
+gap of 19.24 um, and the border memories and the staging SRAM as released.
+Data still runs west to east::
+
+        north: s_axil_*
+        +------------------------------------------------------------+
+        | +---+     +---+  +---+ +---+   +---+ +---+   +--------+    |
+        | |M0 |     |BR0|  |BR1| |BR2|   |BR3| |BC |   |        |    |
+        | |   |     |   |  |   | |   |   |   | +---+   |   OS   |    |  east:
+        | +---+     +---+  +---+ +---+   +---+         |        |    |  m_axi_*
+        | +---+                                        +--------+    |
+        | |M1 |  lookup                                              |
+        | |   |                                        packer,       |
+        | +---+              upscaler                  AXI4 writer   |
+        |                                                            |
+ west:  |  port registers,                   compressor              |
+ frag_* |  input queue                                               |
+        |           +---+     +---+    +---+     +---+               |
+        |           |T0 |     |T1 |    |T2 |     |T3 |               |
+        |           |   |     |   |    |   |     |   |               |
+        |  blend    |   |     |   |    |   |     |   |               |
+        |  lanes    |   |     |   |    |   |     |   |               |
+        |           |   |     |   |    |   |     |   |               |
+        |           |   |     |   |    |   |     |   |               |
+        |           +---+     +---+    +---+     +---+               |
+        +------------------------------------------------------------+
+          clk, lite_phase, resets (southwest)            south: scan_*
+
+The first floorplan places the macros as below (floorplan report, die
+coordinates in um).
+
+=================  ===========  ==================  ==================
+macro              orientation  lower left          upper right
+=================  ===========  ==================  ==================
+staging SRAM (OS)  MY           (155.790, 156.240)  (189.040, 203.040)
+map bank 0 (M0)    MY           (2.160, 161.040)    (18.880, 203.040)
+map bank 1 (M1)    MY           (2.160, 119.040)    (18.880, 161.040)
+tile bank 0 (T0)   R180         (36.180, 2.184)     (52.900, 86.184)
+tile bank 1 (T1)   MX           (72.900, 2.184)     (89.620, 86.184)
+tile bank 2 (T2)   R180         (101.628, 2.184)    (118.348, 86.184)
+tile bank 3 (T3)   MX           (138.348, 2.184)    (155.068, 86.184)
+border row 0       MY           (38.124, 161.040)   (54.844, 203.040)
+border row 1       R0           (62.856, 161.040)   (79.576, 203.040)
+border row 2       MY           (83.592, 161.040)   (100.312, 203.040)
+border row 3       R0           (108.324, 161.040)  (125.044, 203.040)
+border column      MY           (129.060, 181.440)  (145.780, 203.040)
+=================  ===========  ==================  ==================
+
+Each group is placed for these reasons.
+
+* The tile banks stay on the south edge as in the row slot, upside down in
+  two mirrored pairs. Each pair faces its own 20 um channel, and the grant
+  logic sits in the 12 um gap between the pairs. Their read data leave at
+  the top, towards the blend lanes and the eviction. The row starts 34 um
+  from the core's west edge (at 36.18 um) and ends at 155.07 um, which
+  leaves the southeast to the compressor and the AXI4 writer.
+* The map banks stand one above the other against the west edge, both in
+  MY, so their pins face east towards the lookup. The fragment pins sit on
+  the west edge below them, beside the port registers and the queue.
+* The border rows and the border column keep their released places along
+  the north edge, over the upscaler that reads and writes them. Rows 0 and
+  1 face one 8 um channel and rows 2 and 3 the next, and the column turns
+  its pins towards the 10 um gap west of the staging SRAM.
+* The staging SRAM keeps the northeast corner with a 14 um channel to the
+  east edge, beside the W pins.
+* The AXI4-Lite pins take the 19.24 um between the map column and border
+  row 0, where they need 10.2 um.
+
+The square leaves 74.88 um between the tile banks' tops and the border
+rows' bottoms, against about 34 um in the row slot (159.84 - 84 - 42 um).
+The upscaler sits in that middle band, between the banks that it evicts
+from and the border memories that it reads, and the compressor, packer and
+AXI4 writer lie east of it, under and beside the staging SRAM.
+
+Note that the tile banks' start is counted from the core's west edge. In
+the row slot 16% of the core width decides it and tile bank 0 stands
+36.8 um from the ``clk`` pin. In the square the 34 um decides, and tile
+bank 0 stands 28.6 um from the ``clk`` pin, inside the 30 um that the
+floorplan check keeps clear round the clock entry, so the first floorplan
+does not yet pass that check.
+
+The arrangement above is the first. At placement at least one other
+arrangement, chosen from the first placement's worst paths and congestion
+map, is placed beside it, and the one with the better placed timing at SS
+and less global-route overflow is kept. A single column of the five border
+memories is not a candidate, because it is 189.6 um tall against about
+117 um above the tile banks.
+
+==================  ======================================================
+arrangement         macros, and what decided
+==================  ======================================================
+first               as in the table above
+second              @@FIGURE: second floorplan arrangement, chosen from the first placement's worst paths and congestion map@@
+kept                @@FIGURE: arrangement kept, with both arrangements' placed WNS at SS and global-route overflow@@
+==================  ======================================================
+
+Pins
+~~~~
+
+Every signal pin stays on its released edge and layer, in the released
+order along that edge, at a position chosen for the square's edges
+(``layout/square_pins.tcl``):
+
+* the fragment pins on the west edge keep their heights, which lie below
+  the map banks;
+* the AXI4 pins on the east edge move up by 41.04 um with the core's top
+  edge, so that the W pins stay beside the staging SRAM;
+* the AXI4-Lite pins on the north edge move as one group to the middle of
+  the gap between the map banks and the border memories;
+* the clock, phase and reset pins keep their places at the southwest
+  corner;
+* each scan pin keeps its place within its gap between tile banks, scaled
+  to the gap's new width.
+
+The positions are given in the integration notes.
+
+Power grid
+~~~~~~~~~~
+
+The derivative draws about the power of the row slot's block on the same
+area, and the row slot dropped 2.21% on ``VSS`` with the released grid, only
+0.09 points under the derivative's 2.3%. The grid is therefore planned for
+that margin from the first layout, as the 1.2 GHz grade's was. Its M5
+straps are 0.216 um wide in place of 0.12 um, and the map banks and the
+border memories keep their M5-to-M8 stacks (``layout/grades.tcl`` and
+``layout/power_grid.tcl`` give the reasons). The supply pins stay on M8 and
+M9 at a pitch of 20 um. The derivative drops @@FIGURE: static IR drop on VDD and VSS at sign-off, and where it peaks@@.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the southwest corner, and the targets are those of the
+released grade: insertion at most 350 ps for ``clk`` and 420 ps for
+``clk_lite``, and skew at most 80 ps over both clocks' leaves. The farthest
+register is about 404 um from the entry (Manhattan) against about 415 um in
+the row slot, so the tree's insertion should come out close to the row
+slot's 258.1 ps. The first clock tree gives @@FIGURE: clk and clk_lite insertion and skew at SS from the first clock tree@@.
+
+Timing
+~~~~~~
+
+Two kinds of path are longer in the square. The eviction's reads from the
+tile banks and the seam path's border read and write-back cross the middle
+band, with about 43 um more wire than in the row slot. With repeaters on M4
+and M5 that costs about 20 to 30 ps at SS. The first placement reports these
+paths' slack beside release 1.4's, and any that loses more than its wire is
+pipelined or moved in the floorplan before routing, within the blend loop's
+9 cycles and the seam path's 7.
+
+================================  ==================================================
+path                              placed slack at SS, release 1.4 and derivative
+================================  ==================================================
+eviction read, tile bank to lane  @@FIGURE: placed slack at SS of the eviction read, release 1.4 and derivative@@
+seam border read and write-back   @@FIGURE: placed slack at SS of the seam path's border read and write-back, release 1.4 and derivative@@
+================================  ==================================================
+
+B0's change (a) is synthesized logic here, inside the one-cycle grant, so
+the derivative keeps neither of the released grade's reserves for spare
+gates. Synthesis does not read ``constraints/b0_reserve.sdc``, and the
+layout drops the 150 ps bound on the grant's paths into the tile banks
+(``layout/platform.tcl``, setting ``b0_grant_reserve``). The grant must still
+meet in one cycle. Its routed slack is @@FIGURE: routed setup slack at SS of the grant path, lookup registers to the tile banks' address and enable pins@@.
+
+Spares
+~~~~~~
+
+The derivative has the general spare clusters at 2% of cell area, with
+every cell within 15 um of each spare type, for its own later metal-only
+steppings. It has no design-in clusters for B0, because B0's change is in
+its RTL. As in the 1.2 GHz grade a cluster goes beside every SRAM pin that
+no cluster reaches, and as in the released grade the rings round the
+clusters are two rows deep.
+
+Sign-off checks
+~~~~~~~~~~~~~~~
+
+``tench_rop_square`` runs every check of the sign-off command, mutants on
+the patched RTL included, with its netlist proved equivalent to the patched
+RTL. Every own check of the 1.06 GHz grade runs on it, with the square's
+outline: the floorplan at 52% and the die's side and area limits, pin sides
+and order, clock insertion and skew, scan shift through every chain, the
+four-state reset, the SLVT share, and the spares and their windows. The
+derivative has hand-off views and a pin map of its own (integration notes,
+Derivative for a square slot).
+
+
 Mutants that survive
 --------------------
 
