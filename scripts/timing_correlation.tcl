@@ -59,8 +59,15 @@ if {$view eq "layout"} {
   set estimates_from_rules 1
   set ::env(SDC_FUNC) $::env(SDC_IMPL)
   source [file dirname [info script]]/../layout/platform.tcl
-  read_modes_after_tree
-  extract_own
+  # in the order of the grade's ECO stage
+  if {[grade_setting ports_after_extraction]} {
+    extract_own
+    read_modes_after_tree
+    read_spef [file rootname $::env(REPORT)].spef
+  } else {
+    read_modes_after_tree
+    extract_own
+  }
   set scene [lsearch -inline -glob [lmap scene [sta::scenes] {$scene name}] $timed_corner]
 } else {
   # Parasitics go in before the constraints, as in sign-off, because the
