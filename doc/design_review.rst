@@ -176,7 +176,6 @@ the design's own hazards, and found two serious faults and three minor
 ones. S1 and S4 were worked from the plan's first cell estimate (about
 5,400 um2) in place of the outline frozen at RTL freeze. With the frozen
 outline the derivative's sizing stands, so their fix is to the plan's text.
-Runs still to come are named with the record that will hold them.
 
 ====  ============================================  ============  ====================================================  ========================================
 id    failing case                                  severity      fix                                                   covered by
@@ -188,21 +187,30 @@ S1    with about 5,400 um2 of cells a core at 52%   serious as    the released c
       41.9%                                                                                                             first floorplan's report)
 S2    the derivative was held to the whole 3% a     serious       ``tench_rop_square``'s locked limits hold 2.3% a      the sign-off command's IR check on
       rail, but the drops of block and chip add:                  rail with the SRAMs' stated power; the grid is        ``tench_rop_square`` at 2.3% a rail:
-      a block at 2.6% passes and its cells see                    planned for that margin from the first layout         @@FIGURE: worst static IR drop of the derivative at sign-off@@
+      a block at 2.6% passes and its cells see                    planned for that margin from the first layout         1.24% on ``VDD``, 1.23% on ``VSS``
       3.3%, and the expected 2.21% is only 0.09                   (0.216 um M5 straps, stacks kept on the map banks
       points under the share                                      and the border memories)
 S3    the second floorplan cannot be placed: five   minor         the second arrangement is not fixed in advance; at    both arrangements placed, with placed
       border memories in one column are 189.6 um                  placement at least one other is chosen from the       timing at SS and global-route overflow
       tall against about 117 um above the tile                    first placement's worst paths and congestion map,     in ``runs/square.rst``:
-      banks                                                       and the better of the two at SS with less overflow    @@FIGURE: arrangement kept, with both arrangements' placed WNS at SS and global-route overflow@@
+      banks                                                       and the better of the two at SS with less overflow    the map banks in the northwest corner
+                                                                                                                        placed at -138.8 ps, low on the west
+                                                                                                                        edge at -41.3 ps, both with no
+                                                                                                                        overflow; the low stack is kept
                                                                   is kept
 S4    from the stale core (229.7 x 143.6 um) the    minor, from   the derivative's section gives the baselines of the   insertion and skew from the first clock
       farthest register is 373 um from the clock    the same      frozen core: about 415 um to the farthest register    tree, and the band-crossing paths' slack
       entry and the middle band 17.6 um, so the     stale figure  and about 34 um of band, against about 404 um and     at the first placement beside release
       row-slot baselines were wrong                               74.88 um in the square, so the eviction and seam      1.4's (``runs/square.rst``):
-                                                                  paths gain about 43 um of wire                        @@FIGURE: first clock tree's insertion and skew, and the band-crossing paths' placed slack beside release 1.4's@@
+                                                                  paths gain about 43 um of wire                        insertion 272.8 / 296.2 ps, skew
+                                                                                                                        44.6 ps; border read +595.4 against
+                                                                                                                        +616.1 ps, write-back +99.9 against
+                                                                                                                        +124.7 ps, eviction +142.5 against
+                                                                                                                        +141.3 ps
 S5    a 206.6 x 208.6 um die (ratio 1.0097,         minor         each side is at most 207.6 um, besides the area       the floorplan check fails a die side
       43,097 um2) passes a 1% ratio and the area                  limit                                                 over 207.6 um (``make GRADE=square
-      limit but is 0.95 um taller than the slot's                                                                       check-floorplan-faults``, to be seen
-      207.65 um side                                                                                                    failing once)
+      limit but is 0.95 um taller than the slot's                                                                       check-floorplan-faults``),
+      207.65 um side                                                                                                    seen failing with ``FAIL die height
+                                                                                                                        208.600 um, over the slot's side of
+                                                                                                                        207.6 um``)
 ====  ============================================  ============  ====================================================  ========================================

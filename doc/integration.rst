@@ -450,7 +450,7 @@ comes as a derivative for a square slot with the row slot's area. It is the
 ports, registers, clocks, resets, port budgets and SDC files are those of
 the 1.06 GHz grade, and the cell keeps the name ``tench_rop``. Only the
 footprint differs, so a slot must take the views that were built for its
-shape. The derivative's views will be built in ``build/square/handoff/``
+shape. The derivative's views are built in ``build/square/handoff/A0/``
 with the file names of the table in Views.
 
 Footprint
@@ -474,10 +474,11 @@ Pins
 The derivative has the same pins as the row slot, on the same edges and
 layers and in the same order along each edge, with the same shapes and
 the same 0.096 um pitch within each group but the scan chains'. Only the
-positions along the edges change. The fragment pins keep their heights,
-the AXI4 pins rise by 41.04 um with the core's top edge, the AXI4-Lite
-group moves into the gap between the map banks and the border memories,
-and the scan pins keep their places within the gaps between the tile banks.
+positions along the edges change. The fragment pins start 4 um above the
+map banks, which stand low on the west edge, the AXI4 pins rise by
+41.04 um with the core's top edge, the AXI4-Lite group moves into the gap
+west of the border memories, and the scan pins keep their places within
+the gaps between the tile banks.
 Positions are pin centres from the lower left corner of each outline.
 
 =======  ===========================================  =====  ========================  ========================
@@ -485,9 +486,9 @@ edge     ports                                        layer  row slot (um)      
 =======  ===========================================  =====  ========================  ========================
 south    ``clk``, ``lite_phase``, ``rst_n``,          M5     x 7.692 to 7.980          x 7.692 to 7.980
          ``s_axil_aresetn``, in that order
-south    ``scan_in[k]``, ``scan_out[k]``              M5     x 15.468 to 253.404       x 12.588 to 200.556
-south    ``scan_en``, ``scan_mode``                   M5     x 170.508 and 171.372     x 158.700 and 159.132
-west     ``frag_*``                                   M4     y 94.380 to 109.260       y 94.380 to 109.260
+south    ``scan_in[k]``, ``scan_out[k]``              M5     x 15.468 to 253.404       x 14.652 to 201.084
+south    ``scan_en``, ``scan_mode``                   M5     x 170.508 and 171.372     x 164.124 and 164.508
+west     ``frag_*``                                   M4     y 94.380 to 109.260       y 126.876 to 141.756
 north    ``s_axil_*`` but ``s_axil_aresetn``          M5     x 54.252 to 64.332        x 23.484 to 33.564
 east     ``m_axi_aw*``                                M4     y 97.548 to 102.732       y 138.588 to 143.772
 east     ``m_axi_b*``                                 M4     y 102.828 to 103.116      y 143.868 to 144.156
@@ -500,19 +501,19 @@ stretches of the south edge that no tile bank covers:
 =====  ======================  =======================
 chain  ``scan_in[k]``, x (um)  ``scan_out[k]``, x (um)
 =====  ======================  =======================
-0      12.588                  16.476
-1      25.452                  55.884
-2      56.412                  92.604
-3      92.988                  121.356
-4      132.396                 156.588
-5      163.932                 169.404
-6      178.188                 182.844
-7      189.708                 200.556
+0      14.652                  19.116
+1      29.532                  61.692
+2      62.268                  98.460
+3      98.844                  127.164
+4      138.252                 162.252
+5      168.732                 173.580
+6      181.356                 185.436
+7      191.484                 201.084
 =====  ======================  =======================
 
-These positions are those that ``layout/square_pins.tcl`` gives in the
-first floorplan. Once the first routed layout exists, the pin map of the
-derivative's abstract is committed as ``layout/pin_map_square.tcl``, and
+These positions are those that ``layout/square_pins.tcl`` gives. The pin
+map of the derivative's abstract is ``layout/pin_map_square.tcl``, written
+by ``scripts/write_pin_map.py --grade square`` from its final DEF, and
 ``make GRADE=square pin-map-square`` compares the hand-off abstract with it
 pin by pin, as ``make pin-map`` does for the row slot.
 
@@ -520,8 +521,8 @@ Supply and current
 ~~~~~~~~~~~~~~~~~~
 
 The supply pins are straps 1.6 um wide on M8 and M9 at the row slot's
-pitch of 20 um, counted from the square's core corner. In the first layout
-of the derivative they stand here:
+pitch of 20 um, counted from the square's core corner. In the derivative's
+layout they stand here:
 
 ======  =====  ==========  =====  =====================================
 net     layer  direction   count  centres (um)
@@ -539,13 +540,13 @@ on the bench's workload:
 =====================  ==================  ==================  ==================
 figure                 1.06 GHz, row slot  1.2 GHz, row slot   square slot
 =====================  ==================  ==================  ==================
-power                  100.3 mW            114.7 mW            @@FIGURE: derivative's power on the bench's workload at sign-off@@
-current per slice      about 143 mA        about 164 mA        @@FIGURE: derivative's current per slice at 0.70 V@@
-static IR drop         2.09% VDD,          1.77% VDD,          @@FIGURE: derivative's static IR drop on VDD and VSS at sign-off@@
-                       2.21% VSS           1.44% VSS
+power                  100.3 mW            114.7 mW            100.9 mW
+current per slice      about 143 mA        about 164 mA        about 144 mA
+static IR drop         2.09% VDD,          1.77% VDD,          1.24% VDD,
+                       2.21% VSS           1.44% VSS           1.23% VSS
 =====================  ==================  ==================  ==================
 
 The square slot's logic and clock are those of the 1.06 GHz grade with
-B0's and C0's few dozen gates, so its power is expected near the row
-slot's. The figures will come from its sign-off run and, like the row
-slot's, are estimates.
+B0's and C0's few dozen gates, and its power is near the row slot's; its
+longer clock tree draws 0.54 mW more. Its figures are from its sign-off run
+and, like the row slot's, are estimates.

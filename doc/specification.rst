@@ -968,49 +968,52 @@ staging SRAM with its channel to the east edge               47.3
 total                                                        about 218
 ===========================================================  ===========
 
-That is about 18 um more than the core's 200.88 um. The map banks are
-therefore stacked on the west edge in the northwest corner, and the north
-row holds the map column (16.72 um, with its halo beside it), an AXI4-Lite
-gap of 19.24 um, and the border memories and the staging SRAM as released.
-Data still runs west to east::
+That is about 18 um more than the core's 200.88 um, so the map banks leave
+the north row and stand one above the other against the west edge, both
+in MY with their pins facing east. The north row then holds the AXI4-Lite
+pins west of the border memories and the staging SRAM as released. The plan's first
+floorplan put the stack in the northwest corner. Placed, its worst paths
+were all on the lookup, which reads the map banks and drives the tile
+banks' grant from the arbiter region between the tile bank pairs, about
+217 um away. The stack therefore moved down the west edge beside the tile
+banks, which placed about 100 ps better with no more congestion
+(``runs/square.rst`` has both trials), and that floorplan is kept::
 
         north: s_axil_*
         +------------------------------------------------------------+
-        | +---+     +---+  +---+ +---+   +---+ +---+   +--------+    |
-        | |M0 |     |BR0|  |BR1| |BR2|   |BR3| |BC |   |        |    |
-        | |   |     |   |  |   | |   |   |   | +---+   |   OS   |    |  east:
-        | +---+     +---+  +---+ +---+   +---+         |        |    |  m_axi_*
-        | +---+                                        +--------+    |
-        | |M1 |  lookup                                              |
-        | |   |                                        packer,       |
-        | +---+              upscaler                  AXI4 writer   |
-        |                                                            |
- west:  |  port registers,                   compressor              |
- frag_* |  input queue                                               |
-        |           +---+     +---+    +---+     +---+               |
-        |           |T0 |     |T1 |    |T2 |     |T3 |               |
-        |           |   |     |   |    |   |     |   |               |
-        |  blend    |   |     |   |    |   |     |   |               |
-        |  lanes    |   |     |   |    |   |     |   |               |
-        |           |   |     |   |    |   |     |   |               |
-        |           |   |     |   |    |   |     |   |               |
-        |           +---+     +---+    +---+     +---+               |
+        |          +---+  +---+ +---+   +---+ +---+   +--------+     |
+        |  AXI4-   |BR0|  |BR1| |BR2|   |BR3| |BC |   |        |     |
+        |  Lite    |   |  |   | |   |   |   | +---+   |   OS   |     |  east:
+        |  regs    +---+  +---+ +---+   +---+         |        |     |  m_axi_*
+        |                                             +--------+     |
+ west:  |  port registers,      upscaler                             |
+ frag_* |  input queue                               packer,         |
+        | +---+                                      AXI4 writer     |
+        | |M0 | lookup                 compressor                    |
+        | |   |                                                      |
+        | +---+       +---+     +---+    +---+     +---+             |
+        | +---+       |T0 |     |T1 |    |T2 |     |T3 |             |
+        | |M1 |       |   |     |   |    |   |     |   |             |
+        | |   | blend |   |     |   |    |   |     |   |             |
+        | +---+ lanes |   |     |   |    |   |     |   |             |
+        |             |   |     |   |    |   |     |   |             |
+        |             +---+     +---+    +---+     +---+             |
         +------------------------------------------------------------+
           clk, lite_phase, resets (southwest)            south: scan_*
 
-The first floorplan places the macros as below (floorplan report, die
+The kept floorplan places the macros as below (floorplan report, die
 coordinates in um).
 
 =================  ===========  ==================  ==================
 macro              orientation  lower left          upper right
 =================  ===========  ==================  ==================
 staging SRAM (OS)  MY           (155.790, 156.240)  (189.040, 203.040)
-map bank 0 (M0)    MY           (2.160, 161.040)    (18.880, 203.040)
-map bank 1 (M1)    MY           (2.160, 119.040)    (18.880, 161.040)
-tile bank 0 (T0)   R180         (36.180, 2.184)     (52.900, 86.184)
-tile bank 1 (T1)   MX           (72.900, 2.184)     (89.620, 86.184)
-tile bank 2 (T2)   R180         (101.628, 2.184)    (118.348, 86.184)
-tile bank 3 (T3)   MX           (138.348, 2.184)    (155.068, 86.184)
+map bank 0 (M0)    MY           (2.160, 80.880)     (18.880, 122.880)
+map bank 1 (M1)    MY           (2.160, 36.720)     (18.880, 78.720)
+tile bank 0 (T0)   R180         (42.012, 2.184)     (58.732, 86.184)
+tile bank 1 (T1)   MX           (78.732, 2.184)     (95.452, 86.184)
+tile bank 2 (T2)   R180         (107.460, 2.184)    (124.180, 86.184)
+tile bank 3 (T3)   MX           (144.180, 2.184)    (160.900, 86.184)
 border row 0       MY           (38.124, 161.040)   (54.844, 203.040)
 border row 1       R0           (62.856, 161.040)   (79.576, 203.040)
 border row 2       MY           (83.592, 161.040)   (100.312, 203.040)
@@ -1023,48 +1026,34 @@ Each group is placed for these reasons.
 * The tile banks stay on the south edge as in the row slot, upside down in
   two mirrored pairs. Each pair faces its own 20 um channel, and the grant
   logic sits in the 12 um gap between the pairs. Their read data leave at
-  the top, towards the blend lanes and the eviction. The row starts 34 um
-  from the core's west edge (at 36.18 um) and ends at 155.07 um, which
-  leaves the southeast to the compressor and the AXI4 writer.
-* The map banks stand one above the other against the west edge, both in
-  MY, so their pins face east towards the lookup. The fragment pins sit on
-  the west edge below them, beside the port registers and the queue.
+  the top, towards the blend lanes and the eviction. The first bank starts
+  34 um east of the ``clk`` pin, which stands within 8 um of the southwest
+  corner; in the row slot 16% of the core's width is the larger bound and
+  places it as released. The row ends at 160.9 um and leaves the southeast
+  to the compressor and the AXI4 writer.
+* The map banks stand one above the other against the west edge, two
+  halos (2.16 um) apart, because abutted their M4 supply stripes broke the
+  M4 spacing rule. The lower bank starts 34.56 um above the core's bottom
+  edge, clear of the clock entry. The lookup sits east of them, between
+  them and the arbiter region, and the fragment pins sit on the west edge
+  above them, beside the port registers and the queue.
 * The border rows and the border column keep their released places along
   the north edge, over the upscaler that reads and writes them. Rows 0 and
   1 face one 8 um channel and rows 2 and 3 the next, and the column turns
   its pins towards the 10 um gap west of the staging SRAM.
 * The staging SRAM keeps the northeast corner with a 14 um channel to the
   east edge, beside the W pins.
-* The AXI4-Lite pins take the 19.24 um between the map column and border
-  row 0, where they need 10.2 um.
+* The AXI4-Lite pins take the middle of the 19.24 um west of border row 0,
+  where they need 10.2 um, above the AXI4-Lite registers in the northwest
+  corner.
 
 The square leaves 74.88 um between the tile banks' tops and the border
 rows' bottoms, against about 34 um in the row slot (159.84 - 84 - 42 um).
 The upscaler sits in that middle band, between the banks that it evicts
 from and the border memories that it reads, and the compressor, packer and
-AXI4 writer lie east of it, under and beside the staging SRAM.
-
-Note that the tile banks' start is counted from the core's west edge. In
-the row slot 16% of the core width decides it and tile bank 0 stands
-36.8 um from the ``clk`` pin. In the square the 34 um decides, and tile
-bank 0 stands 28.6 um from the ``clk`` pin, inside the 30 um that the
-floorplan check keeps clear round the clock entry, so the first floorplan
-does not yet pass that check.
-
-The arrangement above is the first. At placement at least one other
-arrangement, chosen from the first placement's worst paths and congestion
-map, is placed beside it, and the one with the better placed timing at SS
-and less global-route overflow is kept. A single column of the five border
-memories is not a candidate, because it is 189.6 um tall against about
-117 um above the tile banks.
-
-==================  ======================================================
-arrangement         macros, and what decided
-==================  ======================================================
-first               as in the table above
-second              @@FIGURE: second floorplan arrangement, chosen from the first placement's worst paths and congestion map@@
-kept                @@FIGURE: arrangement kept, with both arrangements' placed WNS at SS and global-route overflow@@
-==================  ======================================================
+AXI4 writer lie east of it, under and beside the staging SRAM. A single
+column of the five border memories would not fit: it is 189.6 um tall
+against about 117 um above the tile banks.
 
 Pins
 ~~~~
@@ -1073,12 +1062,12 @@ Every signal pin stays on its released edge and layer, in the released
 order along that edge, at a position chosen for the square's edges
 (``layout/square_pins.tcl``):
 
-* the fragment pins on the west edge keep their heights, which lie below
-  the map banks;
+* the fragment pins on the west edge keep their spacing and start 4 um
+  above the map banks, from 126.88 to 141.76 um;
 * the AXI4 pins on the east edge move up by 41.04 um with the core's top
   edge, so that the W pins stay beside the staging SRAM;
 * the AXI4-Lite pins on the north edge move as one group to the middle of
-  the gap between the map banks and the border memories;
+  the gap west of border row 0 (23.5 to 33.6 um);
 * the clock, phase and reset pins keep their places at the southwest
   corner;
 * each scan pin keeps its place within its gap between tile banks, scaled
@@ -1096,7 +1085,11 @@ that margin from the first layout, as the 1.2 GHz grade's was. Its M5
 straps are 0.216 um wide in place of 0.12 um, and the map banks and the
 border memories keep their M5-to-M8 stacks (``layout/grades.tcl`` and
 ``layout/power_grid.tcl`` give the reasons). The supply pins stay on M8 and
-M9 at a pitch of 20 um. The derivative drops @@FIGURE: static IR drop on VDD and VSS at sign-off, and where it peaks@@.
+M9 at a pitch of 20 um. Sign-off's static analysis of the kept layout gives
+1.24% (8.67 mV) on ``VDD``, at a clock leaf buffer in the north half, and
+1.23% (8.60 mV) on ``VSS``, at the border column, against 2.3% a rail.
+The square's supply reaches every point from nearer straps than the row
+slot's, whose worst rail dropped 2.21%.
 
 Clock tree
 ~~~~~~~~~~
@@ -1105,8 +1098,9 @@ The clock enters at the southwest corner, and the targets are those of the
 released grade: insertion at most 350 ps for ``clk`` and 420 ps for
 ``clk_lite``, and skew at most 80 ps over both clocks' leaves. The farthest
 register is about 404 um from the entry (Manhattan) against about 415 um in
-the row slot, so the tree's insertion should come out close to the row
-slot's 258.1 ps. The first clock tree gives @@FIGURE: clk and clk_lite insertion and skew at SS from the first clock tree@@.
+the row slot. The kept layout's tree gives 272.8 ps for ``clk``, 296.2 ps
+for ``clk_lite`` and 44.6 ps of skew (``make GRADE=square check-clock``),
+against 258.1 ps, 274.2 ps and 43.0 ps in the row slot.
 
 Timing
 ~~~~~~
@@ -1114,24 +1108,31 @@ Timing
 Two kinds of path are longer in the square. The eviction's reads from the
 tile banks and the seam path's border read and write-back cross the middle
 band, with about 43 um more wire than in the row slot. With repeaters on M4
-and M5 that costs about 20 to 30 ps at SS. The first placement reports these
-paths' slack beside release 1.4's, and any that loses more than its wire is
-pipelined or moved in the floorplan before routing, within the blend loop's
-9 cycles and the seam path's 7.
+and M5 that costs about 20 to 30 ps at SS. Placed in the kept floorplan
+(ideal clocks, no timing repair), beside release 1.4's placement:
 
-================================  ==================================================
-path                              placed slack at SS, release 1.4 and derivative
-================================  ==================================================
-eviction read, tile bank to lane  @@FIGURE: placed slack at SS of the eviction read, release 1.4 and derivative@@
-seam border read and write-back   @@FIGURE: placed slack at SS of the seam path's border read and write-back, release 1.4 and derivative@@
-================================  ==================================================
+=======================================  ===========  ==========
+worst setup at SS (ps)                   release 1.4  derivative
+=======================================  ===========  ==========
+eviction, tile store to upscaler         +141.3       +142.5
+border memory read                       +616.1       +595.4
+write-back into the border memories      +124.7       +99.9
+=======================================  ===========  ==========
+
+The seam path loses 20.7 and 24.8 ps, within what its wire was expected to
+cost, and the eviction nothing, so none of them is pipelined.
 
 B0's change (a) is synthesized logic here, inside the one-cycle grant, so
 the derivative keeps neither of the released grade's reserves for spare
 gates. Synthesis does not read ``constraints/b0_reserve.sdc``, and the
 layout drops the 150 ps bound on the grant's paths into the tile banks
-(``layout/platform.tcl``, setting ``b0_grant_reserve``). The grant must still
-meet in one cycle. Its routed slack is @@FIGURE: routed setup slack at SS of the grant path, lookup registers to the tile banks' address and enable pins@@.
+(``layout/platform.tcl``, setting ``b0_grant_reserve``). The kept buffers
+of the released grades, which B0 rewires there, drive that logic here, so
+the repairs may size or remove them. The grant must still meet in one
+cycle. In the kept layout, on sign-off's parasitics at SS, the grant into
+the tile banks' address and enable pins keeps 162.6 ps, and the worst path
+from the lookup's grant registers (into the tile store's write counts)
+97.3 ps.
 
 Spares
 ~~~~~~
@@ -1140,8 +1141,11 @@ The derivative has the general spare clusters at 2% of cell area, with
 every cell within 15 um of each spare type, for its own later metal-only
 steppings. It has no design-in clusters for B0, because B0's change is in
 its RTL. As in the 1.2 GHz grade a cluster goes beside every SRAM pin that
-no cluster reaches, and as in the released grade the rings round the
-clusters are two rows deep.
+no cluster reaches and the rings round the clusters are four rows deep. A
+gap between macros that no point of the spare grid falls in, such as the
+tile banks' arbiter gap, gets a cluster on each grid row, and the grid's
+outer clusters stand 9 um in from the core's edges, out of the bands of
+port registers and their buffers.
 
 Sign-off checks
 ~~~~~~~~~~~~~~~
