@@ -75,6 +75,15 @@ e445d61  fast C0 record  sign-off     +40.7       0             +12.8 (FF)      
 3acc07a  fast A0 1.4     sign-off     +40.7       0             +12.8 (FF)  0 (0)          0 deck      23,490 [2]_  ``release.rst``, PASS
 3acc07a  fast B0 1.4     sign-off     +40.8       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
 3acc07a  fast C0 1.4     sign-off     +40.7       0             +12.8 (FF)                 0 deck                   ``release.rst``, PASS
+80d1e20  square first    placement    -89.1                                                                         ``square.rst``
+(none)   sq. NW abut     placement    -66.2       -231.6                    0 (18,587)                              ``square.rst``
+(none)   sq. low abut    placement    -94.4       -945.8                    0 (18,675)                              ``square.rst``
+89e46e5  sq. north_west  placement    -138.8      -1,030.7                  0 (17,983)                              ``square.rst``
+89e46e5  sq. west_low    placement    -41.3       -334.3                    0 (17,946)                              ``square.rst``
+(none)   square run 1    routed       +53.5       0             +14.1 (FF)  0              2 router                 ``square.rst``
+(none)   square run 4    routed       +32.9       0             +14.1 (FF)  0              0 router                 ``square.rst``
+89e46e5  square run 5    routed       +55.1       0             +14.2 (FF)  0 (17,946)     0 router                 ``square.rst``
+89e46e5  square first    sign-off     +65.3       0             +8.5 (FF)   0 (17,946)     0 deck      23,004 [2]_  ``square.rst``
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area
