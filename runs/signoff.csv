@@ -119,3 +119,25 @@ tench_rop_fast-c0,setup_slack_ns,0.040685
 tench_rop_fast-c0,synth_cells,64504
 tench_rop_fast-c0,timed_endpoints,64502
 tench_rop_fast-c0,wire_length_um,688908
+tench_rop_square,bench_axi_max_outstanding,16
+tench_rop_square,bench_cycles,22494
+tench_rop_square,bench_evict_end_behind_stream,2961
+tench_rop_square,bench_evict_lane_rate,1.0024
+tench_rop_square,bench_frag_stall_rate,0
+tench_rop_square,bench_frag_stall_rate_raster,0.0549
+tench_rop_square,bench_quads_per_cycle,1
+tench_rop_square,bench_same_word_quads_per_cycle,0.5
+tench_rop_square,bench_w_drain_beats_per_cycle,0.939
+tench_rop_square,cell_area_um2,11254.8
+tench_rop_square,core_area_um2,40352.8
+tench_rop_square,die_area_um2,42107
+tench_rop_square,excepted_endpoints,8
+tench_rop_square,exceptions,8
+tench_rop_square,hold_slack_ns,0.008473
+tench_rop_square,max_delays_ns,0.943
+tench_rop_square,period_ns,0.943
+tench_rop_square,power_mw,100.861
+tench_rop_square,setup_slack_ns,0.065323
+tench_rop_square,synth_cells,61945
+tench_rop_square,timed_endpoints,62422
+tench_rop_square,wire_length_um,671230
