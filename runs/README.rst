@@ -84,6 +84,7 @@ e445d61  fast C0 record  sign-off     +40.7       0             +12.8 (FF)      
 (none)   square run 4    routed       +32.9       0             +14.1 (FF)  0              0 router                 ``square.rst``
 89e46e5  square run 5    routed       +55.1       0             +14.2 (FF)  0 (17,946)     0 router                 ``square.rst``
 89e46e5  square first    sign-off     +65.3       0             +8.5 (FF)   0 (17,946)     0 deck      23,004 [2]_  ``square.rst``
+a8de43f  square record   sign-off     +65.3       0             +8.5 (FF)   0 (17,946)     0 deck      23,004 [2]_  ``square.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

@@ -268,6 +268,16 @@ SRAMs (23.37 mW) misses release 1.2's aim of 23.3 mW and stays open in
 ``signoff/pending``; the derivative's 23.96 mW misses it by more, and the
 derivative's limits set no power bar.
 
+Record run. From a clean clone of a8de43f with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_GRADES=square THREADS=14``
+rebuilt the derivative (final DEF md5 e093531d..., the same as the working
+build's), gave ``SIGNOFF PASS tench_rop_square: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`` with the figures above,
+ran every own check (``signoff of grade square: a0-signoff a0-checks
+passed``), wrote the hand-off views and checked its pin map, and exited 0
+after 51 min 36 s. Its figures are the row of ``tench_rop_square`` in
+``signoff.csv``.
+
 Other own checks on the kept layout: ``check-scan`` (eight chains of 1,856
 and 1,857 flops, every bit compared), ``check-xprop`` (no unknown at any
 output after reset), ``square-netlist-bench`` (B0's two tests and the
