@@ -362,6 +362,9 @@ CI_LANES := flow bench
 ifeq ($(CI_MUTANTS),1)
 CI_LANES += mutants
 endif
+# The derivative's mutants took 20 min in CI, twice the grades', and so
+# are left to make signoff, whose sign-off of tench_rop_square runs them.
+CI_LANES_square := flow bench
 CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present model-selftest model-selftest-fault b0-gates-faults c0-gates-faults) $(CI_FLOW) \
 	$(if $(filter square,$(GRADE)),check-floorplan-faults)
 # The derivative's configuration adds the counter test's long form (about
@@ -371,7 +374,7 @@ CI_LANE_flow = $(if $(filter standard,$(GRADE)),tools-present model-selftest mod
 CI_LANE_bench = $(if $(filter square,$(GRADE)),sim,signoff-bench)
 CI_ARGS_bench = $(if $(filter square,$(GRADE)),BENCH_EXTRA=)
 CI_LANE_mutants := signoff-mutants
-CI_TARGETS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_TARGETS = $(foreach lane,$(if $(filter square,$(GRADE)),$(CI_LANES_square),$(CI_LANES)),$(CI_LANE_$(lane)))
 
 # cores of each lane
 # The sign-off command builds one simulation model at a time on four
@@ -404,7 +407,8 @@ ci:
 	done; \
 	for grade in $(ALL_GRADES); do \
 		mkdir -p $(grade_folder); \
-		for lane in $(CI_LANES); do \
+		lanes="$(CI_LANES)"; test $$grade != square || lanes="$(CI_LANES_square)"; \
+		for lane in $$lanes; do \
 			log=$(grade_folder)/ci-$$lane.log; logs="$$logs $$log"; \
 			$(MAKE) --no-print-directory GRADE=$$grade CI_LANE=$$lane ci-lane > $$log 2>&1 & pids="$$pids $$!"; \
 		done; \

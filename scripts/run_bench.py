@@ -23,6 +23,11 @@ period = design["clocks"][0]["period_ns"]
 build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--top-module", bench["top"], "--Mdir", str(out / "obj"), "-j", str(args.threads),
          "-o", "bench"]
+# The bench compiles to one source file of about 19 MB, which the C++
+# optimizer took 13 min over on the derivative's sources; unoptimized it
+# builds in 80 s, and the longest run, the counter test's long form, takes
+# 89 s.
+build += ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
 if bench.get("timescale"):
     build += ["--timescale", bench["timescale"]]
 # Include files are also looked for beside the bench's own files, as the
