@@ -278,6 +278,16 @@ passed``), wrote the hand-off views and checked its pin map, and exited 0
 after 51 min 36 s. Its figures are the row of ``tench_rop_square`` in
 ``signoff.csv``.
 
+The record run's mutants on the patched RTL: 28 of 30 caught (93.3%, bar
+85%) and 19 of 20 control mutants (95%, bar 70%), one more proved
+equivalent. The survivors are mutants 12 (a constant bit of the AXI4
+writer's page count compare), 22 (a clock gate's test enable inverted,
+which the scan shift check catches) and 102 (the upscaler's output index
+condition stuck at 1), the same three as in the released grades, for which
+the specification (Mutants that survive) argues that no port sequence can
+tell them from the design; the derivative's bench has no better test for
+them. Coverage: 99.4% of lines and 98.9% of branches.
+
 Other own checks on the kept layout: ``check-scan`` (eight chains of 1,856
 and 1,857 flops, every bit compared), ``check-xprop`` (no unknown at any
 output after reset), ``square-netlist-bench`` (B0's two tests and the
