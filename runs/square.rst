@@ -181,8 +181,10 @@ run    commit    change                                                         
 * Run 4. The grid's outer clusters stand at least 9 um in from the core's
   edges and the rings round the clusters are four rows deep, as in the
   1.2 GHz grade: every cell within 14.2 um of each spare type, densest
-  window 0.791. The ECO's hold repair of ``m_axi_awready`` at FF cost that
-  input 14.8 ps of setup (47.7 to 32.9 ps).
+  window 0.791. The ECO round, which took hold at FF from 7.7 to 14.1 ps,
+  left the worst setup at 32.9 ps on ``m_axi_awready`` into the AXI4
+  writer's page count (47.7 ps before the round); which of the round's
+  cells cost it was not traced, since run 5 replaced the layout.
 * Run 5. The low stack, after the trials above.
 
 Kept layout
