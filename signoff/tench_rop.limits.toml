@@ -7,7 +7,8 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3
+# the block's share of the 3% from the bumps; the chip's grid takes the rest
+ir_drop_pct = 2.3
 
 [routing]
 top_layer = "M7"

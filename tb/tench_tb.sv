@@ -238,8 +238,8 @@ module tench_tb;
     core_in_reset = !rst_n || core_high_run <= 4;
 
     // The pin is low for at least four clk cycles, and the reset holds from
-    // two cycles after it falls to two cycles after it rises.
-    if ((!rst_n && core_low_run >= 4) || (rst_n && core_low_run >= 4 && core_high_run <= 2)) begin
+    // two cycles after it falls (sampled at a run of three) to two after it rises.
+    if ((!rst_n && core_low_run >= 3) || (rst_n && core_low_run >= 4 && core_high_run <= 2)) begin
       if (frag_ready !== 1'b0)
         fail("frag_ready is not low while the core domain is in reset");
       if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
@@ -265,7 +265,7 @@ module tench_tb;
         lite_low_run = 0;
     end
     lite_in_reset = !s_axil_aresetn || lite_high_run <= 2;
-    if ((!s_axil_aresetn && lite_low_run >= 4) || (s_axil_aresetn && lite_low_run >= 4 && lite_high_run <= 2))
+    if ((!s_axil_aresetn && lite_low_run >= 3) || (s_axil_aresetn && lite_low_run >= 4 && lite_high_run <= 2))
       check_lite_quiet("the AXI4-Lite domain");
   end
 
