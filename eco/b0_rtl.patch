@@ -8,7 +8,7 @@
    input  logic [15:0] drop_count,
    input  logic [15:0] error_count,
    input  logic [15:0] frame_count,
-@@ -281,10 +282,9 @@
+@@ -296,10 +297,9 @@
      end
    end
  

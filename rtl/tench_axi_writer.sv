@@ -93,6 +93,8 @@ module tench_axi_writer (
   logic         response_counted;
   logic         aw_allowed;
   logic         response_seen;
+  logic         awvalid_reg;
+  logic         bready_reg;
   logic         response_error;
 
   // Beat sequence of a block
@@ -271,21 +273,24 @@ module tench_axi_writer (
   // limit also holds for the one that waits for AWREADY. Whether the next
   // address may go is registered, which leaves only two gates between
   // m_axi_awready and the load of the port register.
-  assign queue_pop = (!m_axi_awvalid || m_axi_awready) && aw_allowed;
+  // The port shows the register held low by the reset from its first cycle.
+  assign queue_pop = (!awvalid_reg || m_axi_awready) && aw_allowed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axi_awvalid <= 1'b0;
-    end else if (!m_axi_awvalid || m_axi_awready) begin
-      m_axi_awvalid <= aw_allowed;
+      awvalid_reg <= 1'b0;
+    end else if (!awvalid_reg || m_axi_awready) begin
+      awvalid_reg <= aw_allowed;
     end
   end
 
+  assign m_axi_awvalid = awvalid_reg && !rst;
+
   // The address is taken whenever the port register is free, also with
   // nothing to send, because m_axi_awvalid then stays low anyway. This keeps
-  // the load enable down to m_axi_awready and m_axi_awvalid.
+  // the load enable down to m_axi_awready and the port register.
   always_ff @(posedge clk) begin
-    if (!m_axi_awvalid || m_axi_awready) begin
+    if (!awvalid_reg || m_axi_awready) begin
       aw_low <= queue_low[queue_read_pointer];
       aw_long <= queue_long[queue_read_pointer];
     end
@@ -303,16 +308,17 @@ module tench_axi_writer (
   // B channel
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axi_bready <= 1'b0;
+      bready_reg <= 1'b0;
       response_seen <= 1'b0;
       response_error <= 1'b0;
     end else begin
-      m_axi_bready <= 1'b1;
-      response_seen <= m_axi_bvalid && m_axi_bready;
-      response_error <= m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00;
+      bready_reg <= 1'b1;
+      response_seen <= m_axi_bvalid && bready_reg;
+      response_error <= m_axi_bvalid && bready_reg && m_axi_bresp != 2'b00;
     end
   end
 
+  assign m_axi_bready = bready_reg && !rst;
   assign count_bresp = response_error;
 
   // Outstanding writes

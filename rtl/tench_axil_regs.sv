@@ -69,6 +69,12 @@ module tench_axil_regs (
   localparam logic [8:0] AddrFrameCount = 9'h00A;
   localparam logic [8:0] AddrBrespCount = 9'h00B;
 
+  logic        awready_reg;
+  logic        wready_reg;
+  logic        bvalid_reg;
+  logic        arready_reg;
+  logic        rvalid_reg;
+
   logic        link_reset;
 
   logic        write_addr_full;
@@ -99,14 +105,23 @@ module tench_axil_regs (
   // on with them, and the transfer completes once the reset is over.
   assign link_reset = lite_rst || core_rst;
 
+  // The ports show their registers held low by the AXI4-Lite reset from its
+  // first cycle; a core reset clears the readies' registers at the next
+  // clk_lite edge.
+  assign s_axil_awready = awready_reg && !lite_rst;
+  assign s_axil_wready = wready_reg && !lite_rst;
+  assign s_axil_bvalid = bvalid_reg && !lite_rst;
+  assign s_axil_arready = arready_reg && !lite_rst;
+  assign s_axil_rvalid = rvalid_reg && !lite_rst;
+
   // write address and data
   assign write_to_window = write_addr[11];
   assign write_high_half = write_addr[2];
   assign write_register = write_addr[10:2];
-  assign perform = !link_reset && write_addr_full && write_data_full && !s_axil_bvalid && (!write_to_window || window_open);
+  assign perform = !link_reset && write_addr_full && write_data_full && !bvalid_reg && (!write_to_window || window_open);
 
-  assign write_addr_full_next = perform ? 1'b0 : (write_addr_full || (s_axil_awvalid && s_axil_awready));
-  assign write_data_full_next = perform ? 1'b0 : (write_data_full || (s_axil_wvalid && s_axil_wready));
+  assign write_addr_full_next = perform ? 1'b0 : (write_addr_full || (s_axil_awvalid && awready_reg));
+  assign write_data_full_next = perform ? 1'b0 : (write_data_full || (s_axil_wvalid && wready_reg));
 
   always_ff @(posedge clk_lite) begin
     if (lite_rst) begin
@@ -120,11 +135,11 @@ module tench_axil_regs (
 
   always_ff @(posedge clk_lite) begin
     if (link_reset) begin
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
+      awready_reg <= 1'b0;
+      wready_reg <= 1'b0;
     end else begin
-      s_axil_awready <= !write_addr_full_next;
-      s_axil_wready <= write_addr_full && !perform && !write_data_full_next && (!write_to_window || window_open);
+      awready_reg <= !write_addr_full_next;
+      wready_reg <= write_addr_full && !perform && !write_data_full_next && (!write_to_window || window_open);
     end
   end
 
@@ -132,19 +147,19 @@ module tench_axil_regs (
   // requires of a slave whose own reset is not asserted.
   always_ff @(posedge clk_lite) begin
     if (lite_rst) begin
-      s_axil_bvalid <= 1'b0;
+      bvalid_reg <= 1'b0;
     end else if (perform) begin
-      s_axil_bvalid <= 1'b1;
+      bvalid_reg <= 1'b1;
     end else if (s_axil_bready) begin
-      s_axil_bvalid <= 1'b0;
+      bvalid_reg <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_lite) begin
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (s_axil_awvalid && awready_reg) begin
       write_addr <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (s_axil_wvalid && wready_reg) begin
       write_data <= s_axil_wdata;
       write_strobe <= s_axil_wstrb;
     end
@@ -248,8 +263,8 @@ module tench_axil_regs (
 
   // read address
   assign read_issue = read_addr_full && !link_reset;
-  assign read_addr_full_next = read_issue ? 1'b0 : (read_addr_full || (s_axil_arvalid && s_axil_arready));
-  assign read_valid_next = read_issue || (s_axil_rvalid && !s_axil_rready);
+  assign read_addr_full_next = read_issue ? 1'b0 : (read_addr_full || (s_axil_arvalid && arready_reg));
+  assign read_valid_next = read_issue || (rvalid_reg && !s_axil_rready);
 
   always_ff @(posedge clk_lite) begin
     if (lite_rst) begin
@@ -261,22 +276,22 @@ module tench_axil_regs (
 
   always_ff @(posedge clk_lite) begin
     if (link_reset) begin
-      s_axil_arready <= 1'b0;
+      arready_reg <= 1'b0;
     end else begin
-      s_axil_arready <= !read_addr_full_next && !read_valid_next;
+      arready_reg <= !read_addr_full_next && !read_valid_next;
     end
   end
 
   always_ff @(posedge clk_lite) begin
     if (lite_rst) begin
-      s_axil_rvalid <= 1'b0;
+      rvalid_reg <= 1'b0;
     end else begin
-      s_axil_rvalid <= read_valid_next;
+      rvalid_reg <= read_valid_next;
     end
   end
 
   always_ff @(posedge clk_lite) begin
-    if (s_axil_arvalid && s_axil_arready) begin
+    if (s_axil_arvalid && arready_reg) begin
       read_addr <= s_axil_araddr[11:2];
     end
   end

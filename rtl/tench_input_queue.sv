@@ -1,8 +1,9 @@
 // Fragment port register and input queue. A transfer is registered at the
 // port in its acceptance cycle, then bypasses into the head register (q_*)
 // or waits in a seven-entry FIFO behind it, eight commands in all.
-// frag_ready is registered, so it also reserves room for a transfer still in
-// the port register. The late pop from the lookup reaches only a clock gate
+// frag_ready comes from a register, so it also reserves room for a transfer
+// still in the port register; the core reset holds it low from its first
+// cycle. The late pop from the lookup reaches only a clock gate
 // and a few control registers.
 module tench_input_queue (
   input  logic         clk,
@@ -41,6 +42,7 @@ module tench_input_queue (
   logic             port_ready;
   logic [Width-1:0] port_entry;
   logic             in_valid;
+  logic             ready_reg;
 
   logic [Width-1:0] fifo [FifoDepth];
   logic [2:0]       read_pointer;
@@ -68,11 +70,14 @@ module tench_input_queue (
     port_entry <= {frag_cmd, frag_region_x, frag_region_y, frag_quad_x, frag_quad_y, frag_mask, frag_color};
   end
 
+  // No transfer is taken in a cycle in which the reset holds.
+  assign frag_ready = ready_reg && !rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_ready <= 1'b0;
     end else begin
-      port_ready <= frag_ready;
+      port_ready <= ready_reg;
     end
   end
 
@@ -90,7 +95,7 @@ module tench_input_queue (
   // occupancy, with the pop applied last
   assign count_with_input = queue_count + {3'd0, in_valid};
   assign count_next = pop ? count_with_input - 4'd1 : count_with_input;
-  assign reserved = count_with_input + {3'd0, frag_ready} + 4'd1;
+  assign reserved = count_with_input + {3'd0, ready_reg} + 4'd1;
   assign read_pointer_next = (read_pointer == 3'(FifoDepth - 1)) ? 3'd0 : read_pointer + 3'd1;
   assign write_pointer_next = (write_pointer == 3'(FifoDepth - 1)) ? 3'd0 : write_pointer + 3'd1;
 
@@ -100,7 +105,7 @@ module tench_input_queue (
       read_pointer <= 3'd0;
       write_pointer <= 3'd0;
       queue_count <= 4'd0;
-      frag_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
       q_valid <= head_valid_next;
       if (from_fifo) begin
@@ -112,9 +117,9 @@ module tench_input_queue (
       queue_count <= count_next;
       // Room for this transfer and the one that may sit in the port register
       if (pop) begin
-        frag_ready <= core_active && reserved <= 4'(Capacity + 1);
+        ready_reg <= core_active && reserved <= 4'(Capacity + 1);
       end else begin
-        frag_ready <= core_active && reserved <= 4'(Capacity);
+        ready_reg <= core_active && reserved <= 4'(Capacity);
       end
     end
   end

@@ -31,6 +31,7 @@ module tench_output_staging (
   logic         pending_last;
   logic [DEPTH-1:0] last_flags;
 
+  logic         wvalid_reg;
   logic         pop;
   logic         bypass_open;
   logic         sram_open;
@@ -43,7 +44,9 @@ module tench_output_staging (
   logic         arrive_last;
   logic [255:0] sram_rdata;
 
-  assign pop = m_axi_wvalid && m_axi_wready;
+  // The port shows the register held low by the reset from its first cycle.
+  assign m_axi_wvalid = wvalid_reg && !rst;
+  assign pop = wvalid_reg && m_axi_wready;
 
   // Source of the next beat
   // The SRAM is written only once the skid has been full for a whole cycle.
@@ -63,7 +66,7 @@ module tench_output_staging (
     if (skid_valid) begin
       read_room = pop && !read_pending;
     end else begin
-      read_room = !m_axi_wvalid || pop || !read_pending;
+      read_room = !wvalid_reg || pop || !read_pending;
     end
   end
 
@@ -117,19 +120,19 @@ module tench_output_staging (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axi_wvalid <= 1'b0;
+      wvalid_reg <= 1'b0;
       skid_valid <= 1'b0;
       skid_held <= 1'b0;
     end else begin
       skid_held <= skid_valid && !pop;
-      if (!m_axi_wvalid || pop) begin
-        m_axi_wvalid <= skid_valid || arrive;
+      if (!wvalid_reg || pop) begin
+        wvalid_reg <= skid_valid || arrive;
       end
       if (skid_valid) begin
         if (pop) begin
           skid_valid <= 1'b0;
         end
-      end else if (arrive && m_axi_wvalid && !pop) begin
+      end else if (arrive && wvalid_reg && !pop) begin
         skid_valid <= 1'b1;
       end
     end
@@ -140,7 +143,7 @@ module tench_output_staging (
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axi_wlast <= 1'b0;
-    end else if (!m_axi_wvalid || pop) begin
+    end else if (!wvalid_reg || pop) begin
       if (skid_valid) begin
         m_axi_wlast <= skid_last;
       end else if (arrive) begin
@@ -150,7 +153,7 @@ module tench_output_staging (
   end
 
   always_ff @(posedge clk) begin
-    if (!m_axi_wvalid || pop) begin
+    if (!wvalid_reg || pop) begin
       if (skid_valid) begin
         m_axi_wdata <= skid_data;
       end else if (arrive) begin

@@ -21,11 +21,14 @@ module tench_w_slice (
   logic         skid_valid;
   logic [255:0] skid_data;
   logic         skid_last;
+  logic         wvalid_reg;
   logic         pop;
   logic         port_open;
 
-  assign pop = m_axi_wvalid && m_axi_wready;
-  assign port_open = !m_axi_wvalid || pop;
+  // The port shows the register held low by the reset from its first cycle.
+  assign m_axi_wvalid = wvalid_reg && !rst;
+  assign pop = wvalid_reg && m_axi_wready;
+  assign port_open = !wvalid_reg || pop;
   assign in_ready = !skid_valid;
 
   // Occupancy
@@ -33,11 +36,11 @@ module tench_w_slice (
   // one that is not taken, so a full skid implies a full port register.
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axi_wvalid <= 1'b0;
+      wvalid_reg <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (port_open) begin
-        m_axi_wvalid <= skid_valid || in_valid;
+        wvalid_reg <= skid_valid || in_valid;
       end
       if (skid_valid) begin
         if (pop) begin
