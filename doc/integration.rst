@@ -238,7 +238,8 @@ Both resets are active low and asynchronous at the pins. Each passes a
 two-stage synchronizer on its own clock, takes hold inside two cycles of
 that clock after the pin falls, and ends two cycles after the pin rises.
 Both clocks must run through both resets. What each reset clears is given in
-the specification, section Resets.
+the specification, section Resets. ``rst_n`` is also the reset of the AXI4
+write port, and the L2 fabric must reset its side of the port with it.
 
 ====================  ==============================  =================================
 reset                 least length                    clock of its synchronizer

@@ -96,8 +96,9 @@ port                 dir  width  meaning
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Bits not listed read 0 and ignore
-writes, as do unlisted addresses below 0x800. Counters are 16 bits, count in
+Registers are 32 bits at word addresses. Address bits [1:0] are not
+decoded. Bits not listed read 0 and ignore writes, as do unlisted addresses
+below 0x800. Counters are 16 bits, count in
 the core domain and are cleared by ``rst_n``; how they end is given under
 "Counters" below. The rest is cleared by ``s_axil_aresetn`` unless the table
 says otherwise.
@@ -119,8 +120,8 @@ address   name              type  reset    fields
 0x020     ``DROP_COUNT``    RO    0        [15:0] quads outside the open bin
 0x024     ``ERROR_COUNT``   RO    0        [15:0] quads to bad regions or
                                            positions, and reserved commands
-0x028     ``FRAME_COUNT``   RO    0        [15:0] frame ends adopted by the
-                                           eviction
+0x028     ``FRAME_COUNT``   RO    0        [15:0] frame ends reached by the
+                                           eviction, with or without a swap
 0x02C     ``BRESP_COUNT``   RO    0        [15:0] B responses other than OKAY
 0x800     map window        WO             see below; reads return 0
 ========  ================  ====  =======  ====================================
@@ -135,7 +136,10 @@ bit    name               meaning
                           quads
 2      ``LOOKUP_MAP``     map bank used by the lookup
 3      ``EVICT_MAP``      map bank used by the eviction
-4      ``EVICT_BUSY``     an eviction is running or waiting to start
+4      ``EVICT_BUSY``     an eviction is running or waiting to start; its
+                          writes may still be in the AXI4 path when the bit
+                          reads 0, so the bit does not tell that a frame is
+                          in memory
 5      ``WINDOW_OPEN``    map-window writes are accepted now
 6      ``SEAM_FLAG``      reads 0 in A0. In B0 it is set once the eviction
                           takes a full-rate region with a quarter-rate
@@ -180,9 +184,14 @@ quads to one word                   blended in acceptance order, each over the
                                     one cycle at the grant
 quads to one bank in one cycle      only one quad passes the grant a cycle;
                                     order is kept
-eviction read against a fragment    the eviction read takes the bank; the
+eviction read against a fragment    A0: the eviction read takes the bank; the
 read or write at a bank             fragment read waits at the grant, and the
-                                    write waits in the bank's write buffer
+                                    write waits in the bank's write buffer.
+                                    B0 and C0: the same, except that while the
+                                    input queue holds six or more quads a
+                                    ready buffered or bank-write-stage write
+                                    takes the bank and the read waits, unless
+                                    the quad at the grant addresses that bank
 quad of the next bin to a word      waits at the grant until the eviction has
 still pending                       made its last read of that word
 bin end behind its last quad        waits at the grant until that quad's write
@@ -200,7 +209,9 @@ the same ``clk_lite`` cycle         write
 ``CTRL.SWAP`` written while a swap  no change; one swap follows
 is pending
 AW against W on the AXI4-Lite port  either may come first; the write happens
-                                    when both have arrived, and B follows
+                                    once both have arrived and the B of the
+                                    write before it has been taken; its B
+                                    follows
 AXI4 AW against W                   independent; W beats keep the order of
                                     their AWs
 ==================================  ===========================================
@@ -247,6 +258,8 @@ readies at the next ``clk_lite`` edge.
 
 An AXI4-Lite request whose AW, W or AR was taken before a core reset is kept
 and completed after it, and its response is given then. Only an AXI4-Lite
-reset drops a request or a response. A core reset sets both map selects to map 0, so after it the driver
-writes the next map again (the window then writes map 1) before it requests
-a swap.
+reset drops a request or a response. A core reset sets both map selects to
+map 0. A swap request pending across it is taken as the first swap as soon
+as the reset ends, so the core runs on map 1 as it stands; with none
+pending, the driver writes the next map again (the window then writes map 1)
+before it requests a swap.

@@ -167,7 +167,8 @@ the bin wrote becomes pending, and the open bin's written state is cleared.
 Quads of the next bin go on behind it. A quad of the next bin whose word is
 still pending waits at the grant stage. A word stops being pending at the
 eviction read that is its last use, so the next bin can fill the tile store
-behind the eviction. A pending word is read as the evicting bin wrote it;
+behind the eviction; a pending word that the eviction does not read stops
+being pending when that eviction ends. A pending word is read as the evicting bin wrote it;
 a word that the evicting bin did not write reads as transparent black.
 Written and pending state is kept per bank word (bank and bank address),
 because one packed address falls in different banks at different rates: word
@@ -183,7 +184,8 @@ within the region and the pixels in raster order within each block, at
 
 A region with rate code 3 is treated as quarter rate by the eviction. A
 region with rate code 3 or an offset not aligned to its size, whose quads the
-lookup drops, is evicted as transparent black.
+lookup drops, has all its samples transparent black; its pixels follow the
+upscaling rules.
 
 Upscaling
 ~~~~~~~~~
@@ -343,7 +345,8 @@ A swap request takes effect at the next frame end:
    adopts the next set, starts again at region 0 and counts the frame in
    ``FRAME_COUNT``.
 
-A frame end with no swap pending keeps the map and the settings. A further
+A frame end with no swap pending keeps the map and the settings, and is
+counted in ``FRAME_COUNT`` when the eviction reaches it. A further
 frame end waits at the lookup until the eviction has adopted the previous
 one, so the next set is never overwritten. A reset of the AXI4-Lite domain
 after step 1 therefore cannot change the frame in flight.
@@ -411,7 +414,11 @@ reset                 minimum length, and what a reset of that domain alone does
                       with its outstanding writes, the counters and the core
                       copies of the settings. The core is idle until the next
                       swap. The AXI4-Lite registers, and a pending swap request,
-                      keep their values.
+                      keep their values; a request pending when the reset ends
+                      is taken as the first swap at once, so the core runs on
+                      map 1 as it stands. ``rst_n`` is also the reset of the
+                      AXI4 write port, and the L2 fabric must reset its side
+                      of the port with it.
 ``s_axil_aresetn``    4 ``clk_lite`` cycles (8 ``clk`` cycles). Clears the
                       AXI4-Lite registers, the held low half of the map window
                       and a pending swap request. The frame in flight is not
