@@ -32,7 +32,7 @@ Fragment stream (west edge)
 port                 dir  width  meaning
 ===================  ===  =====  ===============================================
 ``frag_valid``       in   1      a transfer is offered
-``frag_ready``       out  1      the block takes it (registered)
+``frag_ready``       out  1      the block takes it (from a register)
 ``frag_cmd``         in   2      0 quad, 1 bin end, 2 frame end, 3 reserved
 ``frag_region_x``    in   5      region column ``rx``
 ``frag_region_y``    in   5      region row ``ry``
@@ -228,8 +228,9 @@ taken only by registers there:
 * W still moves one beat a cycle while ``m_axi_wready`` is high, and the
   slice holds at most two beats (the port register and the skid register)
   ahead of the W buffer;
-* ``m_axi_wvalid``, ``m_axi_wdata`` and ``m_axi_wlast`` come straight from
-  registers, and ``m_axi_wlast`` is reset low, as in the released grade.
+* ``m_axi_wdata`` and ``m_axi_wlast`` come straight from registers, and
+  ``m_axi_wvalid`` from a register held low by the core reset, as in the
+  released grade; ``m_axi_wlast`` is reset low.
 
 The order of W beats, their data and the pairing with AW are unchanged.
 
@@ -252,9 +253,12 @@ first cycle after a reset ends      each port may accept in that cycle when it
 ==================================  ===========================================
 
 A reset takes hold inside two cycles of its own clock after the pin falls
-(the synchronizer), and ends two cycles after the pin rises. ``frag_ready``
-falls one ``clk`` cycle after the core reset takes hold, and the AXI4-Lite
-readies at the next ``clk_lite`` edge.
+(the synchronizer), and ends two cycles after the pin rises. ``frag_ready``,
+``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low from the
+first cycle in which the core reset holds, and every AXI4-Lite ready and
+valid from the first cycle in which the AXI4-Lite reset holds. Under a core
+reset the AXI4-Lite readies fall at the first ``clk_lite`` edge after it
+takes hold.
 
 An AXI4-Lite request whose AW, W or AR was taken before a core reset is kept
 and completed after it, and its response is given then. Only an AXI4-Lite

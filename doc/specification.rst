@@ -96,7 +96,7 @@ The open bin is 0 at the start of a frame and counts up by one at each bin
 end, so the driver sends a bin end for every bin of the frame, empty ones
 too, and the frame end after the last one.
 
-``frag_ready`` is registered. It is low while the core domain is in reset,
+``frag_ready`` comes from a register. It is low while the core domain is in reset,
 before the first map swap after ``rst_n``, and while the input queue cannot
 take another transfer.
 
@@ -426,10 +426,11 @@ reset                 minimum length, and what a reset of that domain alone does
                       the last swap.
 ====================  =========================================================
 
-While the core domain is in reset, ``frag_ready``, ``m_axi_awvalid``,
-``m_axi_wvalid``, ``m_axi_bready`` and every AXI4-Lite ready are low; an
-AXI4-Lite request already taken is completed after the reset. While the
-AXI4-Lite domain is in reset, its readies and valids are low. A transfer
+From the first cycle in which the core reset holds, ``frag_ready``,
+``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low, and every
+AXI4-Lite ready from the first ``clk_lite`` edge after it takes hold; an
+AXI4-Lite request already taken is completed after the reset. From the first
+cycle in which the AXI4-Lite reset holds, its readies and valids are low. A transfer
 accepted in the two cycles before a reset takes hold inside is lost with the
 reset, and a response that a reset of its own domain cuts off is never
 given. The core takes a swap request only while the AXI4-Lite domain is out
