@@ -16,26 +16,25 @@ gds = "build/b0/layout/tench_rop.gds"
 start = "build/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
-# The nets that eco/b0.tcl routes again (its nets_rerouted.txt) and whose
-# pin connections changed on M1 (some of its 49 kept their cuts): each new
-# connection to a spare's or a kept buffer's pin needs a V1 cut, whose M1
-# enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
-# which the XOR of every layer through M1 shows (make b0-xor).
+# The nets that hold M1 shapes or V1 cuts found in only one of the A0 and
+# B0 DEFs, as scripts/m1_changes.py lists them: 47 of the 49 nets that
+# eco/b0.tcl routes again (its nets_rerouted.txt); the others kept their
+# cuts. Each new connection to a spare's or a kept buffer's pin needs a V1
+# cut, whose M1 enclosure lies inside the cell's M1 pin. The M1 mask itself
+# is unchanged, which the XOR of every layer through M1 shows (make b0-xor).
 except = [
   "_009061_",
-  "_009062_",
-  "_009063_",
-  "_009064_",
-  "_012214_",
-  "_018934_",
-  "_018939_",
-  "_019227_",
-  "_019229_",
-  "_019231_",
-  "_019414_",
-  "_019415_",
-  "_019416_",
-  "_065175_",
+  "_011979_",
+  "_021384_",
+  "_021392_",
+  "_021393_",
+  "_021395_",
+  "_021611_",
+  "_021612_",
+  "_021613_",
+  "_022993_",
+  "_023302_",
+  "_063065_",
   "b0_accept",
   "b0_enable_0",
   "b0_enable_1",
@@ -52,23 +51,25 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "net13102",
-  "net4708",
-  "net6294",
-  "net6296",
-  "net7103",
-  "net949",
-  "spare_111_low",
-  "spare_111_sdfhx1_scan",
-  "spare_112_low",
+  "net1160",
+  "net1161",
+  "net1772",
+  "net3480",
+  "net4451",
+  "net6625",
+  "net8631",
   "spare_127_low",
-  "spare_158_low",
+  "spare_133_low",
+  "spare_133_sdfhx1_scan",
+  "spare_174_low",
+  "spare_186_low",
   "spare_189_low",
   "spare_190_low",
   "spare_191_low",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
-  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
 ]
 reason = "V1 cuts added or removed on the rewired connections, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and B0 layouts is empty on every layer through M1"
 

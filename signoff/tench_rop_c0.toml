@@ -24,24 +24,37 @@ layers = ["M1"]
 # which the XOR of every layer through M1 shows (make c0-xor).
 except = [
   "_000130_",
-  "_000131_",
+  "_000132_",
   "_000133_",
+  "_000135_",
+  "_000136_",
   "_000137_",
+  "_000139_",
+  "_000140_",
+  "_000141_",
   "_000142_",
   "_000143_",
+  "_000144_",
   "_000145_",
   "_000146_",
-  "_000147_",
+  "_000148_",
   "_000149_",
   "_000150_",
-  "_000151_",
+  "_000152_",
+  "_000153_",
+  "_000154_",
+  "_000155_",
+  "_000156_",
   "_000157_",
+  "_000158_",
   "_000159_",
-  "_000160_",
   "_000161_",
   "_000170_",
-  "_000171_",
   "_000172_",
+  "_000173_",
+  "_000174_",
+  "_000175_",
+  "_000176_",
   "_000177_",
   "_000178_",
   "_000179_",
@@ -49,41 +62,25 @@ except = [
   "_000181_",
   "_000182_",
   "_000183_",
+  "_000184_",
   "_000185_",
   "_009061_",
-  "_009062_",
-  "_009063_",
-  "_009064_",
+  "_011979_",
   "_012172_",
   "_012173_",
-  "_012214_",
-  "_017948_",
-  "_017950_",
-  "_017951_",
-  "_017954_",
-  "_017955_",
-  "_017956_",
-  "_017960_",
-  "_017961_",
-  "_017962_",
-  "_017963_",
-  "_017964_",
-  "_017966_",
-  "_017976_",
-  "_017977_",
-  "_017978_",
-  "_017979_",
-  "_017982_",
-  "_018833_",
-  "_018934_",
-  "_018939_",
-  "_019227_",
-  "_019229_",
-  "_019231_",
-  "_019414_",
-  "_019415_",
-  "_019416_",
-  "_065175_",
+  "_021384_",
+  "_021392_",
+  "_021393_",
+  "_021395_",
+  "_021611_",
+  "_021612_",
+  "_021613_",
+  "_022942_",
+  "_022993_",
+  "_023302_",
+  "_023886_",
+  "_024168_",
+  "_063065_",
   "b0_accept",
   "b0_enable_0",
   "b0_enable_1",
@@ -100,13 +97,13 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "c0_bresp_and_10_9",
-  "c0_bresp_and_12_11",
-  "c0_bresp_and_15_13",
-  "c0_bresp_and_2_1",
-  "c0_bresp_and_5_3",
+  "c0_bresp_and_11_10",
+  "c0_bresp_and_13_12",
+  "c0_bresp_and_15_14",
+  "c0_bresp_and_5_2",
   "c0_bresp_and_6_4",
-  "c0_bresp_and_8_7",
+  "c0_bresp_and_7_3",
+  "c0_bresp_and_9_8",
   "c0_bresp_enable_low",
   "c0_bresp_enable_value",
   "c0_bresp_half_1",
@@ -117,13 +114,13 @@ except = [
   "c0_bresp_quarter_3",
   "c0_bresp_quarter_4",
   "c0_bresp_upper_1",
-  "c0_drop_and_10_9",
-  "c0_drop_and_12_11",
-  "c0_drop_and_15_13",
-  "c0_drop_and_3_1",
-  "c0_drop_and_4_2",
-  "c0_drop_and_7_6",
-  "c0_drop_and_8_5",
+  "c0_drop_and_11_10",
+  "c0_drop_and_13_12",
+  "c0_drop_and_15_14",
+  "c0_drop_and_3_2",
+  "c0_drop_and_4_1",
+  "c0_drop_and_7_5",
+  "c0_drop_and_9_6",
   "c0_drop_enable_low",
   "c0_drop_enable_value",
   "c0_drop_half_1",
@@ -135,12 +132,12 @@ except = [
   "c0_drop_quarter_4",
   "c0_drop_upper_1",
   "c0_error_and_10_9",
-  "c0_error_and_14_11",
-  "c0_error_and_15_13",
-  "c0_error_and_3_1",
-  "c0_error_and_5_4",
-  "c0_error_and_7_6",
-  "c0_error_and_8_2",
+  "c0_error_and_13_11",
+  "c0_error_and_15_12",
+  "c0_error_and_2_1",
+  "c0_error_and_4_3",
+  "c0_error_and_6_5",
+  "c0_error_and_8_7",
   "c0_error_enable_low",
   "c0_error_enable_value",
   "c0_error_half_1",
@@ -151,21 +148,22 @@ except = [
   "c0_error_quarter_3",
   "c0_error_quarter_4",
   "c0_error_upper_1",
-  "net13102",
-  "net4708",
-  "net6294",
-  "net6296",
-  "net7103",
-  "net8865",
-  "net949",
-  "spare_111_low",
-  "spare_111_sdfhx1_scan",
-  "spare_112_low",
+  "net1160",
+  "net1161",
+  "net1772",
+  "net3480",
+  "net3707",
+  "net4451",
+  "net6625",
+  "net8400",
+  "net8631",
+  "spare_108_low",
   "spare_125_low",
   "spare_127_low",
   "spare_131_low",
-  "spare_131_sdfhx1_scan",
   "spare_132_low",
+  "spare_133_low",
+  "spare_133_sdfhx1_scan",
   "spare_137_low",
   "spare_137_sdfhx1_scan",
   "spare_138_low",
@@ -174,16 +172,21 @@ except = [
   "spare_141_sdfhx1_scan",
   "spare_142_low",
   "spare_143_low",
-  "spare_158_low",
+  "spare_161_low",
   "spare_163_low",
+  "spare_163_sdfhx1_scan",
   "spare_164_low",
+  "spare_166_low",
+  "spare_174_low",
   "spare_185_low",
+  "spare_186_low",
   "spare_189_low",
   "spare_190_low",
   "spare_191_low",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
-  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
+  "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
 ]
 reason = "V1 cuts added or removed on the connections that B0 and C0 rewired and beside them, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and C0 layouts is empty on every layer through M1"
 

@@ -16,22 +16,27 @@ gds = "build/fast/b0/layout/tench_rop.gds"
 start = "build/fast/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
-# The nets that eco/b0.tcl routes again (its nets_rerouted.txt) and whose
-# pin connections changed on M1 (two of its 49 kept their cuts): each new
-# connection to a spare's or a kept buffer's pin needs a V1 cut, whose M1
-# enclosure lies inside the cell's M1 pin. The M1 mask itself is unchanged,
-# which the XOR of every layer through M1 shows (make b0-xor).
+# The nets that hold M1 shapes or V1 cuts found in only one of the A0 and
+# B0 DEFs, as scripts/m1_changes.py lists them: 46 of the 49 nets that
+# eco/b0.tcl routes again (its nets_rerouted.txt); the others kept their
+# cuts. Each new connection to a spare's or a kept buffer's pin needs a V1
+# cut, whose M1 enclosure lies inside the cell's M1 pin. The M1 mask itself
+# is unchanged, which the XOR of every layer through M1 shows (make b0-xor).
 except = [
+  "_009574_",
   "_012489_",
-  "_012490_",
   "_012491_",
   "_012726_",
-  "_021513_",
-  "_021517_",
-  "_022873_",
-  "_029258_",
-  "_029521_",
-  "_067195_",
+  "_019349_",
+  "_019852_",
+  "_020115_",
+  "_025495_",
+  "_025497_",
+  "_026233_",
+  "_026235_",
+  "_026679_",
+  "_026680_",
+  "_066927_",
   "b0_accept",
   "b0_enable_0",
   "b0_enable_1",
@@ -48,23 +53,18 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "net4280",
-  "net5856",
-  "net6313",
-  "net6461",
-  "net6462",
-  "net6463",
-  "net6464",
-  "net960",
-  "net963",
-  "spare_110_low",
-  "spare_110_sdfhx1_scan",
-  "spare_111_low",
-  "spare_126_low",
-  "spare_186_low",
-  "spare_187_low",
-  "spare_188_low",
-  "spare_189_low",
+  "net2360",
+  "net3827",
+  "net7387",
+  "net7388",
+  "spare_174_low",
+  "spare_181_low",
+  "spare_182_low",
+  "spare_183_low",
+  "spare_184_low",
+  "spare_64_low",
+  "spare_76_low",
+  "spare_76_sdfhx1_scan",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",

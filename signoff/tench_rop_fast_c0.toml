@@ -26,46 +26,53 @@ except = [
   "_000130_",
   "_000133_",
   "_000134_",
-  "_000135_",
-  "_000137_",
-  "_000138_",
   "_000139_",
-  "_000141_",
+  "_000140_",
+  "_000143_",
   "_000144_",
   "_000145_",
+  "_000148_",
   "_000149_",
   "_000150_",
   "_000151_",
-  "_000152_",
   "_000153_",
+  "_000154_",
   "_000155_",
   "_000156_",
   "_000157_",
-  "_000158_",
+  "_000159_",
   "_000161_",
-  "_000177_",
+  "_000170_",
+  "_000171_",
+  "_000173_",
+  "_000174_",
   "_000178_",
   "_000179_",
-  "_000182_",
+  "_000180_",
   "_000183_",
+  "_000184_",
   "_000185_",
+  "_009574_",
   "_012489_",
-  "_012490_",
   "_012491_",
   "_012684_",
   "_012685_",
   "_012726_",
-  "_015294_",
-  "_021513_",
-  "_021517_",
-  "_022873_",
-  "_027899_",
-  "_027900_",
-  "_027903_",
-  "_028483_",
-  "_029258_",
-  "_029521_",
-  "_067195_",
+  "_019349_",
+  "_019852_",
+  "_019903_",
+  "_019905_",
+  "_019906_",
+  "_019912_",
+  "_019919_",
+  "_020115_",
+  "_025495_",
+  "_025497_",
+  "_026233_",
+  "_026235_",
+  "_026679_",
+  "_026680_",
+  "_066927_",
   "b0_accept",
   "b0_enable_0",
   "b0_enable_1",
@@ -82,15 +89,15 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "c0_bresp_and_11_9",
+  "c0_bresp_and_11_10",
   "c0_bresp_and_13_12",
   "c0_bresp_and_15_14",
-  "c0_bresp_and_2_1",
-  "c0_bresp_and_4_3",
-  "c0_bresp_and_6_5",
-  "c0_bresp_and_8_7",
-  "c0_bresp_enable",
+  "c0_bresp_and_3_2",
+  "c0_bresp_and_4_1",
+  "c0_bresp_and_7_5",
+  "c0_bresp_and_9_8",
   "c0_bresp_enable_low",
+  "c0_bresp_enable_value",
   "c0_bresp_half_1",
   "c0_bresp_half_2",
   "c0_bresp_high",
@@ -99,7 +106,7 @@ except = [
   "c0_bresp_quarter_3",
   "c0_bresp_quarter_4",
   "c0_bresp_upper_1",
-  "c0_drop_and_11_9",
+  "c0_drop_and_10_9",
   "c0_drop_and_13_12",
   "c0_drop_and_15_14",
   "c0_drop_and_2_1",
@@ -117,12 +124,12 @@ except = [
   "c0_drop_quarter_4",
   "c0_drop_upper_1",
   "c0_error_and_11_10",
-  "c0_error_and_14_12",
-  "c0_error_and_15_13",
-  "c0_error_and_2_1",
-  "c0_error_and_4_3",
-  "c0_error_and_6_5",
-  "c0_error_and_9_7",
+  "c0_error_and_13_12",
+  "c0_error_and_15_14",
+  "c0_error_and_3_2",
+  "c0_error_and_5_4",
+  "c0_error_and_7_1",
+  "c0_error_and_9_8",
   "c0_error_enable_low",
   "c0_error_enable_value",
   "c0_error_half_1",
@@ -133,41 +140,38 @@ except = [
   "c0_error_quarter_3",
   "c0_error_quarter_4",
   "c0_error_upper_1",
-  "net4280",
-  "net5856",
-  "net6313",
-  "net6461",
-  "net6462",
-  "net6463",
-  "net6464",
-  "net7108",
-  "net8047",
-  "net960",
-  "net963",
+  "net1017",
+  "net2360",
+  "net3827",
+  "net7387",
+  "net7388",
+  "spare_109_low",
   "spare_110_low",
-  "spare_110_sdfhx1_scan",
-  "spare_111_low",
   "spare_125_low",
   "spare_126_low",
+  "spare_127_low",
   "spare_131_low",
   "spare_131_sdfhx1_scan",
   "spare_132_low",
   "spare_133_low",
   "spare_137_low",
-  "spare_137_sdfhx1_scan",
   "spare_138_low",
   "spare_138_sdfhx1_scan",
   "spare_139_low",
   "spare_141_low",
   "spare_142_low",
   "spare_143_low",
+  "spare_147_low",
+  "spare_170_low",
+  "spare_171_low",
   "spare_174_low",
-  "spare_177_low",
   "spare_181_low",
-  "spare_186_low",
-  "spare_187_low",
-  "spare_188_low",
-  "spare_189_low",
+  "spare_182_low",
+  "spare_183_low",
+  "spare_184_low",
+  "spare_64_low",
+  "spare_76_low",
+  "spare_76_sdfhx1_scan",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
