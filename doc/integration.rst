@@ -35,17 +35,22 @@ and must come from the grade's own folder. At the W port the 1.2 GHz grade
 delivers each beat one cycle later, as the Tench-ROP interface gives.
 
 Figures below are of the 1.06 GHz grade unless a table names the 1.2 GHz
-grade. The 1.06 GHz grade is the layout of commit 7400bf6 (release 1.2),
-and later commits leave that layout byte-identical. Figures name the run
-that made them:
+grade. The layouts are those of the mended port handshakes (commit
+8e10367; interface, Ports under reset), and figures name the run that made
+them:
 
-- the sign-off runs of both revisions on that layout (README, Targets and
-  results);
-- ``make check-clock`` on that layout;
-- ``make b0-layout b0-timing b0-gates b0-xor``, which build and check B0 on
-  that layout;
-- the hand-off views of both revisions built by ``make handoff-grades`` on
-  the commit of release 1.3's record runs (called the hand-off run below).
+- the record runs of 28c2a60 (README, Targets and results), with their
+  ``make check-clock`` and ``make b0-timing b0-gates b0-xor``;
+- the hand-off views built by ``make handoff-grades`` on the commit of
+  release 1.3's record runs (called the hand-off run below). Those views
+  are of the layouts before the port mend and have not been written again
+  for the new ones; the sections Views and Timing models and the model's
+  rows in the clock table give their figures, which the new layouts move
+  by some picoseconds. The outputs that a reset now holds low leave through
+  the reset synchronizer, its buffer tree and an AND gate, so their
+  clock-to-output is larger than these tables give: in the square
+  derivative's new views ``m_axi_bready`` reads 541.9 ps at SS (the 1.06 GHz
+  grade's old view 392.5 ps).
 
 Views
 -----
@@ -171,25 +176,25 @@ clock's arrival at the block's port registers. For the AXI4-Lite master
 that is the ``clk_lite`` insertion.
 
 =======================================  ========  ===========================================
-figure                                   value     run, on the layout of 7400bf6
+figure                                   value     run, record run of 28c2a60
 =======================================  ========  ===========================================
-``clk`` insertion, SS                    258.1 ps  ``make check-clock`` (limit 350 ps)
-``clk_lite`` insertion, SS               274.2 ps  ``make check-clock`` (limit 420 ps)
-skew over both clocks, SS                43.0 ps   ``make check-clock`` (limit 80 ps)
-``clk`` port registers, mean arrival     246.7 ps  sign-off, SS; 509 registers, all
-                                                   within 11.0 ps of the mean
-``clk_lite`` port registers, mean        273.9 ps  sign-off, SS; 96 registers, all
-arrival                                            within 2.0 ps of the mean
-port registers' spread in shift          18.9 ps   sign-off, SS; farthest from the mean
+``clk`` insertion, SS                    261.4 ps  ``make check-clock`` (limit 350 ps)
+``clk_lite`` insertion, SS               272.0 ps  ``make check-clock`` (limit 420 ps)
+skew over both clocks, SS                39.3 ps   ``make check-clock`` (limit 80 ps)
+``clk`` port registers, mean arrival     247.8 ps  sign-off, SS; 509 registers, all
+                                                   within 14.1 ps of the mean
+``clk_lite`` port registers, mean        271.1 ps  sign-off, SS; 97 registers, all
+arrival                                            within 2.7 ps of the mean
+port registers' spread in shift          23.4 ps   sign-off, SS; farthest from the mean
 model's clock tree path, latest          272.6 ps  hand-off run, SS; 208.1 at TT, 179.8
                                                    at FF
 model's clock tree path, earliest        20.0 ps   hand-off run, SS; the divider's clock
                                                    pin
 =======================================  ========  ===========================================
 
-In the 1.2 GHz grade (layout of run F9, ``make GRADE=fast check-clock``
-in its record run) the ``clk`` insertion is 285.8 ps, the ``clk_lite``
-insertion 279.9 ps and the skew over both clocks 38.9 ps, with the same
+In the 1.2 GHz grade (``make GRADE=fast check-clock`` in its record run
+of 28c2a60) the ``clk`` insertion is 278.7 ps, the ``clk_lite``
+insertion 280.9 ps and the skew over both clocks 33.7 ps, with the same
 trunk and delay buffers. Its map banks take their clock one tree level
 ahead of their leaf buffer, which the skew figure includes.
 
@@ -201,9 +206,10 @@ delay buffers in place of the divider, so in shift they clock with the
 others. The model's earliest clock tree path is the divider's clock pin and
 not a register, so a parent tree that balances on the model's minimum will
 be misled by it. The earliest leaf that ``make check-clock`` finds arrives
-at 231.2 ps. The sign-off figures here are from the partial sign-off run
-(``--only`` slack, clocks, electrical, power, ir, routing, drc, grid,
-macros and placement) on this layout.
+at 232.7 ps. The sign-off figures here are from the grade's A0 record run
+of 28c2a60. The port registers include the two reset synchronizers'
+second stages, since the outputs that a reset holds low (interface, Ports
+under reset) are gated by them.
 
 Port budgets
 ------------
@@ -225,11 +231,10 @@ south, ``scan_*``          380 ps       420 ps        3 fF        ``clk``
 ``lite_phase``             380 ps                                 ``clk``
 =========================  ===========  ============  ==========  ===========
 
-In scan shift every port has 3 ns each way at 10 ns. In the partial
-sign-off run on the layout of 7400bf6 the worst setup slack at SS was +47.6
-ps in ``func``, on ``m_axi_wready`` into the staging buffer, and the worst
-hold slack at FF was +10.4 ps in ``func`` and +10.7 ps in shift, port
-paths included.
+In scan shift every port has 3 ns each way at 10 ns. In the A0 record run
+of 28c2a60 the worst setup slack at SS was +38.3 ps in ``func``, on
+``m_axi_wready`` into the staging buffer, and the worst hold slack at FF
+was +10.9 ps in ``func`` and in shift, port paths included.
 
 Resets
 ------
@@ -274,24 +279,25 @@ at these straps. The chip's M9 straps should continue the block's at the
 same pitch and offset, with the bumps over a slice landing on them.
 
 Static IR drop is limited to 3% on each rail from the bumps to the cells,
-and the drops of the chip's grid and of the block add. Fed from its own M8
-and M9 straps, the block dropped 2.09% (14.6 mV at 0.70 V) on ``VDD`` and
-2.21% (15.5 mV) on ``VSS`` in the partial sign-off run on the layout of
-7400bf6, worst at the border column's supply pins. We take 2.3% of the 3%
-for the block, which leaves 0.7% for the chip's grid, bumps and package
-down to the block's straps. The block drew 100.3 mW on the bench's workload
-in the same run, so about 143 mA per slice at 0.70 V. Of that, sign-off
+and the drops of the chip's grid and of the block add. We take 2.3% of the
+3% for the block, which leaves 0.7% for the chip's grid, bumps and package
+down to the block's straps, and the limits of both grades hold the block
+there. Fed from its own M8 and M9 straps, the 1.06 GHz grade's A0 dropped
+2.12% (14.8 mV at 0.70 V) on ``VDD``, worst at a clock buffer, and 2.21%
+(15.5 mV) on ``VSS``, worst at the border column's supply pins, in its
+record run of 28c2a60. The block drew 100.5 mW on the bench's workload in
+the same run, so about 144 mA per slice at 0.70 V. Of that, sign-off
 counts 76.9 mW for the SRAMs: 35.9 mW from their Liberty views and the 41 mW
 that the specification states for them (4 mW for each 256x128 and 64x256
 macro, 3 mW for the others), which its configuration adds for the drop
-analysis. The other 23.4 mW are the clock network (6.6 mW), the registers
-(13.1 mW), hold buffers (0.1 mW) and the rest of the logic (3.6 mW)
+analysis. The other 23.6 mW are the clock network (6.8 mW), the registers
+(13.2 mW), hold buffers (0.2 mW) and the rest of the logic (3.5 mW)
 (``scripts/power_groups.py``). All these figures are estimates.
 
-The 1.2 GHz grade draws 114.7 mW on the same workload (about 164 mA per
+The 1.2 GHz grade draws 114.6 mW on the same workload (about 164 mA per
 slice at 0.70 V), 46.5 mW of it the SRAMs' stated power scaled to 833 ps
-and 27.8 mW outside the SRAMs (clock network 7.8, registers 15.6, the rest
-of the logic 4.4 mW), in its A0 record run. Its limits hold the block to
+and 27.7 mW outside the SRAMs (clock network 7.7, registers 15.6, the rest
+of the logic 4.4 mW), in its A0 record run of 28c2a60. Its limits hold the block to
 2.3% a rail, the share above, and it drops 1.77% on ``VDD`` (12.4 mV) and
 1.44% on ``VSS``, worst at the border column. Its grid has M5 straps 0.216
 um wide in place of 0.12 um, and keeps the M5-to-M8 stacks on the map banks
@@ -387,19 +393,21 @@ b    ``STATUS[6]`` (``SEAM_FLAG``) is set, sticky, when      the customer's appr
 ===  =====================================================  ==============================
 
 Both changes are built. The new paths were timed with ``make b0-timing``
-and the gates counted with ``make b0-gates`` on the layout of 7400bf6:
+and the gates counted with ``make b0-gates`` in the record run of 28c2a60:
 
 ======  ===============================================  =============  ============
 change  spare cells used                                 setup, SS      hold, FF
 ======  ===============================================  =============  ============
-a       8 gates (at most 20)                             +93.5 ps       +89.1 ps
-b       8 gates (at most 10) and one flop                +475.4 ps      +42.9 ps
+a       8 gates (at most 20)                             +2.0 ps        +73.5 ps
+b       8 gates (at most 10) and one flop                +454.3 ps      +44.2 ps
 ======  ===============================================  =============  ============
 
-On the 1.2 GHz grade's layout (run F9) the same ECO gives change (a) +94.6
-ps setup at SS and +93.7 ps hold at FF, and change (b) +308.5 ps and +59.0
-ps, with the reserve that the grade's synthesis and layout keep for B0
-(specification, Speed grade at 1.2 GHz).
+On the 1.2 GHz grade's layout the same ECO gives change (a) +19.1 ps setup
+at SS and +93.7 ps hold at FF, and change (b) +274.2 ps and +42.7 ps, with
+the reserve that the grade's synthesis and layout keep for B0
+(specification, Speed grade at 1.2 GHz). Change (a)'s setup margin depends
+on where the spares stand that the ECO takes: on release 1.4's layouts it
+was +93.5 ps (1.06 GHz) and +94.6 ps (1.2 GHz).
 
 The limits are the specification's. No instance is added, moved or resized,
 and the spare flop keeps its clock leaf and scan chain. The ECO rewires and
@@ -541,13 +549,13 @@ on the bench's workload:
 =====================  ==================  ==================  ==================
 figure                 1.06 GHz, row slot  1.2 GHz, row slot   square slot
 =====================  ==================  ==================  ==================
-power                  100.3 mW            114.7 mW            100.9 mW
-current per slice      about 143 mA        about 164 mA        about 144 mA
-static IR drop         2.09% VDD,          1.77% VDD,          1.24% VDD,
-                       2.21% VSS           1.44% VSS           1.23% VSS
+power                  100.5 mW            114.6 mW            100.4 mW
+current per slice      about 144 mA        about 164 mA        about 143 mA
+static IR drop         2.12% VDD,          1.77% VDD,          1.16% VDD,
+                       2.21% VSS           1.44% VSS           1.22% VSS
 =====================  ==================  ==================  ==================
 
 The square slot's logic and clock are those of the 1.06 GHz grade with
-B0's and C0's few dozen gates, and its power is near the row slot's; its
-longer clock tree draws 0.54 mW more. Its figures are from its sign-off run
-and, like the row slot's, are estimates.
+B0's and C0's few dozen gates, and its power is near the row slot's (its
+clock network 6.79 mW against 6.77). The figures of the three columns are
+from the record runs of 28c2a60 and, like the row slot's, are estimates.

@@ -85,6 +85,15 @@ e445d61  fast C0 record  sign-off     +40.7       0             +12.8 (FF)      
 89e46e5  square run 5    routed       +55.1       0             +14.2 (FF)  0 (17,946)     0 router                 ``square.rst``
 89e46e5  square first    sign-off     +65.3       0             +8.5 (FF)   0 (17,946)     0 deck      23,004 [2]_  ``square.rst``
 a8de43f  square record   sign-off     +65.3       0             +8.5 (FF)   0 (17,946)     0 deck      23,004 [2]_  ``square.rst``, PASS
+8e10367  A0 mended       routed       +42.2       0             +14.2 (FF)  0 (13,936)     0 router                 ``reset_ports.rst``
+8e10367  fast A0 mended  routed       +38.9       0             +14.1 (FF)  0 (13,056)     0 router                 ``reset_ports.rst``
+8e10367  square mended   routed       +49.5       0             +11.3 (FF)  0 (15,164)     0 router                 ``reset_ports.rst``
+28c2a60  A0 record       sign-off     +38.3       0             +10.9 (FF)  0 (13,936)     0 deck      23,096 [2]_  ``reset_ports.rst``, PASS
+28c2a60  fast A0 record  sign-off     +48.3       0             +11.9 (FF)  0 (13,056)     0 deck      23,457 [2]_  ``reset_ports.rst``, PASS
+28c2a60  square record   sign-off     +58.0       0             +9.1 (FF)   0 (15,164)     0 deck      23,035 [2]_  ``reset_ports.rst``, PASS
+28c2a60  B0 record       sign-off     +12.0       0             +10.9 (FF)                 0 deck                   ``reset_ports.rst``, PASS
+28c2a60  fast B0 record  sign-off     +29.8       0             +11.9 (FF)                 0 deck                   ``reset_ports.rst``, PASS
+28c2a60  C0 record       sign-off     +12.1       0             +10.9 (FF)                 0 deck                   ``reset_ports.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

@@ -291,7 +291,8 @@ on ``VDD``: its ``VSS`` strap on M8 crosses the macro's middle, while the
 Pictures
 --------
 
-``layout_fast.png`` is F9's routed layout. ``routing_use_1_3_fast.png`` (F9) and
+F9's routed layout was ``layout_fast.png`` until the layouts were made
+again for the port handshakes (``reset_ports.rst``). ``routing_use_1_3_fast.png`` (F9) and
 ``routing_use_1_2.png`` show the global route's use of each gcell edge
 against the capacity that the router left on it (``make routing-use``):
 horizontal layers on the left, vertical on the right, grey to red at 100%
