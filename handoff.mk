@@ -12,9 +12,10 @@ HANDOFF_VIEWS := $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v \
 # Views of one revision
 # $(1) holds final.odb and the GDS, $(2) receives the views. The folder is
 # emptied first, so that a view left from an earlier run cannot pass the
-# check. Each corner has a session of its own. No delay of the timing
-# models may be larger at FF than at TT, or at TT than at SS
-# (scripts/check_corner_order.py).
+# check. Each corner has a session of its own. Every delay of the timing
+# models must be smaller at FF than at TT, and at TT than at SS
+# (scripts/check_corner_order.py); the check must fail on three copies of
+# the SS model, as if every model had taken the slow corner's delays.
 define handoff_views
 	rm -rf $(2) $(2).work
 	mkdir -p $(2) $(2).work
@@ -31,6 +32,13 @@ define handoff_views
 	test -z "$$missing" || { echo "hand-off views missing or empty in $(2):$$missing"; exit 1; }
 	ls -l $(2)
 	python3 scripts/check_corner_order.py $(2) --top $(HANDOFF_TOP)
+	mkdir -p $(2).work/order_fault
+	for process in ss tt ff; do cp $(2)/$(HANDOFF_TOP)_ss.lib $(2).work/order_fault/$(HANDOFF_TOP)_$$process.lib; done
+	@status=0; python3 scripts/check_corner_order.py $(2).work/order_fault --top $(HANDOFF_TOP) \
+		> $(2).work/order_fault/check.txt || status=$$?; \
+	tail -1 $(2).work/order_fault/check.txt; \
+	test $$status -eq 1 && grep -q '^FAIL check_corner_order: ' $(2).work/order_fault/check.txt \
+		|| { echo "corner-order check did not fail on three copies of the SS model"; exit 1; }
 endef
 
 # The derivative has one revision so far.

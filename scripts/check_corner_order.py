@@ -3,7 +3,11 @@
 
 Reads NAME_ss.lib, NAME_tt.lib and NAME_ff.lib in a hand-off folder and
 checks every delay table (cell_rise and cell_fall of every timing arc): the
-delay at FF is at most that at TT, and that at TT at most that at SS. Each
+delay at FF is below that at TT, and that at TT below that at SS. A delay
+that two corners share fails too: a model written in a session that had
+another corner loaded can carry that corner's clock-to-output (a fast model
+with the slow delays hides hold misses in the parent), and three models
+that all carry the slow delays would pass an order that allows equality. Each
 model has its own index points (input slews and loads), so the three tables
 of an arc are compared at every index point of any of them that lies in the
 range that all three cover, each read there by bilinear interpolation. An
@@ -184,7 +188,7 @@ def main():
 
     failures = []
     keys = set(corners["ss"]) | set(corners["tt"]) | set(corners["ff"])
-    entries = equal = 0
+    entries = 0
     for key in sorted(keys, key=str):
         tables = [corners[process].get(key) for process in ("ss", "tt", "ff")]
         if None in tables:
@@ -204,18 +208,17 @@ def main():
         for x, y in points:
             slow, typical, fast = (interpolate(table, x, y) for table in tables)
             entries += 1
-            if not (fast <= typical * (1 + 1e-9) and typical <= slow * (1 + 1e-9)):
+            if not (fast < typical and typical < slow):
                 failures.append(f"{key[0]} from {key[1][0]} ({key[1][1]}, {key[2]}) at {x:g}, {y:g}: "
                                 f"SS {slow:.5g}, TT {typical:.5g}, FF {fast:.5g}")
-            elif fast == typical or typical == slow:
-                equal += 1
-    print(f"{len(keys)} delay tables, {entries} entries compared, {equal} with two corners equal")
+    print(f"{len(keys)} delay tables, {entries} entries compared")
     for failure in failures[:20]:
         print(f"  {failure}")
     if failures:
-        print(f"FAIL check_corner_order: {len(failures)} tables or entries out of order or not comparable")
+        print(f"FAIL check_corner_order: {len(failures)} tables or entries out of order, equal at two corners "
+              f"or not comparable")
         sys.exit(1)
-    print("PASS check_corner_order: every delay is at most as large at FF as at TT, and at TT as at SS")
+    print("PASS check_corner_order: every delay is smaller at FF than at TT, and at TT than at SS")
 
 
 if __name__ == "__main__":
