@@ -94,6 +94,7 @@ a8de43f  square record   sign-off     +65.3       0             +8.5 (FF)   0 (1
 28c2a60  B0 record       sign-off     +12.0       0             +10.9 (FF)                 0 deck                   ``reset_ports.rst``, PASS
 28c2a60  fast B0 record  sign-off     +29.8       0             +11.9 (FF)                 0 deck                   ``reset_ports.rst``, PASS
 28c2a60  C0 record       sign-off     +12.1       0             +10.9 (FF)                 0 deck                   ``reset_ports.rst``, PASS
+b17b21f  fast C0 record  sign-off     +27.2       0             +11.9 (FF)                 0 deck                   ``reset_ports.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

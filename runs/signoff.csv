@@ -105,23 +105,26 @@ tench_rop_fast-b0,timed_endpoints,64490
 tench_rop_fast-b0,wire_length_um,683917
 tench_rop_fast-c0,bench_axi_max_outstanding,16
 tench_rop_fast-c0,bench_cycles,22494
+tench_rop_fast-c0,bench_evict_end_behind_stream,2961
 tench_rop_fast-c0,bench_evict_lane_rate,1.0024
+tench_rop_fast-c0,bench_frag_stall_rate,0
+tench_rop_fast-c0,bench_frag_stall_rate_raster,0.0549
 tench_rop_fast-c0,bench_quads_per_cycle,1
 tench_rop_fast-c0,bench_same_word_quads_per_cycle,0.5
 tench_rop_fast-c0,bench_w_drain_beats_per_cycle,0.942
-tench_rop_fast-c0,cell_area_um2,11741.5
+tench_rop_fast-c0,cell_area_um2,11708.6
 tench_rop_fast-c0,core_area_um2,40878.1
 tench_rop_fast-c0,die_area_um2,43117.6
 tench_rop_fast-c0,excepted_endpoints,8
 tench_rop_fast-c0,exceptions,8
-tench_rop_fast-c0,hold_slack_ns,0.012839
+tench_rop_fast-c0,hold_slack_ns,0.011912
 tench_rop_fast-c0,max_delays_ns,0.833
 tench_rop_fast-c0,period_ns,0.833
-tench_rop_fast-c0,power_mw,114.638
-tench_rop_fast-c0,setup_slack_ns,0.040685
-tench_rop_fast-c0,synth_cells,64504
-tench_rop_fast-c0,timed_endpoints,64502
-tench_rop_fast-c0,wire_length_um,688908
+tench_rop_fast-c0,power_mw,114.542
+tench_rop_fast-c0,setup_slack_ns,0.027163
+tench_rop_fast-c0,synth_cells,64305
+tench_rop_fast-c0,timed_endpoints,64496
+tench_rop_fast-c0,wire_length_um,685850
 tench_rop_square,bench_axi_max_outstanding,16
 tench_rop_square,bench_cycles,22494
 tench_rop_square,bench_evict_end_behind_stream,2961
