@@ -8,7 +8,7 @@ set grade_settings [dict create]
 dict set grade_settings standard {
   outline                row
   map_banks              side_by_side
-  released_pin_map       0
+  released_pin_map       1
   m5_strap_width         0.12
   stacks_kept_on         {}
   spares_at_sram_pins    0
@@ -58,6 +58,17 @@ dict set grade_settings square {
   b0_grant_reserve       0
   ports_after_extraction 1
 }
+
+# Reasons for the 1.06 GHz grade's values
+#
+# released_pin_map (floorplan, detail_place). Up to release 1.4 the placer
+# set this grade's pins on the frozen netlist, and the released pin map
+# (layout/pin_map.tcl) was written from that layout. The mended port
+# handshakes changed the netlist, and the placer then moved 628 of the 636
+# pins (up to 1.92 um along the west edge), so the grade's abstract no
+# longer matched the footprint that both grades share. The grade now
+# places every signal pin from the released map, as the 1.2 GHz grade
+# does, and its scan chains run to the scan pins found there.
 
 # Reasons for the 1.2 GHz grade's values
 #
