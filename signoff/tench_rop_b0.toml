@@ -17,22 +17,25 @@ start = "build/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
 # The nets that hold M1 shapes or V1 cuts found in only one of the A0 and
-# B0 DEFs, as scripts/m1_changes.py lists them: 47 of the 49 nets that
+# B0 DEFs, as scripts/m1_changes.py lists them: 46 of the 49 nets that
 # eco/b0.tcl routes again (its nets_rerouted.txt); the others kept their
 # cuts. Each new connection to a spare's or a kept buffer's pin needs a V1
 # cut, whose M1 enclosure lies inside the cell's M1 pin. The M1 mask itself
 # is unchanged, which the XOR of every layer through M1 shows (make b0-xor).
 except = [
   "_009061_",
+  "_009062_",
+  "_009064_",
+  "_011977_",
+  "_011978_",
   "_011979_",
+  "_021383_",
   "_021384_",
   "_021392_",
   "_021393_",
   "_021395_",
   "_021611_",
-  "_021612_",
   "_021613_",
-  "_022993_",
   "_023302_",
   "_063065_",
   "b0_accept",
@@ -51,21 +54,17 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "net1160",
-  "net1161",
-  "net1772",
-  "net3480",
-  "net4451",
-  "net6625",
-  "net8631",
-  "spare_127_low",
+  "net1767",
+  "net3478",
+  "net8693",
   "spare_133_low",
-  "spare_133_sdfhx1_scan",
-  "spare_174_low",
-  "spare_186_low",
+  "spare_139_low",
+  "spare_146_low",
+  "spare_146_sdfhx1_scan",
+  "spare_165_low",
+  "spare_187_low",
+  "spare_188_low",
   "spare_189_low",
-  "spare_190_low",
-  "spare_191_low",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",

@@ -24,33 +24,29 @@ layers = ["M1"]
 # which the XOR of every layer through M1 shows (make c0-xor).
 except = [
   "_000130_",
+  "_000131_",
   "_000132_",
   "_000133_",
+  "_000134_",
   "_000135_",
   "_000136_",
-  "_000137_",
   "_000139_",
   "_000140_",
   "_000141_",
   "_000142_",
   "_000143_",
   "_000144_",
-  "_000145_",
-  "_000146_",
+  "_000147_",
   "_000148_",
   "_000149_",
   "_000150_",
-  "_000152_",
-  "_000153_",
   "_000154_",
   "_000155_",
   "_000156_",
-  "_000157_",
   "_000158_",
   "_000159_",
   "_000161_",
   "_000170_",
-  "_000172_",
   "_000173_",
   "_000174_",
   "_000175_",
@@ -59,27 +55,28 @@ except = [
   "_000178_",
   "_000179_",
   "_000180_",
-  "_000181_",
-  "_000182_",
   "_000183_",
   "_000184_",
   "_000185_",
   "_009061_",
+  "_009062_",
+  "_009064_",
+  "_011977_",
+  "_011978_",
   "_011979_",
   "_012172_",
   "_012173_",
+  "_021383_",
   "_021384_",
   "_021392_",
   "_021393_",
   "_021395_",
   "_021611_",
-  "_021612_",
   "_021613_",
   "_022942_",
-  "_022993_",
+  "_022948_",
   "_023302_",
   "_023886_",
-  "_024168_",
   "_063065_",
   "b0_accept",
   "b0_enable_0",
@@ -100,9 +97,9 @@ except = [
   "c0_bresp_and_11_10",
   "c0_bresp_and_13_12",
   "c0_bresp_and_15_14",
-  "c0_bresp_and_5_2",
-  "c0_bresp_and_6_4",
-  "c0_bresp_and_7_3",
+  "c0_bresp_and_3_2",
+  "c0_bresp_and_5_4",
+  "c0_bresp_and_7_6",
   "c0_bresp_and_9_8",
   "c0_bresp_enable_low",
   "c0_bresp_enable_value",
@@ -115,12 +112,12 @@ except = [
   "c0_bresp_quarter_4",
   "c0_bresp_upper_1",
   "c0_drop_and_11_10",
-  "c0_drop_and_13_12",
-  "c0_drop_and_15_14",
-  "c0_drop_and_3_2",
-  "c0_drop_and_4_1",
-  "c0_drop_and_7_5",
-  "c0_drop_and_9_6",
+  "c0_drop_and_14_12",
+  "c0_drop_and_15_13",
+  "c0_drop_and_2_1",
+  "c0_drop_and_4_3",
+  "c0_drop_and_6_5",
+  "c0_drop_and_9_7",
   "c0_drop_enable_low",
   "c0_drop_enable_value",
   "c0_drop_half_1",
@@ -132,8 +129,8 @@ except = [
   "c0_drop_quarter_4",
   "c0_drop_upper_1",
   "c0_error_and_10_9",
-  "c0_error_and_13_11",
-  "c0_error_and_15_12",
+  "c0_error_and_12_11",
+  "c0_error_and_15_13",
   "c0_error_and_2_1",
   "c0_error_and_4_3",
   "c0_error_and_6_5",
@@ -148,41 +145,36 @@ except = [
   "c0_error_quarter_3",
   "c0_error_quarter_4",
   "c0_error_upper_1",
-  "net1160",
-  "net1161",
-  "net1772",
-  "net3480",
-  "net3707",
-  "net4451",
-  "net6625",
-  "net8400",
-  "net8631",
+  "net1185",
+  "net1767",
+  "net3478",
+  "net8693",
   "spare_108_low",
+  "spare_109_low",
   "spare_125_low",
-  "spare_127_low",
+  "spare_126_low",
   "spare_131_low",
+  "spare_131_sdfhx1_scan",
   "spare_132_low",
   "spare_133_low",
-  "spare_133_sdfhx1_scan",
   "spare_137_low",
-  "spare_137_sdfhx1_scan",
   "spare_138_low",
   "spare_139_low",
   "spare_141_low",
-  "spare_141_sdfhx1_scan",
   "spare_142_low",
   "spare_143_low",
-  "spare_161_low",
-  "spare_163_low",
-  "spare_163_sdfhx1_scan",
-  "spare_164_low",
+  "spare_146_low",
+  "spare_146_sdfhx1_scan",
+  "spare_165_low",
   "spare_166_low",
-  "spare_174_low",
-  "spare_185_low",
-  "spare_186_low",
+  "spare_169_low",
+  "spare_170_low",
+  "spare_179_low",
+  "spare_180_low",
+  "spare_180_sdfhx1_scan",
+  "spare_187_low",
+  "spare_188_low",
   "spare_189_low",
-  "spare_190_low",
-  "spare_191_low",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
