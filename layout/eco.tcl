@@ -28,14 +28,26 @@ if {[grade_setting ports_after_extraction]} {
 }
 set worst [report_slack eco "on the routed database"]
 
-# Slew of the scan enable tree
-# Both modes hold scan_en constant, so the timer skips its nets, while
-# sign-off judges their slew all the same. The case is lifted here so that
-# the slew is counted and repaired.
-unset_case_analysis [get_ports scan_en]
+# Slew behind the ports that the modes hold
+# Both modes hold scan_en (and scan_mode) constant, so the timer skips
+# their nets, while sign-off judges their slew all the same. The case is
+# lifted on the grade's eco_ports_freed here so that the slew is counted
+# and repaired.
+set freed_ports [grade_setting eco_ports_freed]
+proc free_ports {} {
+  foreach port $::freed_ports {
+    unset_case_analysis [get_ports $port]
+  }
+}
+proc hold_ports {} {
+  foreach port $::freed_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+free_ports
 set slew_misses [sta::max_slew_violation_count]
-puts "eco: $slew_misses pins over their slew limit with scan_en free"
-set_case_analysis 0 [get_ports scan_en]
+puts "eco: $slew_misses pins over their slew limit with [join $freed_ports { and }] free"
+hold_ports
 
 # Margins on the routed database
 # Sign-off's timer put setup at SS 5.5 ps above this tool's extracted
@@ -84,9 +96,9 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_misses >
   global_route -start_incremental
   # The margin covers the few percent by which sign-off's extraction reads
   # the clock gates' test-enable nets slower than this tool's.
-  unset_case_analysis [get_ports scan_en]
+  free_ports
   repair_design -slew_margin 10
-  set_case_analysis 0 [get_ports scan_en]
+  hold_ports
   set_opt_config -close_reachable 1
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
@@ -162,9 +174,9 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_misses >
   write_db $::env(BUILD_DIR)/9_eco.odb
   extract 9_eco
   report_slack eco "after the round"
-  unset_case_analysis [get_ports scan_en]
-  puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the round, scan_en free"
-  set_case_analysis 0 [get_ports scan_en]
+  free_ports
+  puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the round, [join $freed_ports { and }] free"
+  hold_ports
 } else {
   puts "eco: every end meets the margins and slew, the database passes unchanged"
   write_db $::env(BUILD_DIR)/9_eco.odb

@@ -21,6 +21,7 @@ dict set grade_settings standard {
   map_clock_early        0
   b0_grant_reserve       1
   ports_after_extraction 0
+  eco_ports_freed        {scan_en scan_mode}
 }
 
 dict set grade_settings fast {
@@ -39,6 +40,7 @@ dict set grade_settings fast {
   map_clock_early        1
   b0_grant_reserve       1
   ports_after_extraction 0
+  eco_ports_freed        {scan_en}
 }
 
 dict set grade_settings square {
@@ -57,6 +59,7 @@ dict set grade_settings square {
   map_clock_early        0
   b0_grant_reserve       0
   ports_after_extraction 1
+  eco_ports_freed        {scan_en}
 }
 
 # Reasons for the 1.06 GHz grade's values
@@ -69,6 +72,17 @@ dict set grade_settings square {
 # longer matched the footprint that both grades share. The grade now
 # places every signal pin from the released map, as the 1.2 GHz grade
 # does, and its scan chains run to the scan pins found there.
+#
+# eco_ports_freed (eco). Both modes hold scan_en and scan_mode constant, so
+# the timer skips the nets behind them, while sign-off judges their slew.
+# With the released pins scan_mode enters 140 um east of the clock bypass
+# that it selects, and repair had put an INVx1 on it before the tree; its
+# net reached 387 ps of slew at SS in sign-off (limit 320 ps, three pins)
+# while the layout's own count, with scan_en alone freed, was 0. The ECO
+# stage frees both ports for its slew count and repair. The 1.2 GHz grade
+# and the derivative free scan_en alone, as when they were signed off:
+# their scan_mode nets are driven from the port, without a repair cell,
+# and pass sign-off's slew.
 
 # Reasons for the 1.2 GHz grade's values
 #
