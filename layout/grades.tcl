@@ -16,8 +16,8 @@ dict set grade_settings standard {
   spares_in_macro_gaps   0
   kept_buffers_fixed     1
   arbiter_offsets        {-6.0 0.0 6.0}
-  design_in_patterns     {{*u_upscaler*rate_*q*}}
-  spare_ring_rows        2
+  design_in_patterns     {{*u_upscaler*rate_*q*} {*u_input_queue*queue_count*}}
+  spare_ring_rows        4
   map_clock_early        0
   b0_grant_reserve       1
   ports_after_extraction 0
@@ -83,6 +83,16 @@ dict set grade_settings square {
 # and the derivative free scan_en alone, as when they were signed off:
 # their scan_mode nets are driven from the port, without a repair cell,
 # and pass sign-off's slew.
+#
+# design_in_patterns, spare_ring_rows (place). On the released pins the
+# grade's port bands fill as the 1.2 GHz grade's do. The layout with the
+# released pins and the grade's earlier values signed off, but two own
+# checks failed on it: the input queue's count registers, which B0's
+# change (a) reads, had 8 spare gates and one cluster within 15 um against
+# 20 and one (check-b0), and 110 hold buffers of the staging registers at
+# the east pins filled a window with a cluster to 0.879 against 0.85
+# (check-spares). The grade takes the 1.2 GHz grade's values for both: two
+# clusters at the queue count, and rings four rows deep round the clusters.
 
 # Reasons for the 1.2 GHz grade's values
 #
