@@ -17,14 +17,13 @@ start = "build/layout/final.def"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1"]
 # The nets that hold M1 shapes or V1 cuts found in only one of the A0 and
-# B0 DEFs, as scripts/m1_changes.py lists them: 46 of the 49 nets that
+# B0 DEFs, as scripts/m1_changes.py lists them: 47 of the 49 nets that
 # eco/b0.tcl routes again (its nets_rerouted.txt); the others kept their
 # cuts. Each new connection to a spare's or a kept buffer's pin needs a V1
 # cut, whose M1 enclosure lies inside the cell's M1 pin. The M1 mask itself
 # is unchanged, which the XOR of every layer through M1 shows (make b0-xor).
 except = [
   "_009061_",
-  "_009062_",
   "_009064_",
   "_011977_",
   "_011978_",
@@ -35,6 +34,7 @@ except = [
   "_021393_",
   "_021395_",
   "_021611_",
+  "_021612_",
   "_021613_",
   "_023302_",
   "_063065_",
@@ -56,7 +56,9 @@ except = [
   "b0_write_conflict_23",
   "net1767",
   "net3478",
-  "net8693",
+  "net4464",
+  "net5910",
+  "net8689",
   "spare_133_low",
   "spare_139_low",
   "spare_146_low",
@@ -67,8 +69,7 @@ except = [
   "spare_189_low",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
-  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
-  "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
 ]
 reason = "V1 cuts added or removed on the rewired connections, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and B0 layouts is empty on every layer through M1"
 

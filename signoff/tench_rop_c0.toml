@@ -26,25 +26,26 @@ except = [
   "_000130_",
   "_000131_",
   "_000132_",
-  "_000133_",
   "_000134_",
   "_000135_",
   "_000136_",
-  "_000139_",
   "_000140_",
   "_000141_",
   "_000142_",
   "_000143_",
   "_000144_",
-  "_000147_",
+  "_000145_",
+  "_000146_",
   "_000148_",
   "_000149_",
   "_000150_",
+  "_000151_",
+  "_000153_",
   "_000154_",
   "_000155_",
   "_000156_",
+  "_000157_",
   "_000158_",
-  "_000159_",
   "_000161_",
   "_000170_",
   "_000173_",
@@ -54,12 +55,12 @@ except = [
   "_000177_",
   "_000178_",
   "_000179_",
-  "_000180_",
+  "_000181_",
+  "_000182_",
   "_000183_",
   "_000184_",
   "_000185_",
   "_009061_",
-  "_009062_",
   "_009064_",
   "_011977_",
   "_011978_",
@@ -72,11 +73,13 @@ except = [
   "_021393_",
   "_021395_",
   "_021611_",
+  "_021612_",
   "_021613_",
   "_022942_",
   "_022948_",
   "_023302_",
   "_023886_",
+  "_024149_",
   "_063065_",
   "b0_accept",
   "b0_enable_0",
@@ -94,8 +97,8 @@ except = [
   "b0_seam_side_active",
   "b0_write_conflict_01",
   "b0_write_conflict_23",
-  "c0_bresp_and_11_10",
-  "c0_bresp_and_13_12",
+  "c0_bresp_and_12_10",
+  "c0_bresp_and_13_11",
   "c0_bresp_and_15_14",
   "c0_bresp_and_3_2",
   "c0_bresp_and_5_4",
@@ -148,9 +151,13 @@ except = [
   "net1185",
   "net1767",
   "net3478",
-  "net8693",
+  "net4464",
+  "net5910",
+  "net8689",
+  "spare_107_low",
   "spare_108_low",
   "spare_109_low",
+  "spare_110_low",
   "spare_125_low",
   "spare_126_low",
   "spare_131_low",
@@ -158,6 +165,7 @@ except = [
   "spare_132_low",
   "spare_133_low",
   "spare_137_low",
+  "spare_137_sdfhx1_scan",
   "spare_138_low",
   "spare_139_low",
   "spare_141_low",
@@ -169,7 +177,6 @@ except = [
   "spare_166_low",
   "spare_169_low",
   "spare_170_low",
-  "spare_179_low",
   "spare_180_low",
   "spare_180_sdfhx1_scan",
   "spare_187_low",
@@ -177,8 +184,7 @@ except = [
   "spare_189_low",
   "u_tile_store.g_bank_port\\[0\\].u_write_waiting.out",
   "u_tile_store.g_bank_port\\[1\\].u_write_waiting.out",
-  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out",
-  "u_tile_store.g_bank_port\\[3\\].u_write_waiting.out"
+  "u_tile_store.g_bank_port\\[2\\].u_write_waiting.out"
 ]
 reason = "V1 cuts added or removed on the connections that B0 and C0 rewired and beside them, whose M1 enclosures lie inside the cells' M1 pins; the XOR of the A0 and C0 layouts is empty on every layer through M1"
 
