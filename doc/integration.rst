@@ -24,11 +24,12 @@ grade       ``clk`` period   ``clk_lite`` period   views
 Both grades are closed at SS, 0.63 V, 100 C, with the same port budgets in
 ps. They have one footprint: the same outline, the same supply straps and
 every signal pin on the same side, at the same position and on the same
-layer. ``make pin-map`` compares the abstract of every revision of both
-grades with the 1.06 GHz grade's A0, pin by pin (side, layer and every
-shape), and checks that a copy with one pin moved by a track fails; in the
-hand-off run of release 1.4 all six abstracts of A0, B0 and C0 matched on
-all 636 pins. The chip can
+layer. Both grades place every signal pin from the released pin map
+(``layout/pin_map.tcl``). ``make pin-map`` compares the abstract of every
+revision of both grades with the 1.06 GHz grade's A0, pin by pin (side,
+layer and every shape), and checks that a copy with one pin moved by a
+track fails; in the hand-off run below all six abstracts of A0, B0 and C0
+matched on all 636 pins. The chip can
 therefore take either grade into the same row slot without a change of its
 own floorplan or grid, but the timing models, netlists and SPEF files differ
 and must come from the grade's own folder. At the W port the 1.2 GHz grade
@@ -36,27 +37,23 @@ delivers each beat one cycle later, as the Tench-ROP interface gives.
 
 Figures below are of the 1.06 GHz grade unless a table names the 1.2 GHz
 grade. The layouts are those of the mended port handshakes (commit
-8e10367; interface, Ports under reset), and figures name the run that made
-them:
+8e10367; interface, Ports under reset), the 1.06 GHz grade's with the
+released pins (e14d589), and figures name the run that made them:
 
-- the record runs of 28c2a60 (README, Targets and results), with their
-  ``make check-clock`` and ``make b0-timing b0-gates b0-xor``;
-- the hand-off views built by ``make handoff-grades`` on the commit of
-  release 1.3's record runs (called the hand-off run below). Those views
-  are of the layouts before the port mend and have not been written again
-  for the new ones; the sections Views and Timing models and the model's
-  rows in the clock table give their figures, which the new layouts move
-  by some picoseconds. The outputs that a reset now holds low leave through
-  the reset synchronizer, its buffer tree and an AND gate, so their
-  clock-to-output is larger than these tables give: in the square
-  derivative's new views ``m_axi_bready`` reads 541.9 ps at SS (the 1.06 GHz
-  grade's old view 392.5 ps).
+- the record runs of that layout (README, Targets and results), with
+  their ``make check-clock`` and ``make b0-timing b0-gates b0-xor``, and
+  those of 28c2a60 and b17b21f for the 1.2 GHz grade;
+- the hand-off views that ``make handoff`` wrote from those layouts, and
+  ``make pin-map`` on them (called the hand-off run below). The outputs
+  that a reset holds low leave through the reset synchronizer, its buffer
+  tree and an AND gate, which the clock-to-output figures include.
 
 Views
 -----
 
 ``make handoff`` writes the views of A0 into ``build/handoff/A0/`` from A0's
-final database and those of B0 into ``build/handoff/B0/`` from B0's. They
+final database, those of B0 into ``build/handoff/B0/`` from B0's and those
+of C0 into ``build/handoff/C0/`` from C0's. They
 are built, not committed, and the target fails if any of them is missing or
 empty. Each Liberty model is written in a tool session that loads its corner
 alone, from a copy of the functional SDC without ``set_driving_cell``.
@@ -64,32 +61,34 @@ alone, from a copy of the functional SDC without ``set_driving_cell``.
 =======================  =====================================  =========  =========
 file                     contents                               size (A0)  size (B0)
 =======================  =====================================  =========  =========
-``tench_rop.gds``        layout, cells and SRAMs merged         137.6 MB   137.7 MB
+``tench_rop.gds``        layout, cells and SRAMs merged         137.5 MB   137.5 MB
 ``tench_rop.lef``        abstract: outline, pins, obstructions  105.7 kB   105.7 kB
 ``tench_rop.v``          netlist without taps and fill          10.2 MB    10.2 MB
 ``tench_rop_ss.lib``     timing model at SS, 0.63 V, 100 C      1.61 MB    1.61 MB
-``tench_rop_tt.lib``     timing model at TT, 0.70 V, 25 C       1.59 MB    1.59 MB
-``tench_rop_ff.lib``     timing model at FF, 0.77 V, 0 C        1.60 MB    1.60 MB
-``tench_rop_ss.spef``    parasitics for SS                      105.4 MB   105.4 MB
-``tench_rop_tt.spef``    parasitics for TT                      105.4 MB   105.4 MB
-``tench_rop_ff.spef``    parasitics for FF                      105.4 MB   105.4 MB
-``tench_rop_func.sdc``   functional mode constraints            4.2 kB     4.2 kB
-``tench_rop_shift.sdc``  scan shift constraints at 100 MHz      2.4 kB     2.4 kB
+``tench_rop_tt.lib``     timing model at TT, 0.70 V, 25 C       1.58 MB    1.58 MB
+``tench_rop_ff.lib``     timing model at FF, 0.77 V, 0 C        1.57 MB    1.57 MB
+``tench_rop_ss.spef``    parasitics for SS                      103.7 MB   103.8 MB
+``tench_rop_tt.spef``    parasitics for TT                      103.7 MB   103.8 MB
+``tench_rop_ff.spef``    parasitics for FF                      103.7 MB   103.8 MB
+``tench_rop_func.sdc``   functional mode constraints            4.4 kB     4.4 kB
+``tench_rop_shift.sdc``  scan shift constraints at 100 MHz      2.6 kB     2.6 kB
 =======================  =====================================  =========  =========
 
-In the hand-off run the views of both revisions were counted. The LEF has
-all 636 pins of the DEF, each model all 634 signal pins, and A0's SPEF
-74,327 of its 74,391 nets, the other 64 being unused carry outputs with a
-single pin. B0's has 74,341 of 74,407 and leaves out 66. ``make handoff``
-checks the order of delays across the corners with
-``scripts/check_corner_order.py``: no delay may be larger at FF than at
-TT, or at TT than at SS. Each model has its own index points, so the three
-tables of an arc are compared by interpolation at every index point that
-lies in the range that all three cover. In the hand-off run the check
-passed for both revisions of both grades: 1,372 delay tables in each set,
-47,510 points compared in the 1.06 GHz grade and 49,286 in the 1.2 GHz
-grade, no delay out of order and none equal at two corners. With the SS and FF models
-swapped it fails on every point.
+In the hand-off run the views of A0 and B0 were counted. The LEF has all
+636 pins of the DEF, each model all 634 signal pins, and A0's SPEF 72,811
+of the DEF's 72,877 nets, B0's 72,826 of 72,893; which nets the SPEF files
+leave out was not listed for these views (in release 1.3's they were
+unused carry outputs with a single pin). ``make handoff`` checks the
+order of delays across the corners with ``scripts/check_corner_order.py``:
+every delay must be smaller at FF than at TT, and at TT than at SS, so that
+a model that carries another corner's delays fails. Each model has its own
+index points, so the three tables of an arc are compared by interpolation
+at every index point that lies in the range that all three cover. In the
+hand-off run the check passed for every revision of both grades: 1,372
+delay tables in each set, 46,574 points compared for the 1.06 GHz grade's
+A0 and B0 (46,562 for C0) and 46,136 for each revision of the 1.2 GHz
+grade. ``make handoff`` also runs it on three copies of the SS model, where
+it must fail, and it did (40,717 entries for the 1.06 GHz grade's C0).
 
 Outline and pins
 ----------------
@@ -176,20 +175,19 @@ clock's arrival at the block's port registers. For the AXI4-Lite master
 that is the ``clk_lite`` insertion.
 
 =======================================  ========  ===========================================
-figure                                   value     run, record run of 28c2a60
+figure                                   value     run, record run of 3d23816
 =======================================  ========  ===========================================
-``clk`` insertion, SS                    261.4 ps  ``make check-clock`` (limit 350 ps)
-``clk_lite`` insertion, SS               272.0 ps  ``make check-clock`` (limit 420 ps)
-skew over both clocks, SS                39.3 ps   ``make check-clock`` (limit 80 ps)
-``clk`` port registers, mean arrival     247.8 ps  sign-off, SS; 509 registers, all
-                                                   within 14.1 ps of the mean
-``clk_lite`` port registers, mean        271.1 ps  sign-off, SS; 97 registers, all
-arrival                                            within 2.7 ps of the mean
-port registers' spread in shift          23.4 ps   sign-off, SS; farthest from the mean
-model's clock tree path, latest          272.6 ps  hand-off run, SS; 208.1 at TT, 179.8
+``clk`` insertion, SS                    287.3 ps  ``make check-clock`` (limit 350 ps)
+``clk_lite`` insertion, SS               294.8 ps  ``make check-clock`` (limit 420 ps)
+skew over both clocks, SS                31.4 ps   ``make check-clock`` (limit 80 ps)
+``clk`` port registers, mean arrival     273.6 ps  sign-off, SS; 508 registers, all
+                                                   within 8.1 ps of the mean
+``clk_lite`` port registers, mean        296.9 ps  sign-off, SS; 97 registers, all
+arrival                                            within 1.3 ps of the mean
+port registers' spread in shift          20.4 ps   sign-off, SS; farthest from the mean
+model's clock tree path, latest          294.6 ps  hand-off run, SS; 231.6 at TT, 199.4
                                                    at FF
-model's clock tree path, earliest        20.0 ps   hand-off run, SS; the divider's clock
-                                                   pin
+model's clock tree path, earliest        20.1 ps   hand-off run, SS
 =======================================  ========  ===========================================
 
 In the 1.2 GHz grade (``make GRADE=fast check-clock`` in its record run
@@ -203,11 +201,11 @@ late arrivals, from the ``clk`` pin. The model's figures are for a rising
 edge at zero slew on the ``clk`` pin. In scan shift the AXI4-Lite registers
 take ``clk`` through the bypass gate, whose scan-mode input carries seven
 delay buffers in place of the divider, so in shift they clock with the
-others. The model's earliest clock tree path is the divider's clock pin and
-not a register, so a parent tree that balances on the model's minimum will
-be misled by it. The earliest leaf that ``make check-clock`` finds arrives
-at 232.7 ps. The sign-off figures here are from the grade's A0 record run
-of 28c2a60. The port registers include the two reset synchronizers'
+others. In release 1.3's views the model's earliest clock tree path was
+the divider's clock pin and not a register, so a parent tree that balances
+on the model's minimum will be misled by it. The earliest leaf that ``make
+check-clock`` finds arrives at 263.4 ps. The sign-off figures here are from
+the grade's A0 record run of 3d23816. The port registers include the two reset synchronizers'
 second stages, since the outputs that a reset holds low (interface, Ports
 under reset) are gated by them.
 
@@ -232,9 +230,10 @@ south, ``scan_*``          380 ps       420 ps        3 fF        ``clk``
 =========================  ===========  ============  ==========  ===========
 
 In scan shift every port has 3 ns each way at 10 ns. In the A0 record run
-of 28c2a60 the worst setup slack at SS was +38.3 ps in ``func``, on
-``m_axi_wready`` into the staging buffer, and the worst hold slack at FF
-was +10.9 ps in ``func`` and in shift, port paths included.
+of 3d23816 the worst setup slack at SS was +51.3 ps in ``func``, inside
+the upscaler, and the worst output +133.5 ps (``m_axi_awaddr[36]``); the
+worst hold slack at FF was +12.0 ps in ``func`` and +10.2 ps in shift, port
+paths included.
 
 Resets
 ------
@@ -283,15 +282,15 @@ and the drops of the chip's grid and of the block add. We take 2.3% of the
 3% for the block, which leaves 0.7% for the chip's grid, bumps and package
 down to the block's straps, and the limits of both grades hold the block
 there. Fed from its own M8 and M9 straps, the 1.06 GHz grade's A0 dropped
-2.12% (14.8 mV at 0.70 V) on ``VDD``, worst at a clock buffer, and 2.21%
-(15.5 mV) on ``VSS``, worst at the border column's supply pins, in its
-record run of 28c2a60. The block drew 100.5 mW on the bench's workload in
+2.09% (14.6 mV at 0.70 V) on ``VDD`` and 2.21% (15.5 mV) on ``VSS``, both
+worst at the border column's supply pins, in its record run of 3d23816
+(layout of e14d589). The block drew 100.6 mW on the bench's workload in
 the same run, so about 144 mA per slice at 0.70 V. Of that, sign-off
 counts 76.9 mW for the SRAMs: 35.9 mW from their Liberty views and the 41 mW
 that the specification states for them (4 mW for each 256x128 and 64x256
 macro, 3 mW for the others), which its configuration adds for the drop
-analysis. The other 23.6 mW are the clock network (6.8 mW), the registers
-(13.2 mW), hold buffers (0.2 mW) and the rest of the logic (3.5 mW)
+analysis. The other 23.7 mW are the clock network (6.8 mW), the registers
+(13.2 mW), hold buffers (0.2 mW) and the rest of the logic (3.6 mW)
 (``scripts/power_groups.py``). All these figures are estimates.
 
 The 1.2 GHz grade draws 114.6 mW on the same workload (about 164 mA per
@@ -308,11 +307,11 @@ Timing models
 -------------
 
 The models describe ``func`` mode only. They take the SDC's 5% derates into
-the setup and hold checks of the inputs and into the minimum period. In the
-hand-off run at TT, a model written from the SDC without its derates had the
+the setup and hold checks of the inputs and into the minimum period. In
+release 1.3's hand-off run at TT, a model written from the SDC without its derates had the
 same clock-to-output arcs and clock tree paths, so the parent applies its
 own derates to them. The 30 ps setup uncertainty enters only the model's
-minimum period (901.9 ps at SS).
+minimum period (898.7 ps at SS; 786.0 ps in the 1.2 GHz grade).
 
 Each output has two clock-to-output arcs. The early times stand in the one
 with an ``sdf_cond``, the late times in the other. Clock-to-output in the
@@ -325,34 +324,36 @@ corner and the earliest early time at FF:
 -----------------  ------------------------------------------  ------------------------------------------
 outputs            SS        TT        FF        earliest, FF  SS        TT        FF        earliest, FF
 =================  ========  ========  ========  ============  ========  ========  ========  ============
-``frag_*``         534.7 ps  384.9 ps  301.9 ps  285.7 ps      468.5 ps  348.7 ps  280.6 ps  267.5 ps
-``m_axi_aw*``      506.0 ps  364.5 ps  286.7 ps  218.5 ps      448.5 ps  332.8 ps  270.5 ps  235.6 ps
-``m_axi_bready``   392.5 ps  289.9 ps  234.4 ps  220.9 ps      366.8 ps  277.2 ps  228.4 ps  215.7 ps
-``m_axi_w*``       462.7 ps  334.6 ps  263.4 ps  212.9 ps      417.6 ps  310.9 ps  252.4 ps  215.4 ps
-``s_axil_*``       564.3 ps  391.1 ps  294.4 ps  212.2 ps      553.4 ps  386.5 ps  292.2 ps  216.8 ps
+``frag_*``         562.4 ps  423.8 ps  348.4 ps  282.4 ps      491.8 ps  363.5 ps  297.7 ps  274.0 ps
+``m_axi_aw*``      545.1 ps  401.5 ps  327.9 ps  259.1 ps      478.5 ps  364.6 ps  304.7 ps  229.3 ps
+``m_axi_bready``   494.2 ps  375.1 ps  310.4 ps  235.5 ps      458.0 ps  349.3 ps  291.6 ps  242.3 ps
+``m_axi_w*``       499.1 ps  378.9 ps  313.6 ps  232.4 ps      474.5 ps  362.0 ps  302.9 ps  217.4 ps
+``s_axil_*``       591.7 ps  421.2 ps  327.2 ps  227.2 ps      496.5 ps  344.9 ps  262.7 ps  214.4 ps
 =================  ========  ========  ========  ============  ========  ========  ========  ============
 
 The figures are read from the A0 models by ``scripts/liberty_figures.py``.
-The 1.2 GHz grade's models give a latest
-clock tree path of 292.3 ps at SS (235.5 at TT, 205.4 at FF) and an
-earliest of 24.3 ps, again the divider's clock pin. Its west and east
-outputs are faster, since its synthesis and repair at 833 ps put faster
-cells on the port paths, and its ``m_axi_w*`` outputs come from the W
-slice's registers. Its B0 models differ from A0's by at most 0.2 ps, on
-``s_axil_*``. These are the views of its record run (layout of run F9).
+The reset-gated handshakes (``frag_ready``, ``m_axi_awvalid``,
+``m_axi_wvalid``, ``m_axi_bready`` and the AXI4-Lite readies and valids)
+leave through an AND gate behind the reset synchronizer and can set their
+group's figure. The 1.2 GHz grade's models give a latest clock tree path
+of 280.2 ps at SS (221.0 at TT, 190.6 at FF) and an earliest of 20.7 ps.
+Its outputs are faster, since its synthesis and repair at 833 ps put
+faster cells on the port paths, and its ``m_axi_w*`` outputs come from the
+W slice's registers. Its B0 and C0 models differ from A0's by at most 0.5
+ps (C0's ``s_axil_*`` at SS). These are the views of its layout of
+8e10367 (settings of run F9).
 
 These figures count from the ``clk`` pin and so include the block's clock
 tree. For the same reason the inputs' hold checks at FF are large: up to
-136.3 ps on ``frag_*``, 128.2 ps on ``m_axi_aw*``, 126.4 ps on
-``m_axi_w*`` and 106.6 ps on ``s_axil_*`` (largest table entries, hand-off
-run). A parent whose launching registers are clocked at about the block's
+154.3 ps on ``frag_*``, 141.0 ps on ``m_axi_aw*``, 149.8 ps on
+``m_axi_w*`` and 144.0 ps on ``s_axil_*`` (largest table entries of the
+A0 model, hand-off run). A parent whose launching registers are clocked at about the block's
 insertion meets them. The ``s_axil_*`` outputs are timed against the 1886
 ps ``clk_lite`` period.
 
-In the 1.06 GHz grade the two revisions' models differ by at most 3.3
-ps, on the latest ``s_axil_*`` outputs (B0: 561.0, 389.2 and 293.1 ps at
-SS, TT and FF), which B0's change (b) reaches through the status read. The
-other figures of this section agree to 0.1 ps.
+In the 1.06 GHz grade B0's models differ from A0's by at most 0.1 ps in
+the figures of this section, and C0's by at most 1.1 ps (``frag_*`` at
+SS: 563.5 ps; ``s_axil_*`` 592.0 ps).
 
 Note these limits of the models:
 
@@ -393,21 +394,22 @@ b    ``STATUS[6]`` (``SEAM_FLAG``) is set, sticky, when      the customer's appr
 ===  =====================================================  ==============================
 
 Both changes are built. The new paths were timed with ``make b0-timing``
-and the gates counted with ``make b0-gates`` in the record run of 28c2a60:
+and the gates counted with ``make b0-gates`` on the layout of e14d589:
 
 ======  ===============================================  =============  ============
 change  spare cells used                                 setup, SS      hold, FF
 ======  ===============================================  =============  ============
-a       8 gates (at most 20)                             +2.0 ps        +73.5 ps
-b       8 gates (at most 10) and one flop                +454.3 ps      +44.2 ps
+a       8 gates (at most 20)                             +117.8 ps      +63.3 ps
+b       8 gates (at most 10) and one flop                +431.2 ps      +46.4 ps
 ======  ===============================================  =============  ============
 
 On the 1.2 GHz grade's layout the same ECO gives change (a) +19.1 ps setup
 at SS and +93.7 ps hold at FF, and change (b) +274.2 ps and +42.7 ps, with
 the reserve that the grade's synthesis and layout keep for B0
 (specification, Speed grade at 1.2 GHz). Change (a)'s setup margin depends
-on where the spares stand that the ECO takes: on release 1.4's layouts it
-was +93.5 ps (1.06 GHz) and +94.6 ps (1.2 GHz).
+on where the spares stand that the ECO takes and on the copy of the
+request that it taps: on release 1.4's layouts it was +93.5 ps (1.06 GHz)
+and +94.6 ps (1.2 GHz), on the 1.06 GHz layout of 28c2a60 +2.0 ps.
 
 The limits are the specification's. No instance is added, moved or resized,
 and the spare flop keeps its clock leaf and scan chain. The ECO rewires and
@@ -549,13 +551,14 @@ on the bench's workload:
 =====================  ==================  ==================  ==================
 figure                 1.06 GHz, row slot  1.2 GHz, row slot   square slot
 =====================  ==================  ==================  ==================
-power                  100.5 mW            114.6 mW            100.4 mW
+power                  100.6 mW            114.6 mW            100.4 mW
 current per slice      about 144 mA        about 164 mA        about 143 mA
-static IR drop         2.12% VDD,          1.77% VDD,          1.16% VDD,
+static IR drop         2.09% VDD,          1.77% VDD,          1.16% VDD,
                        2.21% VSS           1.44% VSS           1.22% VSS
 =====================  ==================  ==================  ==================
 
 The square slot's logic and clock are those of the 1.06 GHz grade with
 B0's and C0's few dozen gates, and its power is near the row slot's (its
-clock network 6.79 mW against 6.77). The figures of the three columns are
-from the record runs of 28c2a60 and, like the row slot's, are estimates.
+clock network 6.79 mW against 6.79). The figures of the three columns are
+from the record runs of 3d23816 (1.06 GHz) and 28c2a60 and, like the row
+slot's, are estimates.
