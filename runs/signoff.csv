@@ -27,19 +27,19 @@ tench_rop-b0,bench_frag_stall_rate_raster,0.0549
 tench_rop-b0,bench_quads_per_cycle,1
 tench_rop-b0,bench_same_word_quads_per_cycle,0.5
 tench_rop-b0,bench_w_drain_beats_per_cycle,0.939
-tench_rop-b0,cell_area_um2,11347.9
+tench_rop-b0,cell_area_um2,11393.1
 tench_rop-b0,core_area_um2,40878.1
 tench_rop-b0,die_area_um2,43117.6
 tench_rop-b0,excepted_endpoints,8
 tench_rop-b0,exceptions,8
-tench_rop-b0,hold_slack_ns,0.010877
+tench_rop-b0,hold_slack_ns,0.010234
 tench_rop-b0,max_delays_ns,0.943
 tench_rop-b0,period_ns,0.943
-tench_rop-b0,power_mw,100.454
-tench_rop-b0,setup_slack_ns,0.012049
+tench_rop-b0,power_mw,100.547
+tench_rop-b0,setup_slack_ns,0.051297
 tench_rop-b0,synth_cells,61237
-tench_rop-b0,timed_endpoints,62422
-tench_rop-b0,wire_length_um,654000
+tench_rop-b0,timed_endpoints,62424
+tench_rop-b0,wire_length_um,658228
 tench_rop-c0,bench_axi_max_outstanding,16
 tench_rop-c0,bench_cycles,22494
 tench_rop-c0,bench_evict_end_behind_stream,2961
