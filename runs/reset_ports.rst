@@ -261,11 +261,15 @@ of 41 layers equal through M1, B0's bench on its RTL (12 of 12) and its
 own tests on the final netlist (2 of 2), clock insertion and skew as A0,
 scan, four-state reset, SLVT 9.5% and spares (densest window 0.799).
 
+C0's other own checks ran one by one beside C0's sign-off (``make
+c0-bench check-clock check-scan check-xprop check-vt check-spares
+CHECK_REV=c0``) and passed: the bench with the long counter test on C0's
+RTL (13 of 13 runs), clock insertion 287.3 / 294.9 ps and skew 31.5 ps,
+scan, four-state reset, SLVT 9.5% and spares (densest window 0.799).
+
 Not done in this round for the third layout: ``tench_rop-c0``'s record
-run and C0's other own checks (the bench with the long counter test on
-C0's RTL, which the layout does not change, and the clock, scan,
-four-state, SLVT and spare checks on C0); ``tench_rop-c0``'s row in
-``runs/signoff.csv`` is still that of the layout of 28c2a60.
+run; ``tench_rop-c0``'s row in ``runs/signoff.csv`` is still that of the
+layout of 28c2a60.
 
 Hand-off and pin map: ``make handoff`` wrote the views of A0, B0 and C0
 of the third layout, and the corner-order check passed on all three
