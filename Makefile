@@ -111,11 +111,13 @@ help:
 
 # content stamps
 # A stage reruns when the hash of its inputs and settings changes, not their
-# dates. The stamp is rewritten only when the hash differs.
+# dates. The stamp is rewritten only when the hash differs. Each make writes
+# its own temporary file, since lanes that run side by side check the same
+# stamp, and a rename is atomic.
 define content_stamp
 $(STAMPS)/$(1).sig: FORCE $(2)
-	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(3)'; sha256sum $(2); } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 rtl-present:
