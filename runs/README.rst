@@ -100,6 +100,8 @@ de6213b  A0 pins         sign-off     +57.1       0             +11.8 (FF)  0 (1
 2cde2ca  A0 pins, slew   sign-off     +57.4       0             +11.8 (FF)  0 (15,440)     0 deck      23,050 [2]_  ``reset_ports.rst``, PASS
 e14d589  A0 spares       routed       +29.1       0             +14.1 (FF)  0 (14,638)     0 router                 ``reset_ports.rst``
 b7ce41e  A0 record       sign-off     +51.3       0             +10.2 (FF)  0 (14,638)     0 deck      23,142 [2]_  ``reset_ports.rst``, PASS
+8f140bd  B0 record       sign-off     +51.3       0             +10.2 (FF)                 0 deck                   ``reset_ports.rst``, PASS
+5b58350  C0 record       sign-off     +51.3       0             +10.2 (FF)                 0 deck                   ``reset_ports.rst``, PASS
 =======  ==============  ===========  ==========  ============  ==========  =============  ==========  ===========  ==========================
 
 .. [1] cells and macros, as the layout tool reports its design area

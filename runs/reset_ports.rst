@@ -224,11 +224,14 @@ are the 1.06 GHz grade's alone.
 Record runs of the third layout, each with ``SIGNOFF_FLAGS=--record
 THREADS=12`` and one sign-off command at a time: ``make a0-signoff
 a0-checks`` at 3d23816, then ``make b0-signoff b0-checks c0-signoff
-c0-checks``, whose C0 sign-off was stopped unfinished at the end of the
-round (it had started at 06:02, after B0's own checks)::
+c0-checks``, whose C0 sign-off was stopped unfinished at the end of a
+session (it had started after B0's own checks), and last ``make
+c0-signoff SIGNOFF_FLAGS=--record THREADS=14`` alone at 5b58350 (70
+minutes)::
 
     SIGNOFF PASS tench_rop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tench_rop-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tench_rop-c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 ``tench_rop``: setup +51.3 ps at SS in ``func`` (inside the upscaler),
 +172.6 at TT, +230.3 at FF, shift +852.9; hold +12.0 ps at FF in ``func``
@@ -267,9 +270,12 @@ CHECK_REV=c0``) and passed: the bench with the long counter test on C0's
 RTL (13 of 13 runs), clock insertion 287.3 / 294.9 ps and skew 31.5 ps,
 scan, four-state reset, SLVT 9.5% and spares (densest window 0.799).
 
-Not done in this round for the third layout: ``tench_rop-c0``'s record
-run; ``tench_rop-c0``'s row in ``runs/signoff.csv`` is still that of the
-layout of 28c2a60.
+``tench_rop-c0``: the same setup and hold as A0 (+51.3 ps at SS, +173.0
+at TT, +230.3 at FF; hold +12.0 / +10.2 ps at FF, +28.4 at SS), IR drop
+2.21% on ``VSS`` and 2.09% on ``VDD``, worst output +133.0 ps
+(``m_axi_awaddr[36]``), 100.5 mW; ``frozen`` 7 of 7 with the 162 nets
+of C0's table, ``equiv`` 6 of 6, ``bench`` 15 of 15 and ``gatesim`` 24 of
+24.
 
 Hand-off and pin map: ``make handoff`` wrote the views of A0, B0 and C0
 of the third layout, and the corner-order check passed on all three

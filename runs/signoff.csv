@@ -49,19 +49,19 @@ tench_rop-c0,bench_frag_stall_rate_raster,0.0549
 tench_rop-c0,bench_quads_per_cycle,1
 tench_rop-c0,bench_same_word_quads_per_cycle,0.5
 tench_rop-c0,bench_w_drain_beats_per_cycle,0.939
-tench_rop-c0,cell_area_um2,11347.9
+tench_rop-c0,cell_area_um2,11393.1
 tench_rop-c0,core_area_um2,40878.1
 tench_rop-c0,die_area_um2,43117.6
 tench_rop-c0,excepted_endpoints,8
 tench_rop-c0,exceptions,8
-tench_rop-c0,hold_slack_ns,0.010877
+tench_rop-c0,hold_slack_ns,0.010154
 tench_rop-c0,max_delays_ns,0.943
 tench_rop-c0,period_ns,0.943
-tench_rop-c0,power_mw,100.455
-tench_rop-c0,setup_slack_ns,0.01205
+tench_rop-c0,power_mw,100.548
+tench_rop-c0,setup_slack_ns,0.051297
 tench_rop-c0,synth_cells,61023
-tench_rop-c0,timed_endpoints,62428
-tench_rop-c0,wire_length_um,656293
+tench_rop-c0,timed_endpoints,62430
+tench_rop-c0,wire_length_um,660704
 tench_rop_fast,bench_axi_max_outstanding,16
 tench_rop_fast,bench_cycles,22388
 tench_rop_fast,bench_evict_lane_rate,1.0024
